@@ -1,0 +1,638 @@
+..
+   ===========================================================================
+   spec.rst
+   Balikesir-IQE engine specification
+   ===========================================================================
+
+========================================
+Balikesir-IQE Inverted-Index Query Engine
+========================================
+
+1 Design
+========
+
+Balikesir-IQE is the inverted-index query engine of the search offload chip.
+It is built on ASAP7 at 800 MHz from eight placements of one hardened lane
+partition (``iqe_lane``) and the top logic (``iqe_top``), which lies in a
+horizontal spine between two rows of four lanes.
+
+The host shards the document space between the lanes. A query of up to four
+terms is loaded into every lane that the query enables. Each lane decodes its
+four variable-byte posting lists, intersects them by docID, scores every match
+with BM25 and keeps its best ``TOPK_DEPTH`` documents. The top feeds the lanes
+from one 256-bit AXI4-Stream ingress and merges the eight sorted lists into
+one result packet on a 128-bit AXI4-Stream egress. A register port on its own
+clock loads the query and starts it.
+
+The posting-list format and the decoder and merge-tree structure follow the
+reference document "FPGA-based inverted index search engine", sections on
+the compressed posting format and the intersection tree. The host interface
+model follows "OpenCAPI database accelerators", section on streaming query
+offload.
+
+The following table gives the main figures of the engine.
+
+============================  ===================================
+Item                          Value
+============================  ===================================
+Core clock ``clk``            800 MHz (1.250 ns)
+Register clock ``reg_clk``    100 MHz, asynchronous to ``clk``
+Lanes                         8, one query each at a time
+Terms per query               1 to 4
+Posting rate                  one posting a cycle per decoder
+Engine rate                   6.4 G postings/s (8 x 800 M)
+Top-k depth ``TOPK_DEPTH``    16 to 48 (parameter of ``iqe_lane``)
+Feature block                 1,024 documents of 64 bits
+Memories                      64 macros (8 per lane)
+============================  ===================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The engine has two clocks. ``clk`` runs the datapath, the lanes and the
+query registers. ``reg_clk`` runs the register side of the register bridge
+and nothing else. The two are asynchronous, and the bridge is the only path
+between them.
+
+Each lane is clocked through one root clock gate (``iqe_clock_gate``) placed
+at its clock pin. The lane adapter opens the gate while its lane is in reset,
+holds link words, expects credits, or shows ``sts_busy``. A word is sent to a
+lane only once the gate has been open for two cycles. The test enable of
+every clock gate is ``scan_en``.
+
+2.2 Modes
+---------
+
+The engine has two modes, which the timing constraints name.
+
+=======  =====================================================  ==============
+Mode     Clocks                                                 ``scan_en``
+=======  =====================================================  ==============
+func     ``clk`` 1.250 ns, ``reg_clk`` 10.0 ns                   0
+shift    ``clk`` and ``reg_clk`` 10.0 ns                         1
+=======  =====================================================  ==============
+
+Every flip-flop is a scan flip-flop with a synchronous reset or none. Each
+scan chain lies in one clock domain, so no lockup latch is needed. A lane has
+eight chains on ``clk``. The top has four chains on ``clk`` and one on
+``reg_clk``, and each of the 64 lane chains reaches a top port of its own.
+
+2.3 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-stage synchronizer (``iqe_sync``) into each clock domain,
+and the clocks run during reset. The lane's ``rst_n`` is synchronous to
+``clk``. The top pipelines the synchronized core reset to each lane in two
+stages.
+
+A core reset (``rst_n``) alone clears the ingress, the stations, the lane
+adapters, the lanes, the result merge, the egress, the query registers and
+the core half of the register bridge. While it lasts ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and the register side answers every request with
+``reg_err`` set and zero data, writing nothing. A write caught by a core
+reset is lost with the rest of the core state.
+
+A register-port reset (``reg_rst_n``) alone clears the register half of the
+bridge. ``reg_ack`` stays low while it lasts, and a request that it cuts off
+is dropped without an answer. Core state is kept, and a request that the
+core half was executing completes without an answer.
+
+The two halves of the bridge leave reset in step. Each reset, once its
+synchronizer has seen it, is held inside the engine until the other half of
+the bridge has acknowledged it over the bridge's own handshake, and the core
+half is also held for at least 16 ``clk`` cycles after that, which covers the
+lane reset pipeline and the link round trip. A reset pulse of any width that
+one synchronizer samples therefore clears both halves. The core half leaves
+reset only after it has seen the request level low, so a request that was
+pending across a reset is never executed afterwards.
+
+A reset pulse shorter than one period of a domain's clock may be missed by
+that domain's synchronizer altogether. It is then missed by the engine as a
+whole, and no state changes. The host must hold ``rst_n`` for at least two
+``clk`` cycles and ``reg_rst_n`` for at least two ``reg_clk`` cycles to be
+sure of a reset.
+
+The first transfer after a reset may be presented in the first cycle after
+the reset pin rises. It waits, with ``s_axis_tready`` low or ``reg_ack``
+low, until the engine has left reset, and is then taken.
+
+3 Ports
+=======
+
+3.1 Top ports
+-------------
+
+The following table lists the ports of ``iqe_top``. All ports but the
+register port belong to ``clk``.
+
+=========================  ====  ======  ==================================
+Port                       Dir   Width   Function
+=========================  ====  ======  ==================================
+``clk``                    in    1       core clock
+``rst_n``                  in    1       core reset, active low
+``reg_clk``                in    1       register port clock
+``reg_rst_n``              in    1       register port reset, active low
+``scan_en``                in    1       scan shift enable
+``scan_in``                in    69      scan chain inputs
+``scan_out``               out   69      scan chain outputs
+``s_axis_tvalid``          in    1       ingress valid
+``s_axis_tready``          out   1       ingress ready
+``s_axis_tdata``           in    256     four 64-bit link words
+``s_axis_tdest``           in    3       lane
+``s_axis_tuser``           in    5       stream kind and word count
+``s_axis_tlast``           in    1       end of packet, high on every beat
+``m_axis_tvalid``          out   1       egress valid
+``m_axis_tready``          in    1       egress ready
+``m_axis_tdata``           out   128     result beat
+``m_axis_tkeep``           out   16      byte enables
+``m_axis_tlast``           out   1       last beat of a result packet
+``reg_req``                in    1       register request level
+``reg_we``                 in    1       write
+``reg_addr``               in    12      byte address
+``reg_wdata``              in    32      write data
+``reg_ack``                out   1       acknowledge level
+``reg_err``                out   1       error, valid with ``reg_ack``
+``reg_rdata``              out   32      read data, valid with ``reg_ack``
+=========================  ====  ======  ==================================
+
+Scan chain ``8 x L + C`` of the top ports is chain C of lane L. Chains 64
+to 67 are the top's ``clk`` chains, and chain 68 is its ``reg_clk`` chain.
+
+3.2 Lane ports
+--------------
+
+The following table lists the ports of ``iqe_lane``. All belong to ``clk``.
+Every input is registered at the pin, and every output comes straight from
+a flip-flop.
+
+=================  ====  =====  ==========================================
+Port               Dir   Width  Function
+=================  ====  =====  ==========================================
+``clk``            in    1      lane clock, gated at the top
+``rst_n``          in    1      synchronous reset, active low
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs
+``lnk_valid``      in    1      link word valid
+``lnk_ready``      out   1      link advance permission
+``lnk_kind``       in    3      stream kind of the word
+``lnk_last``       in    1      last word of a descriptor
+``lnk_data``       in    64     link word
+``lnk_credit``     out   4      one credit a cycle for each term
+``res_valid``      out   1      result word valid
+``res_ready``      in    1      result advance permission
+``res_last``       out   1      last word of a result list
+``res_data``       out   48     result word
+``sts_busy``       out   1      a query is loaded and not yet drained
+``sts_error``      out   1      one-cycle pulse for each error event
+=================  ====  =====  ==========================================
+
+3.3 Link timing
+---------------
+
+The lane link and the result link move one word in every cycle in which
+``valid`` is high. There is no handshake per word. ``ready`` is an advance
+permission that the sender reads some cycles late, and the receiver keeps a
+skid FIFO as deep as that round trip, so a word is never refused.
+
+The top registers each link once at the station in each direction, and the
+lane registers its pins. The rules at the lane's pins are therefore exact:
+
+* ``lnk_valid`` is high in cycle t only if ``lnk_ready`` was high in cycle
+  t - 3. The lane accepts every word, including the three that can arrive
+  after ``lnk_ready`` falls.
+* ``res_valid`` is high in cycle t only if ``res_ready`` was high in cycle
+  t - 2. Every result input of the merge holds room for the words that its
+  round trip can carry.
+
+``lnk_credit[i]`` pulses once for every word that the decoder of term i
+takes from its stream buffer. The adapter starts with 128 credits for each
+term, after every core reset, and sends a term word only while it holds a
+credit for that term. Feature, descriptor and query-end words need no
+credit.
+
+4 Data formats
+==============
+
+4.1 Stream kinds
+----------------
+
+A stream kind travels in ``s_axis_tuser[2:0]`` and ``lnk_kind``. The
+following table lists the kinds.
+
+=====  ===============  ==========================================
+Code   Kind             Words
+=====  ===============  ==========================================
+0-3    term 0 to 3      segment headers and posting payload
+4      feature          feature block header and feature words
+5      query end        one word, data ignored
+6      descriptor       three words from the adapter, link only
+7      reserved         never valid
+=====  ===============  ==========================================
+
+4.2 Ingress beat
+----------------
+
+An ingress beat carries one to four words of one kind for one lane.
+``s_axis_tdest`` gives the lane and ``s_axis_tuser[4:3]`` the number of
+valid words minus one. Word i lies in ``s_axis_tdata[64 i + 63 : 64 i]``
+and words go to the lane in ascending order. ``s_axis_tlast`` must be high
+on every beat, because each beat is a packet.
+
+The ingress discards a beat and sets ERROR bit 2 if its kind is 6 or 7 or
+``s_axis_tlast`` is low. It discards a beat and sets ERROR bit 1 if its lane
+is not open (section 7.2). A discarded beat is still accepted on the bus.
+
+The source interleaves lanes, because one link takes only one word a cycle
+and a beat carries four.
+
+4.3 Query descriptor
+--------------------
+
+START sends three descriptor words to each enabled lane. ``lnk_last`` is
+high on the third.
+
+=====  ===========  =========================================================
+Word   Bits         Field
+=====  ===========  =========================================================
+0      2:0          term count T, 1 to 4; terms 0 to T-1 are active
+0      11:8         static-rank shift S
+1      15:0 ...     weights W0 (15:0), W1 (31:16), W2 (47:32), W3 (63:48)
+2      15:0         norm constant A
+2      31:16        norm constant B
+=====  ===========  =========================================================
+
+Unused bits are zero and ignored. A descriptor with a term count of 0 or
+more than 4 is dropped, and ``sts_error`` pulses. A descriptor that arrives
+while the lane is busy is dropped in the same way.
+
+4.4 Feature block
+-----------------
+
+A feature block is one header word followed by exactly 1,024 feature words,
+all of kind 4. The header holds the block index in bits 21:0. Feature word j
+belongs to document offset j of the block and holds the fields below.
+
+=======  ===============  ==============================================
+Bits     Field            Use
+=======  ===============  ==============================================
+15:0     length           document length in tokens
+31:16    static rank      unsigned, added after a right shift by S
+47:32    flags            bit 0 excludes the document from scoring
+63:48    reserved         ignored
+=======  ===============  ==============================================
+
+The docID of offset j in block b is ``b x 1024 + j``. Offset j is stored in
+feature bank ``j[1:0]`` at address ``j[9:2]``.
+
+4.5 Segments and ranges
+-----------------------
+
+The postings of a block come in ranges, in docID order. A range holds one
+segment for every active term, empty where the term has no posting there,
+and all the segments of a range have the same range base. A segment is one
+header word and at most 63 payload words.
+
+=======  ===============  ==============================================
+Bits     Field            Range
+=======  ===============  ==============================================
+5:0      words            payload words after the header, 0 to 63
+15:8     postings         postings in the segment, 0 to 255
+25:16    range base       offset in the block of the range's start
+53:32    block index      block of the segment
+others   reserved         ignored
+=======  ===============  ==============================================
+
+The payload is a byte stream, byte 0 in bits 7:0 of the first payload word.
+Each posting is the docID delta followed by the term frequency tf, both
+variable-byte coded: seven data bits a byte, least significant group first,
+with bit 7 set on every byte but the last. The first delta counts from the
+docID ``block x 1024 + range base`` and may be zero. Later deltas are at
+least one. A delta has at most five bytes and at most 32 bits, and a tf at
+most three bytes and at most 16 bits, so a posting has two to eight bytes.
+Bytes after the last posting of a segment are ignored.
+
+A segment is malformed if its block index differs from the block of the
+last feature header before it on the link, if its payload ends before its
+posting count is reached, if a delta or tf is longer than allowed, or if a
+docID leaves its block. The lane pulses ``sts_error``, drops the rest of
+that segment's postings, and goes on with the next segment. Its words still
+return their credits.
+
+4.6 Link order
+--------------
+
+The words of one lane arrive in the following order:
+
+1. the descriptor, from START;
+2. the header and 1,024 words of the first feature block;
+3. the ranges of that block;
+4. for each further block, its feature header after every segment of the
+   previous block, its 1,024 feature words, then its ranges;
+5. one query-end word.
+
+A feature header therefore ends the previous block. Segments of the old
+block that follow it are malformed.
+
+4.7 Result list
+---------------
+
+At query end each lane sends a count word and then its entries in
+descending score. Ties keep the lower docID first.
+
+=========  ===========  ============================================
+Word       Bits         Field
+=========  ===========  ============================================
+count      5:0          number of entries, 0 to ``TOPK_DEPTH``
+entry      31:0         docID
+entry      47:32        score
+=========  ===========  ============================================
+
+``res_last`` is high on the count word of an empty list and on the last
+entry of any other.
+
+4.8 Egress packet
+-----------------
+
+A result packet holds one header beat and then the entries of the merged
+list, two to a beat, in descending score with ties by ascending docID.
+``m_axis_tlast`` is high on the packet's last beat, which is the header
+beat when the packet has no entry.
+
+========  ============  ==================================================
+Beat      Bits          Field
+========  ============  ==================================================
+header    15:0          query tag
+header    31:16         entry count, min(``TOPK_DEPTH``, sum of counts)
+header    39:32         lane mask of the query
+header    47:40         lanes that pulsed ``sts_error`` during the query
+entry     63:0          first entry: docID (31:0), score (47:32), zero
+entry     127:64        second entry, same layout
+========  ============  ==================================================
+
+``m_axis_tkeep`` is 0x003F on the header beat, 0xFFFF on a beat with two
+entries and 0x00FF on a last beat with one. Unused bytes are zero. Entries
+past ``TOPK_DEPTH`` are discarded.
+
+5 Scoring arithmetic
+====================
+
+5.1 Formats
+-----------
+
+Every match is scored with BM25 in the fixed-point formats below. Qm.n is
+unsigned with m integer and n fraction bits.
+
+==========================  =======  ======================================
+Quantity                    Format   Source
+==========================  =======  ======================================
+tf                          Q16.0    posting
+length                      Q16.0    feature word
+weight W = IDF x (k1 + 1)   Q8.8     descriptor
+A = k1 (1 - b)              Q4.12    descriptor
+B = k1 b / avgdl            Q0.16    descriptor
+K = A + B x length          Q10.8    length norm, saturated
+s = tf + K                  Q17.8    each term scorer
+recip table entry R         Q0.16    256 entries
+r = tf / s                  Q0.16    saturated at 0xFFFF
+term score W x r            Q8.8     truncated
+static term                 Q8.8     static rank shifted right by S
+score                       Q8.8     sum, saturated at 0xFFFF
+==========================  =======  ======================================
+
+5.2 Computation
+---------------
+
+The length norm forms ``P = B x length`` (32 bits, Q16.16), then
+``K = min(((A << 4) + P) >> 8, 2^18 - 1)``. It is computed once a match and
+shared by the four term scorers.
+
+Each active term scorer forms ``s = (tf << 8) + K`` and finds the position
+e of its leading one, which is at least 8 because tf is at least one when the
+term is active. The table index is the eight bits below the leading one,
+``i = (s >> (e - 8)) & 0xFF``, with s taken as a 25-bit value. The
+table holds ``R[i] = min(floor(2^24 / (256 + i) + 1/2), 0xFFFF)`` for i from
+0 to 255, which is 1/(1 + i/256) in Q0.16 rounded to nearest. Then
+
+* ``r = min((tf x R[i]) >> (e - 8), 0xFFFF)``,
+* ``term = (W x r) >> 16``.
+
+A term of zero tf, which a malformed segment can give, scores zero. An
+inactive term scores zero.
+
+The score is ``min(term0 + term1 + term2 + term3 + (rank >> S), 0xFFFF)``.
+A document with flag bit 0 set is not offered to the top-k list.
+
+5.3 Top-k list
+--------------
+
+The list holds ``TOPK_DEPTH`` entries sorted by score, highest first, and
+by docID, lowest first, among equal scores. It takes one candidate a cycle.
+A candidate that ranks below every entry of a full list is dropped, and an
+entry pushed past the last place is lost. A descriptor clears the list.
+
+6 Lane
+======
+
+6.1 Units
+---------
+
+The lane processes one posting a cycle per decoder through the units below.
+
+=======================  ==================  ===========================================
+Unit                     Module              Function
+=======================  ==================  ===========================================
+link receiver            iqe_link_rx         skid FIFO, decodes link words, writes
+                                             buffers and feature store, latches the
+                                             query, returns credits
+stream buffers (4)       iqe_stream_buffer   128-word FIFO on fakeregfile_128x64, with a
+                                             prefetch register to the decoder
+decoders (4)             iqe_vbyte_decoder   one docID and tf a cycle, head and
+                                             predecoded next docID
+merge tree (3)           iqe_isect_node      two leaves and a root, one-cycle
+                                             compare-and-advance, two-entry skid output
+feature store            iqe_feature_store   four banks of fakeram_256x64,
+                                             bank = docID[1:0], address = docID[9:2]
+length norm              iqe_length_norm     K = A + B x length
+term scorers (4)         iqe_bm25_term       r = tf x recip(tf + K), then W x r
+score sum                iqe_score_sum       sum of terms and shifted static rank
+top-k list               iqe_topk            sorted (score, docID) entries
+result sender            iqe_result_tx       sends the list at query end
+=======================  ==================  ===========================================
+
+The memories are reached through wrappers: ``iqe_sram_2p_128x64`` for each
+stream buffer and ``iqe_sram_1p_256x64`` for each feature bank. Their write
+masks are tied high.
+
+6.2 Decoding and intersection
+-----------------------------
+
+Each decoder reads its stream buffer one word at a time, keeps a window of
+at least two words, and delivers one posting a cycle while the window holds
+a complete posting and its consumer is ready. It presents the head posting
+and the predecoded next docID, so that a merge node can advance in one
+cycle. It decodes the header of the next segment ahead of time, so ranges
+follow each other without a bubble.
+
+The end of a segment is a flag beside the docID, never a docID value. Each
+merge node compares its two heads, emits a match when they are equal and
+advances the smaller input or both. When one input has ended, the other
+drains at one posting a cycle without a match, and when both have ended the
+node passes one end flag on and both inputs move to the next range. An
+inactive input passes the other input straight through. Each node output
+has a two-entry skid buffer, so ready is registered between nodes.
+
+The leaves take terms 0 and 1, and 2 and 3; the root takes the two leaves.
+A match at the root carries the docID and the four tf values.
+
+6.3 Feature store and refill
+----------------------------
+
+Feature latency is counted from the cycle in which a matched docID is
+registered at the root output. The bank address reaches the macros in cycle
+1, the read data is registered beside the banks in cycle 2, and the bank
+multiplexer output is registered at the scorer input in cycle 3. The bound
+is 4 cycles, and an assertion in the lane holds it.
+
+The feature store is refilled while the previous block is still scored.
+Feature word j of the next block is written once every match of the current
+block that is still in the lane, in a stream buffer, the merge tree or the
+feature read pipeline, has an offset above j. Once every segment received
+before the new header has drained from the lane, all remaining words are
+written at once, one a cycle. A read takes its bank ahead of a write in the
+same cycle. The first block after a descriptor is written at once. An
+assertion checks that no write overtakes a pending read.
+
+Feature words that cannot be written yet wait in the link receiver's skid
+FIFO, and ``lnk_ready`` falls. The words behind them wait too, and the
+adapter holds the rest.
+
+6.4 Query end and result
+------------------------
+
+The query-end word is taken after the last segment of the query. Once every
+posting has left the decoders and the scoring pipeline is empty, the result
+sender sends the list (section 4.7). ``sts_busy`` rises when a descriptor is
+taken and falls after the last result word has been sent.
+
+6.5 Errors
+----------
+
+``sts_error`` pulses for one cycle for each of these events: a descriptor
+dropped as busy or with a bad term count, a malformed segment, a feature or
+term word before a descriptor, and a word of kind 7.
+
+7 Top
+=====
+
+7.1 Units
+---------
+
+The top holds the units below.
+
+=========================  ======================  =============================================
+Unit                       Module                  Function
+=========================  ======================  =============================================
+ingress                    iqe_ingress             input register at the west edge, beat checks
+spine stations (4)         iqe_station             one register stage of the ingress bus for
+                                                   each lane column, link registers
+lane adapters (8)          iqe_lane_adapter        beat to link words, per-term credits,
+                                                   descriptor injection, lane clock enable,
+                                                   performance counters
+result merge (7)           iqe_result_merge_node   four column nodes, two pair nodes, one root
+egress                     iqe_egress              result header, two entries a beat
+register bridge            iqe_reg_bridge          four-phase request across ``reg_clk``/``clk``
+registers                  iqe_regs                query, control, status and error registers
+root clock gates (8)       iqe_clock_gate          one ICG at each lane's clock pin
+synchronizers              iqe_sync                two-stage synchronizer wrapper
+lanes (8)                  iqe_lane                the hardened lane
+=========================  ======================  =============================================
+
+The ingress bus runs east along the spine with one station for each lane
+column; station c serves lane c (north) and lane c + 4 (south). Each station
+stage has a two-entry skid buffer, so ready is registered between stations.
+A beat whose adapter is full stalls the bus behind it until the adapter
+drains. The result merge runs west: a column node for lanes c and c + 4 at
+each station, pair nodes for columns 0 and 1 and for columns 2 and 3, and
+the root next to the egress.
+
+7.2 Queries
+-----------
+
+The host writes the descriptor registers and QUERY, then writes START. START
+is accepted if no query is in flight and the lane mask is not zero.
+Otherwise it is refused: ``reg_err`` is set in the answer and ERROR bit 0 is
+set. A query is in flight from an accepted START until the ``m_axis_tlast``
+beat of its result packet has been accepted.
+
+An accepted START latches the lane mask and the query tag, opens every lane
+in the mask and sends the descriptor to each. The source must wait for the
+acknowledge of START before it sends beats for the query. A lane is open
+from the accepted START until its query-end beat, which is forwarded and
+closes it. Beats for a lane that is not open are discarded (section 4.2).
+
+Merge nodes add the counts of their two lists and treat a lane outside the
+mask as an empty list. The egress sends the packet of section 4.8.
+
+7.3 Register port
+-----------------
+
+The register port uses a four-phase handshake of levels. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the
+engine raises ``reg_ack`` with ``reg_err`` and ``reg_rdata`` valid; the host
+lowers ``reg_req``; the engine lowers ``reg_ack``. Every access is one
+32-bit word. The register map is in the interface document.
+
+8 Floorplan and clocking
+========================
+
+8.1 Lane
+--------
+
+The lane's area follows from its cells and macros at 52% starting
+utilization (cells and macros over the core). Its pins lie on the spine
+edge (south edge in R0). The four stream buffers stand at the two
+spine-side corners, two at each, with their pin edges facing inward. The
+decoders sit beside them and the merge tree at the centre. The four feature
+banks stand on the far flanks, two at each, around the scorer, and the
+top-k list lies between the scorer and the result pins. Every macro keeps a
+channel at its pin edge for hold buffers.
+
+The lane routes signals on M1 to M6 and carries its supply pins on M6.
+
+8.2 Top
+-------
+
+The die is a 2:1 rectangle. Lanes 0 to 3 form the north row, west to east,
+placed R0. Lanes 4 to 7 form the south row, placed MX, so that every lane's
+pins face the spine. Channels between lanes are 10 um, within the 12 um
+limit. The spine holds the top logic. Ingress, egress, register port,
+clocks, resets and scan pins sit on the west edge within the spine's height,
+on M4 and M6. The top routes signals on M1 to M7; M8 and M9 carry only the
+supply mesh, which is fed from bump pads on a 50 um grid for each rail.
+
+8.3 Sizes and margins
+---------------------
+
+The lane outline is derived from the first synthesis and recorded with the
+run that measured it. The lane macros take 4 x 8.36 x 33.6 um plus
+4 x 16.72 x 42.0 um, about 3,930 um2. The lane's port budgets leave 40% of
+the period (500 ps) to the top on each side. Hold is repaired to 14 ps in
+the lane and 8 ps at the top, because flat timing reads a lane's hold 4 to
+6 ps worse than the lane alone. The static IR drop budget is 0.75% in the
+lane and 2.25% at the top, since the drops add.
+
+9 Performance
+=============
+
+The lane figure counts the postings that the decoders deliver over the
+cycles in which every active stream buffer of the lane holds data, at
+800 MHz. The engine figure is the sum of the lane figures. Both are
+measured on one-term and on multi-term queries, and the lower is reported,
+so that a decoder at half rate cannot hide behind its neighbours. Each
+decoder also holds an assertion that it delivers a posting in every cycle
+in which its window holds a complete posting and its consumer is ready.
