@@ -78,6 +78,8 @@ postings/s as defined in the engine specification, section 9.
 ERROR bits are set by the events below and cleared by writing 1. A write of
 1 in the same cycle as a new event leaves the bit set.
 
+A malformed beat for a lane that is not open sets bit 2 only.
+
 =====  ==============================================================
 Bit    Event
 =====  ==============================================================

@@ -294,8 +294,10 @@ feature bank ``j[1:0]`` at address ``j[9:2]``.
 
 The postings of a block come in ranges, in docID order. A range holds one
 segment for every active term, empty where the term has no posting there,
-and all the segments of a range have the same range base. A segment is one
-header word and at most 63 payload words.
+and all the segments of a range have the same range base. The k-th segment
+of each active term since the feature header belongs to range k of the
+block, a malformed segment included. A segment is one header word and at
+most 63 payload words.
 
 =======  ===============  ==============================================
 Bits     Field            Range
@@ -312,7 +314,8 @@ Each posting is the docID delta followed by the term frequency tf, both
 variable-byte coded: seven data bits a byte, least significant group first,
 with bit 7 set on every byte but the last. The first delta counts from the
 docID ``block x 1024 + range base`` and may be zero. Later deltas are at
-least one. A delta has at most five bytes and at most 32 bits, and a tf at
+least one; the source never sends a later delta of zero, and the lane does
+not check for one. A delta has at most five bytes and at most 32 bits, and a tf at
 most three bytes and at most 16 bits, so a posting has two to eight bytes.
 Bytes after the last posting of a segment are ignored.
 
@@ -524,7 +527,11 @@ taken and falls after the last result word has been sent.
 
 ``sts_error`` pulses for one cycle for each of these events: a descriptor
 dropped as busy or with a bad term count, a malformed segment, a feature or
-term word before a descriptor, and a word of kind 7.
+term word before a descriptor, and a word of kind 7. A term word that is
+dropped still returns its credit.
+
+The top sends a descriptor only while the lane shows ``sts_busy`` low, and
+a lane bench must do the same.
 
 7 Top
 =====
