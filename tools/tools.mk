@@ -1,0 +1,31 @@
+# =============================================================================
+# tools.mk
+# Which tool runs each step, with its options
+# =============================================================================
+
+THREADS     ?= 8
+
+# Synthesis
+SYNTH        = gatesyn
+SYNTH_RUN    = $(SYNTH) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Place and route
+PNR          = laypnr
+PNR_RUN      = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Simulation
+SIM          = poppy
+
+# Equivalence: the reference is written by the synthesis tool, the job from
+# tools/eqcheck.yaml.in, and the check runs in the real folder of the job
+EQUIV        = eqcheck
+EQUIV_REF    = $(SYNTH) ref
+EQUIV_RUN    = $(EQUIV) --config job.yaml
+EQUIV_JOB    = tools/eqcheck.yaml.in
+
+# Layout pictures: the place-and-route tool draws none
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Versions that go into each stage's input stamp
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
