@@ -1,0 +1,192 @@
+# =============================================================================
+# common.tcl
+# Libraries, design and constraints for every stage
+# =============================================================================
+
+proc flow_setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "flow: $name is not set"
+    }
+    return $default
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level    [flow_setting FLOW_LEVEL]
+set_thread_count [flow_setting NUM_CORES 8]
+
+# -----------------------------------------------------------------------------
+# Physical views
+# -----------------------------------------------------------------------------
+proc read_physical {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt [flow_setting ASAP7_USE_VT LVT] {
+        set tag [string map {LVT L SLVT SL RVT R} $vt]
+        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach row [memory_rows] {
+        read_lef [lindex $row 1]
+    }
+    foreach lef [flow_setting ADDITIONAL_LEFS none] {
+        if {$lef ne "none"} {
+            read_lef $lef
+        }
+    }
+}
+
+# Shapes of the release list, withdrawn ones already removed
+proc memory_rows {} {
+    set rows {}
+    set handle [open [flow_setting FLOW_MEMORIES]]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        lappend rows $line
+    }
+    close $handle
+    return $rows
+}
+
+# -----------------------------------------------------------------------------
+# Timing views of one corner (TIMING_CORNER, SS by default)
+# -----------------------------------------------------------------------------
+# Standard cells first: they set the units (ps, fF), and the memories' views
+# are in ns.
+proc read_timing {} {
+    global platform
+    foreach vt [flow_setting ASAP7_USE_VT LVT] {
+        set pvt [flow_setting TIMING_CORNER SS]
+        foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
+                           AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${pvt}_nldm_220123.lib] {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    foreach row [memory_rows] {
+        read_liberty [lindex $row 2]
+    }
+    foreach lib [flow_setting ADDITIONAL_LIBS none] {
+        if {$lib ne "none"} {
+            read_liberty $lib
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stage database in, constraints and wire values
+# -----------------------------------------------------------------------------
+proc load_stage {} {
+    global platform
+    read_timing
+    read_db [flow_setting FLOW_IN]
+    load_constraints
+}
+
+proc load_constraints {} {
+    global platform
+    read_sdc [flow_setting FLOW_SDC]
+    source $platform/setRC.tcl
+    set_dont_use [flow_setting DONT_USE_CELLS]
+}
+
+proc save_stage {} {
+    set out [flow_setting FLOW_OUT]
+    write_db  $out.odb
+    write_def $out.def
+}
+
+# -----------------------------------------------------------------------------
+# Scan twins
+# -----------------------------------------------------------------------------
+# Every plain flop of the netlist has a scan flop of the same drive and
+# threshold; both give QN, so the data polarity is kept.
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+        return SDFHx${drive}_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFLQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+        return SDFLx${drive}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# -----------------------------------------------------------------------------
+# Netlist edits
+# -----------------------------------------------------------------------------
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Ties and buffers that an edit left without a load, repeated down the cone
+proc remove_unloaded_cells {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(TIE|BUF|INV|HB)} $master]} continue
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                odb::dbInst_destroy $inst
+                set removed 1
+            }
+        }
+    }
+}
+
+# The clock port that reaches a register's clock pin, through gates and buffers
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A synchronizer's first stage, by the name pattern of its register
+proc first_stage_name {name} {
+    set pattern [flow_setting SCAN_SYNC_FIRST none]
+    return [expr {$pattern ne "none" && [string match $pattern $name]}]
+}

@@ -1,0 +1,207 @@
+# =============================================================================
+# floorplan.tcl
+# Die, rows, macros, pins and taps
+# =============================================================================
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_timing
+read_verilog [flow_setting FLOW_NETLIST]
+link_design $level
+load_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# -----------------------------------------------------------------------------
+# Area after the scan swap
+# -----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# -----------------------------------------------------------------------------
+# Die and core
+# -----------------------------------------------------------------------------
+set row_h  0.27
+set site_w 0.054
+set margin [flow_setting CORE_MARGIN]
+
+if {$level eq "iqe_lane"} {
+    # The core holds cells and macros at the starting utilization. Its height
+    # is a whole number of row pairs, so that a mirrored copy keeps its rails
+    # in step.
+    set util        [expr {[flow_setting CORE_UTILIZATION] / 100.0}]
+    set aspect      [flow_setting CORE_ASPECT_RATIO]
+    set core_area   [expr {($cell_area + $macro_area) / $util}]
+    set core_width  [expr {$site_w * ceil(sqrt($core_area / $aspect) / $site_w)}]
+    set core_height [expr {2 * $row_h * ceil($core_area / $core_width / (2 * $row_h))}]
+} else {
+    # Four lanes and three channels set the width, with room for the lanes'
+    # track alignment. The die is twice as wide as high, and the spine takes
+    # the height that the two rows leave.
+    lassign [master_size iqe_lane] lane_w lane_h
+    set channel     [flow_setting LANE_CHANNEL]
+    set core_width  [expr {$site_w * ceil((4 * $lane_w + 3 * $channel + 0.432) / $site_w)}]
+    set die_height  [expr {($core_width + 2 * $margin) / [flow_setting DIE_ASPECT_RATIO]}]
+    set core_height [expr {$row_h * floor(($die_height - 2 * $margin) / $row_h)}]
+    set spine       [expr {$core_height - 2 * $lane_h}]
+}
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site [flow_setting PLACE_SITE] \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2), utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+    $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$level eq "iqe_top"} {
+    puts [format "floorplan: spine %.3f um high between the lane rows" $spine]
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# Soft keep-out along a macro's pin edge, left free for hold buffers
+proc keep_pin_channel {inst} {
+    set box    [$inst getBBox]
+    set halo   [dbu [flow_setting MACRO_ROWS_HALO_X]]
+    set width  [dbu [flow_setting MACRO_PIN_CHANNEL]]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x1 [expr {[$box xMin] - $halo - $width}]
+        set x2 [expr {[$box xMin] - $halo}]
+    } else {
+        set x1 [expr {[$box xMax] + $halo}]
+        set x2 [expr {[$box xMax] + $halo + $width}]
+    }
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 [$box yMin] $x2 [$box yMax]]
+    $blockage setSoft
+}
+
+set core [$block getCoreArea]
+set x0 [microns [$core xMin]]
+set y0 [microns [$core yMin]]
+set x1 [microns [$core xMax]]
+set y1 [microns [$core yMax]]
+
+if {$level eq "iqe_lane"} {
+    set buffers [instances_of fakeregfile_128x64]
+    set banks   [instances_of fakeram_256x64]
+    if {[llength $buffers] != 4 || [llength $banks] != 4} {
+        error "floorplan: expected 4 stream buffers and 4 feature banks, found [llength $buffers] and [llength $banks]"
+    }
+    lassign [master_size fakeregfile_128x64] buffer_w buffer_h
+    lassign [master_size fakeram_256x64]     bank_w bank_h
+    set stack   [flow_setting MACRO_STACK_GAP]
+    set channel [flow_setting MACRO_CHANNEL]
+
+    # Stream buffers, two stacked in each spine-side corner, pins towards the decoders
+    set rows [list $y0 [expr {$y0 + $buffer_h + $stack}]]
+    foreach inst [lrange $buffers 0 1] y $rows {
+        place_macro -macro_name [$inst getName] -location [list $x0 $y] -orientation MY -exact
+    }
+    foreach inst [lrange $buffers 2 3] y $rows {
+        place_macro -macro_name [$inst getName] -location [list [expr {$x1 - $buffer_w}] $y] -orientation R0 -exact
+    }
+
+    # Feature banks, a pair on each far flank, pins towards the scorer
+    set y [expr {$y1 - $bank_h}]
+    foreach inst [lrange $banks 0 1] x [list $x0 [expr {$x0 + $bank_w + $channel}]] {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    }
+    foreach inst [lrange $banks 2 3] x [list [expr {$x1 - $bank_w}] [expr {$x1 - 2 * $bank_w - $channel}]] {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    }
+
+    foreach inst [concat $buffers $banks] {
+        $inst setPlacementStatus FIRM
+        keep_pin_channel $inst
+    }
+}
+
+if {$level eq "iqe_top"} {
+    set lanes [instances_of iqe_lane]
+    if {[llength $lanes] != 8} {
+        error "floorplan: expected 8 lanes, found [llength $lanes]"
+    }
+
+    # Lanes 0 to 3 west to east in the north row, R0, and lanes 4 to 7 in the
+    # south row, MX, so that every lane's pins face the spine. Each lane
+    # starts on a multiple of 0.432 um, where the M5 tracks of lane and top
+    # coincide.
+    set pitch [expr {$lane_w + $channel}]
+    foreach inst $lanes index {0 1 2 3 4 5 6 7} {
+        set column [expr {$index % 4}]
+        set x [expr {0.432 * ceil(($x0 + $column * $pitch) / 0.432)}]
+        if {$index < 4} {
+            place_macro -macro_name [$inst getName] -location [list $x [expr {$y1 - $lane_h}]] -orientation R0 -exact
+        } else {
+            place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation MX -exact
+        }
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Taps and end caps
+# -----------------------------------------------------------------------------
+set tap TAPCELL_ASAP7_75t_[string map {LVT L SLVT SL RVT R} [lindex [flow_setting ASAP7_USE_VT LVT] 0]]
+tapcell -distance [flow_setting TAPCELL_DISTANCE] \
+    -tapcell_master $tap -endcap_master $tap \
+    -halo_width_x [flow_setting MACRO_ROWS_HALO_X] \
+    -halo_width_y [flow_setting MACRO_ROWS_HALO_Y]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+if {$level eq "iqe_lane"} {
+    # Spine edge only, clear of the stream buffers in its corners
+    set clear [expr {$buffer_w + [flow_setting MACRO_ROWS_HALO_X] + [flow_setting MACRO_PIN_CHANNEL]}]
+    set die_w [microns [[$block getDieArea] xMax]]
+    place_pins -hor_layers [flow_setting IO_PLACER_H] -ver_layers [flow_setting IO_PLACER_V] \
+        -exclude left:* -exclude right:* -exclude top:* \
+        -exclude bottom:0-[expr {$x0 + $clear}] \
+        -exclude bottom:[expr {$x1 - $clear}]-$die_w
+}
+
+if {$level eq "iqe_top"} {
+    # West edge within the spine's height, on M4 and M6. The exclusions
+    # count pin centres, so they reach a track past each lane row.
+    set die_h [microns [[$block getDieArea] yMax]]
+    place_pins -hor_layers [flow_setting IO_PLACER_H] -ver_layers [flow_setting IO_PLACER_V] \
+        -exclude top:* -exclude bottom:* -exclude right:* \
+        -exclude left:0-[expr {$y0 + $lane_h + 0.1}] \
+        -exclude left:[expr {$y1 - $lane_h - 0.1}]-$die_h
+}
+
+save_stage

@@ -1,0 +1,76 @@
+# =============================================================================
+# settings.mk
+# Layout settings by stage and level
+# =============================================================================
+# Names follow OpenROAD's flow variables. A setting LEVEL.NAME reaches the
+# stage scripts of LEVEL as the environment variable NAME.
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+iqe_lane.ASAP7_USE_VT          = LVT
+iqe_lane.DONT_USE_CELLS        = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+iqe_top.ASAP7_USE_VT           = LVT
+iqe_top.DONT_USE_CELLS         = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Starting utilization counts cells, with flops at their scan size, and macros
+# over the core. The core is 1.1 times as wide as high so that eight lanes and
+# the spine form a 2:1 die.
+iqe_lane.CORE_UTILIZATION      = 52
+iqe_lane.CORE_ASPECT_RATIO     = 0.91
+iqe_lane.CORE_MARGIN           = 1.08
+iqe_lane.PLACE_SITE            = asap7sc7p5t
+iqe_lane.MACRO_STACK_GAP       = 1.08
+iqe_lane.MACRO_CHANNEL         = 6.48
+iqe_lane.MACRO_PIN_CHANNEL     = 3.0
+iqe_lane.MACRO_ROWS_HALO_X     = 0.54
+iqe_lane.MACRO_ROWS_HALO_Y     = 0.54
+iqe_lane.TAPCELL_DISTANCE      = 25
+iqe_lane.IO_PLACER_H           = M4
+iqe_lane.IO_PLACER_V           = M5
+
+iqe_top.LANE_CHANNEL           = 10
+iqe_top.DIE_ASPECT_RATIO       = 2
+iqe_top.CORE_MARGIN            = 1.08
+iqe_top.PLACE_SITE             = asap7sc7p5t
+iqe_top.MACRO_ROWS_HALO_X      = 0.54
+iqe_top.MACRO_ROWS_HALO_Y      = 0.54
+iqe_top.TAPCELL_DISTANCE       = 25
+iqe_top.IO_PLACER_H            = M4 M6
+iqe_top.IO_PLACER_V            = M5
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+iqe_lane.PDN_PIN_LAYER         = M6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+iqe_lane.PLACE_DENSITY         = 0.62
+iqe_lane.SCAN_CHAINS           = clk:0:8
+iqe_top.PLACE_DENSITY          = 0.60
+iqe_top.SCAN_CHAINS            = clk:64:4 reg_clk:68:1
+iqe_top.SCAN_SYNC_FIRST        = *first_stage*
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# Hold is repaired with room for the 4 to 6 ps that flat timing reads worse
+iqe_lane.HOLD_SLACK_MARGIN     = 14
+iqe_lane.CTS_MAX_SKEW          = 30
+iqe_top.HOLD_SLACK_MARGIN      = 8
+iqe_top.CTS_MAX_SKEW           = 30
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+iqe_lane.MIN_ROUTING_LAYER     = M2
+iqe_lane.MAX_ROUTING_LAYER     = M6
+iqe_lane.MIN_CLK_ROUTING_LAYER = M4
+iqe_top.MIN_ROUTING_LAYER      = M2
+iqe_top.MAX_ROUTING_LAYER      = M7
+iqe_top.MIN_CLK_ROUTING_LAYER  = M4
