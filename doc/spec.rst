@@ -481,7 +481,9 @@ and the predecoded next docID, so that a merge node can advance in one
 cycle. It decodes the header of the next segment ahead of time, so ranges
 follow each other without a bubble.
 
-The end of a segment is a flag beside the docID, never a docID value. Each
+The end of a segment is a flag beside the docID, never a docID value. It
+rides on the segment's last posting, and stands alone only for an empty or
+malformed segment. Each
 merge node compares its two heads, emits a match when they are equal and
 advances the smaller input or both. When one input has ended, the other
 drains at one posting a cycle without a match, and when both have ended the
@@ -526,9 +528,15 @@ taken and falls after the last result word has been sent.
 ----------
 
 ``sts_error`` pulses for one cycle for each of these events: a descriptor
-dropped as busy or with a bad term count, a malformed segment, a feature or
-term word before a descriptor, and a word of kind 7. A term word that is
-dropped still returns its credit.
+dropped as busy, with a bad term count or without ``lnk_last`` on exactly
+its third word, a malformed segment, a term word for an inactive term, a
+feature or term word outside a query, and a word of kind 7. Events in the
+same cycle give one pulse. A term word that is dropped still returns its
+credit. A query-end word outside a query is ignored.
+
+The source must send a segment for every active term in every range, and
+every payload word that a header announces. A lane that misses one waits
+for it, and only a reset recovers it.
 
 The top sends a descriptor only while the lane shows ``sts_busy`` low, and
 a lane bench must do the same.
