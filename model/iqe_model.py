@@ -5,7 +5,7 @@
 
 from dataclasses import dataclass, field
 
-TOPK_DEPTH = 32
+TOPK_DEPTH = 16
 LANES = 8
 TERMS = 4
 BLOCK_SIZE = 1024

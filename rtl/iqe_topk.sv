@@ -4,7 +4,7 @@
 // ============================================================================
 
 module iqe_topk #(
-    parameter int TOPK_DEPTH = 32
+    parameter int TOPK_DEPTH = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,0 +1,42 @@
+# =============================================================================
+# iqe_lane.toml
+# Sign-off configuration of the lane partition
+# =============================================================================
+include = "signoff/iqe_lane.limits.toml"
+design  = "designs/iqe_lane.json"
+
+[files]
+synth = "build/iqe_lane/synth.v"
+def   = "build/iqe_lane/final.def"
+gds   = "build/iqe_lane/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/iqe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iqe_lane.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["mem/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["mem/models/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after placement"
