@@ -65,6 +65,10 @@ Address     Name             Access  Contents
 
 Unused bits of RW registers read zero and ignore writes.
 
+A register answer takes two ``clk`` cycles in the core half. Reading
+CONTROL returns zero without ``reg_err``. FED n counts only while the
+latched term count is 1 to 4.
+
 POSTINGS n adds the posting count of every segment header that adapter n
 sends to its lane. FED n counts the cycles in which every active term of
 lane n has at least one word outstanding, which is a word sent and not yet
@@ -118,7 +122,8 @@ Case                                   Outcome
 =====================================  =========================================
 START while a query is in flight       refused: ``reg_err``, ERROR bit 0; the
                                        running query and its packet are unchanged
-START with lane mask zero              refused as above
+START with lane mask zero or a term    refused as above
+count outside 1 to 4
 START accepted, then beats arrive      taken in order; beats before the START
                                        acknowledge may find the lane closed and
                                        are discarded (ERROR bit 1)

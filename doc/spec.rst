@@ -59,8 +59,10 @@ between them.
 
 Each lane is clocked through one root clock gate (``iqe_clock_gate``) placed
 at its clock pin. The lane adapter opens the gate while its lane is in reset,
-holds link words, expects credits, or shows ``sts_busy``. A word is sent to a
-lane only once the gate has been open for two cycles. The test enable of
+holds link words, expects credits, or shows ``sts_busy``, and keeps it open
+15 cycles after the last of these. A word is sent to a lane only once the
+gate has been open for two cycles. The adapter counts credits, error pulses
+and result words only in cycles in which the gate clocked the lane. The test enable of
 every clock gate is ``scan_en``.
 
 2.2 Modes
@@ -579,10 +581,15 @@ the root next to the egress.
 -----------
 
 The host writes the descriptor registers and QUERY, then writes START. START
-is accepted if no query is in flight and the lane mask is not zero.
-Otherwise it is refused: ``reg_err`` is set in the answer and ERROR bit 0 is
-set. A query is in flight from an accepted START until the ``m_axis_tlast``
-beat of its result packet has been accepted.
+is accepted if no query is in flight, the lane mask is not zero and the term
+count is 1 to 4. Otherwise it is refused: ``reg_err`` is set in the answer
+and ERROR bit 0 is set. A query is in flight from an accepted START until
+the ``m_axis_tlast`` beat of its result packet has been accepted.
+
+The packet can end while lanes still send entries that the egress drops,
+because they lie past ``TOPK_DEPTH``. A START accepted then is held in each
+adapter until its lane shows ``sts_busy`` low, and the adapter's beats wait
+behind the descriptor.
 
 An accepted START latches the lane mask and the query tag, opens every lane
 in the mask and sends the descriptor to each. The source must wait for the
@@ -590,8 +597,13 @@ acknowledge of START before it sends beats for the query. A lane is open
 from the accepted START until its query-end beat, which is forwarded and
 closes it. Beats for a lane that is not open are discarded (section 4.2).
 
-Merge nodes add the counts of their two lists and treat a lane outside the
-mask as an empty list. The egress sends the packet of section 4.8.
+A query-end beat sends exactly one word, whatever its word count, and the
+lane closes when its adapter takes the beat. Merge nodes add the counts of
+their two lists and treat a lane outside the mask as an empty list. The
+egress sends the packet of section 4.8, and ends it at the entry that
+carries ``res_last`` of the merged list even if the counts promised more.
+The header's error field covers lane errors from START until the header
+beat.
 
 7.3 Register port
 -----------------
