@@ -499,11 +499,14 @@ A match at the root carries the docID and the four tf values.
 6.3 Feature store and refill
 ----------------------------
 
-Feature latency is counted from the cycle in which a matched docID is
-registered at the root output. The bank address reaches the macros in cycle
-1, the read data is registered beside the banks in cycle 2, and the bank
-multiplexer output is registered at the scorer input in cycle 3. The bound
-is 4 cycles, and an assertion in the lane holds it.
+Feature latency is counted in clock edges from the cycle in which a matched
+docID is registered at the root output. The bank address is registered
+toward the macros at edge 1, the macros read at edge 2, the read data is
+registered beside the banks at edge 3, and the bank multiplexer output is
+registered at the scorer input at edge 4. The address register is kept
+because the banks stand on the lane's flanks, far from the merge tree. The
+latency is therefore 4 cycles, which meets the bound of 4, and an assertion
+in the lane holds it.
 
 The feature store is refilled while the previous block is still scored.
 Feature word j of the next block is written once every match of the current

@@ -173,7 +173,7 @@ module iqe_egress #(
       m_axis_tdata  <= 128'd0;
     end else if (beat_ready || m_axis_tready) begin
       m_axis_tvalid <= beat_valid;
-      m_axis_tlast  <= beat_last;
+      m_axis_tlast  <= beat_valid & beat_last;
       m_axis_tkeep  <= beat_keep;
       m_axis_tdata  <= beat_data;
     end
