@@ -14,8 +14,14 @@ SYNTH_EFFORT ?= medium
 PNR          = laypnr
 PNR_RUN      = $(PNR) -exit -no_splash -threads $(THREADS)
 
-# Simulation
+# Simulation: the command, its options for netlists (kit cell models without
+# their timing), the option that names the bench's top and the one that dumps
+# every signal to a VCD file
 SIM          = poppy
+SIM_RUN      = $(SIM) sim
+SIM_GATES    = -nospecify
+SIM_TOP      = --top
+SIM_VCD      = -vcd
 
 # Equivalence: the reference is written by the synthesis tool, the job from
 # tools/eqcheck.yaml.in, and the check runs in the real folder of the job
