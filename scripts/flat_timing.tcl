@@ -1,0 +1,129 @@
+# =============================================================================
+# flat_timing.tcl
+# Flat timing of the top with every lane copy
+# =============================================================================
+# Run by sta, once for each mode (FLAT_MODE func or shift). FLAT_TOP_NETLIST
+# and FLAT_LANE_NETLIST are the final netlists; FLAT_TOP_SPEF_SLOW, _FAST and
+# FLAT_LANE_SPEF_SLOW, _FAST their parasitics, each lane copy annotated from
+# the lane's. FLOW_MEMORIES lists the memories' views. Exits 1 on negative
+# slack and on anything that can't be read.
+
+proc stop {text} {
+    puts "FAIL flat timing: $text"
+    exit 1
+}
+
+proc input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+    if {$name ni {FLAT_MODE} && ![file readable $::env($name)]} {
+        stop "$::env($name) can't be read"
+    }
+    return $::env($name)
+}
+
+set mode [input FLAT_MODE]
+if {$mode ni {func shift}} {
+    stop "unknown mode $mode"
+}
+set sdc [file join [file dirname [info script]] .. constraints iqe_top.$mode.sdc]
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Corners and libraries
+# -----------------------------------------------------------------------------
+# The memories have one view, which serves both corners.
+define_corners slow fast
+set memory_libs {}
+set handle [open [input FLOW_MEMORIES]]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    lappend memory_libs [lindex $line 2]
+}
+close $handle
+foreach {corner pvt} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+        foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
+                           AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${pvt}_nldm_220123.lib] {
+            read_liberty -corner $corner $platform/asap7sc7p5t_$group
+        }
+    }
+    foreach lib $memory_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Netlists and parasitics
+# -----------------------------------------------------------------------------
+read_verilog [input FLAT_LANE_NETLIST]
+read_verilog [input FLAT_TOP_NETLIST]
+if {[catch {link_design iqe_top} message]} {
+    stop "iqe_top does not link: $message"
+}
+
+set lanes {}
+foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical] && [string match iqe_lane* [get_property $cell ref_name]]} {
+        lappend lanes $cell
+    }
+}
+if {[llength $lanes] != 8} {
+    stop "[llength $lanes] lane copies in the top, 8 planned"
+}
+
+foreach corner {slow fast} {
+    set suffix [string toupper $corner]
+    if {[catch {read_spef -corner $corner [input FLAT_TOP_SPEF_$suffix]} message]} {
+        stop "top parasitics of the $corner corner: $message"
+    }
+    foreach lane $lanes {
+        set path [get_full_name $lane]
+        if {[catch {read_spef -corner $corner -path $path [input FLAT_LANE_SPEF_$suffix]} message]} {
+            stop "lane parasitics of the $corner corner on $path: $message"
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The port budgets are taken at the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# A driver without parasitics fails the check.
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no parasitic annotation report"
+}
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+set failed 0
+foreach corner {slow fast} {
+    foreach {check kind} {max setup min hold} {
+        set slack [worst_slack -corner $corner -$check]
+        if {![string is double -strict $slack] || $slack > 1e29} {
+            stop "no $kind paths in $mode at the $corner corner"
+        }
+        set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+        if {$slack < 0} { set failed 1 }
+        puts [format "%s %-5s %-5s %-4s WNS %8.1f ps  TNS %10.1f ps" $verdict $mode $kind $corner \
+            $slack [total_negative_slack -corner $corner -$check]]
+        if {$slack < 0} {
+            report_checks -corner $corner -path_delay $check -group_path_count 3 -format full_clock_expanded -digits 1
+        }
+    }
+}
+if {$unannotated > 0} {
+    puts "FAIL flat timing: $unannotated drivers without parasitics"
+    set failed 1
+}
+puts "flat timing $mode: [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed
