@@ -15,6 +15,7 @@ include flow/settings.mk
 
 .PHONY: all mem mem-test FORCE
 .PHONY: $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-pdn $(l)-scan $(l)-place $(l)-cts $(l)-route $(l)-final)
+.PHONY: iqe_lane-eco
 .PHONY: iqe_lane-abstract $(foreach l,$(LEVELS),$(l)-check $(l)-picture)
 
 all: iqe_lane-place iqe_top-place
@@ -67,7 +68,8 @@ mem-test: $(MEMORIES)
 RTL          := $(sort $(wildcard rtl/*.sv rtl/*.v))
 LANE_RTL     ?= $(RTL)
 TOP_RTL      ?= $(RTL)
-LANE_VIEWS   := $(BUILD)/iqe_lane/abstract/iqe_lane.lef $(BUILD)/iqe_lane/abstract/iqe_lane_slow.lib
+LANE_VIEWS   := $(BUILD)/iqe_lane/abstract/iqe_lane.lef $(BUILD)/iqe_lane/abstract/iqe_lane_slow.lib \
+                $(BUILD)/iqe_lane/abstract/iqe_lane_fast.lib
 
 $(BUILD)/iqe_lane/synth.v: $(MEMORIES) FORCE
 	$(call stage,$@,$(LANE_RTL) constraints/iqe_lane.sdc tools/synth.tcl $(MEMORIES),$(SYNTH_EFFORT) $(iqe_lane.ASAP7_USE_VT),\
@@ -98,6 +100,7 @@ endef
 
 TOP_LEFS := $(BUILD)/iqe_lane/abstract/iqe_lane.lef
 TOP_LIBS := $(BUILD)/iqe_lane/abstract/iqe_lane_slow.lib
+TOP_FAST_LIBS := $(BUILD)/iqe_lane/abstract/iqe_lane_fast.lib
 
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/floorplan.odb))
@@ -107,6 +110,7 @@ $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/place.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/cts.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/route.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-final: $(BUILD)/$(l)/final.odb))
+iqe_lane-eco: $(BUILD)/iqe_lane/eco.odb
 
 $(BUILD)/iqe_lane/floorplan.odb: $(BUILD)/iqe_lane/synth.v FORCE
 	$(call layout,iqe_lane,floorplan,floorplan.tcl,$<)
@@ -118,11 +122,13 @@ $(BUILD)/iqe_lane/place.odb: $(BUILD)/iqe_lane/scan.odb FORCE
 	$(call layout,iqe_lane,place,place.tcl,$<,flow/scan_stitch.tcl)
 
 $(BUILD)/iqe_lane/cts.odb: $(BUILD)/iqe_lane/place.odb FORCE
-	$(call layout,iqe_lane,cts,cts.tcl,$<)
+	$(call layout,iqe_lane,cts,cts.tcl,$<,flow/corners.tcl)
 $(BUILD)/iqe_lane/route.odb: $(BUILD)/iqe_lane/cts.odb FORCE
-	$(call layout,iqe_lane,route,route.tcl,$<)
-$(BUILD)/iqe_lane/final.odb: $(BUILD)/iqe_lane/route.odb FORCE
-	$(call layout,iqe_lane,final,finish.tcl,$<)
+	$(call layout,iqe_lane,route,route.tcl,$<,flow/corners.tcl)
+$(BUILD)/iqe_lane/eco.odb: $(BUILD)/iqe_lane/route.odb FORCE
+	$(call layout,iqe_lane,eco,eco.tcl,$<,flow/corners.tcl)
+$(BUILD)/iqe_lane/final.odb: $(BUILD)/iqe_lane/eco.odb FORCE
+	$(call layout,iqe_lane,final,finish.tcl,$<,flow/corners.tcl)
 
 $(BUILD)/iqe_top/floorplan.odb: $(BUILD)/iqe_top/synth.v $(TOP_LEFS) FORCE
 	$(call layout,iqe_top,floorplan,floorplan.tcl,$<,$(TOP_LEFS) $(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
@@ -134,20 +140,21 @@ $(BUILD)/iqe_top/place.odb: $(BUILD)/iqe_top/scan.odb FORCE
 	$(call layout,iqe_top,place,place.tcl,$<,flow/scan_stitch.tcl $(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 
 $(BUILD)/iqe_top/cts.odb: $(BUILD)/iqe_top/place.odb FORCE
-	$(call layout,iqe_top,cts,cts.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,cts,cts.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/route.odb: $(BUILD)/iqe_top/cts.odb FORCE
-	$(call layout,iqe_top,route,route.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,route,route.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/route.odb FORCE
-	$(call layout,iqe_top,final,finish.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,final,finish.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 
 # -----------------------------------------------------------------------------
 # Lane views for the top
 # -----------------------------------------------------------------------------
-# One corner a session, from constraints without driving cells
+# One corner a session, from constraints without driving cells, on the routed
+# and extracted lane
 iqe_lane-abstract: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(BUILD)/iqe_lane/place.odb FORCE
-	$(call stage,$(BUILD)/iqe_lane/abstract/iqe_lane.lef,flow/abstract.tcl $(FLOW_COMMON) $< constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/common.tcl),\
+$(LANE_VIEWS) &: $(BUILD)/iqe_lane/final.odb FORCE
+	$(call stage,$(BUILD)/iqe_lane/abstract/iqe_lane.lef,flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $< $(BUILD)/iqe_lane/final.spef constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/corners.tcl flow/common.tcl),\
 	  for corner in slow fast; do \
 	    env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$< FLOW_OUT=$(BUILD)/iqe_lane/abstract/iqe_lane \
 	        FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner NUM_CORES=$(THREADS) \
@@ -155,25 +162,51 @@ $(LANE_VIEWS) &: $(BUILD)/iqe_lane/place.odb FORCE
 	  done)
 
 # -----------------------------------------------------------------------------
-# Equivalence of the synthesized lane with its RTL
+# GDS
 # -----------------------------------------------------------------------------
-LANE_EQUIV := $(BUILD)/iqe_lane/equiv
-CELL_LIBS   = $(foreach g,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz \
-                OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(g))
-MEMORY_LIBS = $(shell grep -v '^\#' $(MEMORIES) 2>/dev/null | awk '{print $$3}')
-comma := ,
+# KLayout streams the final DEF and merges the kit's cell layouts. The
+# memories ship no layout, so they stay empty cells. The technology file
+# finds its LEFs relative to the DEF's folder.
+KLAYOUT_TECH   = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+vt_tag         = $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(1))))
+layout_vts     = $(sort $(call vt_tag,$($(1).ASAP7_USE_VT)))
+CELL_LEFS      = $(foreach t,$(call layout_vts,$(1)),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+CELL_GDS       = $(foreach t,$(call layout_vts,$(1)),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+MEMORY_LEFS    = $(shell grep -v '^\#' $(MEMORIES) 2>/dev/null | awk '{print $$2}')
 
-.PHONY: iqe_lane-equiv
-iqe_lane-equiv: $(BUILD)/iqe_lane/synth.v
-	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/ref $(LANE_EQUIV)/net
-	cp $< $(LANE_EQUIV)/net/net.v
-	cp -r $(BUILD)/iqe_lane/hints $(LANE_EQUIV)/hints
-	$(EQUIV_REF) --top iqe_lane $(addprefix --lib ,$(MEMORY_LIBS)) -o $(LANE_EQUIV)/ref/ref.v \
-	    --findings $(LANE_EQUIV)/ref/findings.txt $(LANE_RTL) > $(LANE_EQUIV)/ref.log 2>&1
-	sed -e "s|@TOP@|iqe_lane|g" -e "s|@CLOCKS@|'clk'|" \
-	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(CELL_LIBS) $(MEMORY_LIBS),'$(l)'))|" \
-	    $(EQUIV_JOB) > $(LANE_EQUIV)/job.yaml
-	cd $$(realpath $(LANE_EQUIV)) && $(EQUIV_RUN)
+.PHONY: iqe_lane-gds
+iqe_lane-gds: $(BUILD)/iqe_lane/final.gds
+
+$(BUILD)/iqe_lane/final.gds: $(BUILD)/iqe_lane/final.odb FORCE
+	$(call stage,$@,$(BUILD)/iqe_lane/final.def $(MEMORIES),$(call CELL_GDS,iqe_lane),\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	      --output $(BUILD)/iqe_lane/klayout.lyt --reference-dir $(BUILD)/iqe_lane \
+	      --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(call CELL_LEFS,iqe_lane) $(MEMORY_LEFS) && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=iqe_lane -rd in_def=$(BUILD)/iqe_lane/final.def \
+	      -rd in_files='$(call CELL_GDS,iqe_lane)' -rd seal_file= -rd layer_map= \
+	      -rd out_file=$@ -rd tech_file=$(BUILD)/iqe_lane/klayout.lyt \
+	      -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/iqe_lane/logs/gds.log 2>&1)
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the lane
+# -----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/iqe_lane/handoff
+
+.PHONY: iqe_lane-handoff
+iqe_lane-handoff: $(BUILD)/iqe_lane/final.gds $(LANE_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/iqe_lane/final.gds $(HANDOFF)/iqe_lane.gds
+	cp $(BUILD)/iqe_lane/final.def $(HANDOFF)/iqe_lane.def
+	cp $(BUILD)/iqe_lane/final.v $(HANDOFF)/iqe_lane.v
+	cp $(BUILD)/iqe_lane/final.spef $(HANDOFF)/iqe_lane.spef
+	cp $(BUILD)/iqe_lane/final.sdc $(HANDOFF)/iqe_lane.sdc
+	cp $(LANE_VIEWS) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# -----------------------------------------------------------------------------
+# Equivalence of the lane's netlists with its RTL: tools/equiv.mk
+# -----------------------------------------------------------------------------
+include tools/equiv.mk
 
 # -----------------------------------------------------------------------------
 # Checks and pictures
@@ -193,16 +226,159 @@ iqe_top-check: $(BUILD)/iqe_top/place.odb
 	$(call check,iqe_top,floorplan,$(BUILD)/iqe_top/scan.odb)
 	$(call check,iqe_top,placed,$<)
 
-# $(call picture,LEVEL,EXTRA LEFS)
+# $(call picture,LEVEL,EXTRA LEFS,STAGE)
 define picture
-	env FLOW_DEF=$(BUILD)/$(1)/place.def FLOW_MEMORIES=$(MEMORIES) FLOW_IMAGE=$(BUILD)/$(1)/reports/place.png \
+	env FLOW_DEF=$(BUILD)/$(1)/$(or $(3),place).def FLOW_MEMORIES=$(MEMORIES) \
+	    FLOW_IMAGE=$(BUILD)/$(1)/reports/$(or $(3),place).png FLOW_VT_LEFS='$(filter-out %_L_1x_220121a.lef,$(call CELL_LEFS,$(1)))' \
 	    ADDITIONAL_LEFS='$(2)' $(PICTURE_RUN) scripts/picture.tcl
 endef
 
 iqe_lane-picture: $(BUILD)/iqe_lane/place.odb
 	$(call picture,iqe_lane)
 
+.PHONY: iqe_lane-picture-final
+iqe_lane-picture-final: $(BUILD)/iqe_lane/final.odb
+	$(call picture,iqe_lane,,final)
+
 iqe_top-picture: $(BUILD)/iqe_top/place.odb
 	$(call picture,iqe_top,$(TOP_LEFS))
 
 FORCE:
+
+include ci.mk
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# The sign-off command checks each level. The scripts below cover the targets
+# that it does not measure, on the flow's final netlists and parasitics.
+
+.PHONY: signoff signoff-scripts check-scripts-fail
+.PHONY: check-flat-timing check-scan check-xstate check-slvt check-floorplan
+.PHONY: check-idle-power check-feature-latency check-ir-drop check-withdrawn
+
+CHECKS       := $(BUILD)/checks
+LANE_FINAL   := $(BUILD)/iqe_lane/final
+TOP_FINAL    := $(BUILD)/iqe_top/final
+MACRO_MODELS := mem/models/fakeram_256x64.v mem/models/fakeregfile_128x64.v
+KIT_SEQ      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_ENV     = SIM_RUN='$(SIM_RUN)' SIM_GATES='$(SIM_GATES)' SIM_TOP='$(SIM_TOP)' FLOW_MEMORIES=$(MEMORIES)
+SIGNOFF_CHECKS := check-flat-timing check-scan check-xstate check-slvt check-floorplan \
+                  check-idle-power check-feature-latency check-ir-drop check-withdrawn
+
+# The top's final stage is built on the lane's views, so one target rebuilds both
+signoff: iqe_lane-final iqe_top-final
+	@failed=""; \
+	signoff run signoff/iqe_lane.toml || failed="$$failed iqe_lane"; \
+	signoff run signoff/iqe_top.toml || failed="$$failed iqe_top"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Every script runs, and the target fails if any of them did
+signoff-scripts:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+# -----------------------------------------------------------------------------
+# Flat timing, both modes at both corners
+# -----------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+check-flat-timing: $(MEMORIES)
+	@mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$$mode \
+	        FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_LANE_NETLIST=$(LANE_FINAL).v \
+	        FLAT_TOP_SPEF_SLOW=$(TOP_FINAL).spef FLAT_TOP_SPEF_FAST=$(TOP_FINAL).spef \
+	        FLAT_LANE_SPEF_SLOW=$(LANE_FINAL).spef FLAT_LANE_SPEF_FAST=$(LANE_FINAL).spef \
+	        sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS)/flat_timing_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+check-scan:
+	env $(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/scan_lane iqe_lane 8 \
+	    $(LANE_FINAL).v -- $(MACRO_MODELS)
+	env $(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/scan_top iqe_top 69 \
+	    $(TOP_FINAL).v $(LANE_FINAL).v -- $(MACRO_MODELS)
+
+# -----------------------------------------------------------------------------
+# Control outputs known after reset, in four states
+# -----------------------------------------------------------------------------
+LANE_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/iqe_lane.json'))['files']))")
+
+check-xstate:
+	@mkdir -p $(CHECKS)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	    '  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));' 'endmodule' \
+	    > $(CHECKS)/icg_lvt.v
+	env $(CHECK_ENV) scripts/bench_check.sh $(CHECKS)/xstate_lane.log iqe_lane_xcheck_tb \
+	    $(LANE_SOURCES) $(MACRO_MODELS) tb/iqe_lane_xcheck_tb.sv
+	env $(CHECK_ENV) scripts/bench_check.sh $(CHECKS)/xstate_top.log iqe_top_xcheck_tb \
+	    $(RTL) $(MACRO_MODELS) $(KIT_SEQ) $(CHECKS)/icg_lvt.v tb/iqe_top_xcheck_tb.sv
+
+# -----------------------------------------------------------------------------
+# SLVT share, starting utilization and channels
+# -----------------------------------------------------------------------------
+check-slvt:
+	python3 scripts/slvt_share.py $(LANE_FINAL).v $(TOP_FINAL).v
+
+check-floorplan: $(MEMORIES)
+	@mkdir -p $(CHECKS)
+	env FLOW_MEMORIES=$(MEMORIES) FIGURE_LEVEL=iqe_lane FIGURE_DEF=$(BUILD)/iqe_lane/scan.def \
+	    $(PNR_RUN) scripts/floorplan_figures.tcl > $(CHECKS)/floorplan_lane.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/floorplan_lane.log; exit $$status
+	env FLOW_MEMORIES=$(MEMORIES) FIGURE_LEVEL=iqe_top FIGURE_DEF=$(TOP_FINAL).def ADDITIONAL_LEFS='$(TOP_LEFS)' \
+	    $(PNR_RUN) scripts/floorplan_figures.tcl > $(CHECKS)/floorplan_top.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|iqe_top)' $(CHECKS)/floorplan_top.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Idle power against the workload
+# -----------------------------------------------------------------------------
+# The workload run of the top testbench and an idle run of the top, both on
+# the final netlists, with every signal dumped for the power analysis.
+POWER        := $(CHECKS)/power
+POWER_MODELS  = $(shell python3 scripts/kit_cells.py $(POWER) $(TOP_FINAL).v $(LANE_FINAL).v)
+POWER_ENV     = POWER_TOP_NETLIST=$(TOP_FINAL).v POWER_LANE_NETLIST=$(LANE_FINAL).v \
+                POWER_TOP_SPEF=$(TOP_FINAL).spef POWER_LANE_SPEF=$(LANE_FINAL).spef \
+                POWER_FULL_SCOPE=iqe_top_tb/dut POWER_IDLE_SCOPE=iqe_power_idle_tb/dut FLOW_MEMORIES=$(MEMORIES)
+
+check-idle-power: $(MEMORIES)
+	@mkdir -p $(POWER)
+	env $(CHECK_ENV) SIM_OPTIONS='$(SIM_GATES) $(SIM_VCD) $(POWER)/workload.vcd' \
+	    scripts/bench_check.sh $(POWER)/workload.log iqe_top_tb \
+	    $(POWER_MODELS) $(LANE_FINAL).v $(TOP_FINAL).v $(MACRO_MODELS) tb/iqe_top_tb.sv +test=workload +period_ns=1.25
+	env $(CHECK_ENV) SIM_OPTIONS='$(SIM_GATES) $(SIM_VCD) $(POWER)/idle.vcd' \
+	    scripts/bench_check.sh $(POWER)/idle.log iqe_power_idle_tb \
+	    $(POWER_MODELS) $(LANE_FINAL).v $(TOP_FINAL).v $(MACRO_MODELS) tb/iqe_power_idle_tb.sv
+	env $(POWER_ENV) POWER_FULL_VCD=$(POWER)/workload.vcd POWER_IDLE_VCD=$(POWER)/idle.vcd \
+	    $(PNR_RUN) scripts/idle_power.tcl > $(POWER)/power.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|full load)' $(POWER)/power.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Feature latency, IR drop of both levels, withdrawn memories
+# -----------------------------------------------------------------------------
+check-feature-latency:
+	env $(CHECK_ENV) scripts/bench_check.sh $(CHECKS)/feature_latency.log iqe_feature_latency_tb \
+	    rtl/iqe_feature_store.sv rtl/iqe_sram_1p_256x64.sv mem/models/fakeram_256x64.v tb/iqe_feature_latency_tb.sv
+
+check-ir-drop:
+	python3 scripts/ir_drop_sum.py $(BUILD)/signoff/iqe_lane/report.json $(BUILD)/signoff/iqe_top/report.json
+
+check-withdrawn:
+	tclsh mem/check_netlist.tcl $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v $(BUILD)/$(l)/final.v) \
+	    $(wildcard $(BUILD)/signoff/*/layout/final.v)
+
+# -----------------------------------------------------------------------------
+# Each script fails on a bad input
+# -----------------------------------------------------------------------------
+check-scripts-fail: $(MEMORIES)
+	env $(CHECK_ENV) PNR_RUN='$(PNR_RUN)' SIM_VCD='$(SIM_VCD)' CHECKS=$(CHECKS) \
+	    LANE_FINAL=$(LANE_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_LEFS='$(TOP_LEFS)' \
+	    scripts/check_scripts_fail.sh

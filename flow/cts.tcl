@@ -1,26 +1,127 @@
 # =============================================================================
 # cts.tcl
-# Clock tree, port budgets and timing repair
+# Clock tree, port budgets and repair at both corners
 # =============================================================================
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-load_stage
-set reports [flow_setting FLOW_REPORTS]
+load_corners 0
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, balanced apart from the
+# registers. The memories' clock pins are taken off the net here and hung on
+# the register tree once it is built, so that they see the registers' latency.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        if {[[lindex [$net getBTerms] 0] getName] ni $clock_ports} continue
+        lappend macro_clocks $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] memory clock pins taken off the tree"
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Clock wires on M5, whose resistance is well below the platform's estimate
-set_wire_rc -clock -layer M5
+set vt [string map {LVT L SLVT SL RVT R} [lindex [flow_setting ASAP7_USE_VT LVT] 0]]
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_$vt \
+    -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
+    -max_skew [flow_setting CTS_MAX_SKEW] \
+    -max_slew [flow_setting CTS_MAX_SLEW] \
+    -sink_clustering_enable
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -max_skew [flow_setting CTS_MAX_SKEW 30]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# -----------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# -----------------------------------------------------------------------------
+# Each memory clock pin gets a buffer of its own beside it, fed from the net
+# above the leaf buffer of the nearest register whose clock passes no gate. A
+# gated leaf would stop the memory with the registers, and a leaf net of its
+# own would clock the memory a buffer later than them.
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+set leaves {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {![ungated $net] || [net_driver $net] eq ""} continue
+    lappend leaves [list {*}[pin_xy $iterm] $net]
+}
+
+set memory_pins {}
+foreach iterm $macro_clocks {
+    dict lappend memory_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {inst iterms} $memory_pins {
+    lassign [pin_xy [lindex $iterms 0]] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set feed [[[net_driver $best] getInst] findITerm A]
+    foreach iterm $iterms {
+        $iterm connect [$feed getNet]
+        lassign [pin_xy $iterm] x y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [sta::db_to_sta_pin $iterm] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_memory_$index -net_name clknet_memory_$index
+        incr index
+    }
+    puts [format "cts: %s clocked from %s, %.1f um from the leaf" [$inst getName] \
+        [[$feed getNet] getName] [microns $best_distance]]
+}
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Port budgets against the built tree
 # -----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
@@ -28,13 +129,16 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
 repair_timing -setup
+
+# Delay cells for hold, most of all on scan hops and memory inputs
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
-report_worst_slack -max -digits 1  > $reports/cts_slack.txt
-report_worst_slack -min -digits 1 >> $reports/cts_slack.txt
-report_clock_skew -digits 1 > $reports/cts_skew.txt
-
+stage_summary cts
 save_stage

@@ -125,8 +125,14 @@ if {$level eq "iqe_lane"} {
     set stack   [flow_setting MACRO_STACK_GAP]
     set channel [flow_setting MACRO_CHANNEL]
 
+    # The memories' M4 pins lie 0.012 um above multiples of the M4 track
+    # pitch (0.048 um) from their origin, as do the tracks from the die's, so
+    # each memory's y is a multiple of that pitch or the router finds no way in.
+    set pitch 0.048
+
     # Stream buffers, two stacked in each spine-side corner, pins towards the decoders
-    set rows [list $y0 [expr {$y0 + $buffer_h + $stack}]]
+    set low  [expr {$pitch * ceil($y0 / $pitch - 1e-6)}]
+    set rows [list $low [expr {$pitch * ceil(($low + $buffer_h + $stack) / $pitch - 1e-6)}]]
     foreach inst [lrange $buffers 0 1] y $rows {
         place_macro -macro_name [$inst getName] -location [list $x0 $y] -orientation MY -exact
     }
@@ -135,7 +141,7 @@ if {$level eq "iqe_lane"} {
     }
 
     # Feature banks, a pair on each far flank, pins towards the scorer
-    set y [expr {$y1 - $bank_h}]
+    set y [expr {$pitch * floor(($y1 - $bank_h) / $pitch + 1e-6)}]
     foreach inst [lrange $banks 0 1] x [list $x0 [expr {$x0 + $bank_w + $channel}]] {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     }

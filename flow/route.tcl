@@ -1,35 +1,58 @@
 # =============================================================================
 # route.tcl
-# Global and detailed routing
+# Global route, repair on its wires and detailed route
 # =============================================================================
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-load_stage
+load_corners 1
 set reports [flow_setting FLOW_REPORTS]
-set_propagated_clock [all_clocks]
+set out     [flow_setting FLOW_OUT]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
-set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER] \
-    -clock [flow_setting MIN_CLK_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
-set_global_routing_layer_adjustment [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER] 0.25
+set bottom [flow_setting MIN_ROUTING_LAYER]
+set top    [flow_setting MAX_ROUTING_LAYER]
+set_routing_layers -signal $bottom-$top -clock [flow_setting MIN_CLK_ROUTING_LAYER]-$top
+set_global_routing_layer_adjustment $bottom-$top [flow_setting ROUTING_LAYER_ADJUSTMENT]
 
 # -----------------------------------------------------------------------------
 # Global route and repair
 # -----------------------------------------------------------------------------
-global_route -congestion_report_file $reports/congestion.rpt
+# The router stops on overflow, so no congested route reaches detailed routing
+global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
 detailed_placement
+check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
+estimate_parasitics -global_routing
+
+stage_summary global_route
+write_db  ${out}_global.odb
+write_def ${out}_global.def
+
+# Timing that misses by more than the floor is mended before detailed routing
+lassign [corner_slack slow max] setup_wns setup_tns
+lassign [corner_slack fast min] hold_wns hold_tns
+puts [format "route: at global route setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    $setup_wns $setup_tns $hold_wns]
+set floor [flow_setting ROUTE_SLACK_FLOOR]
+if {$setup_wns < $floor || $hold_wns < $floor} {
+    error "route: slack at global route is below $floor ps"
+}
 
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-detailed_route -output_drc $reports/route_drc.rpt
-report_worst_slack -max -digits 1 > $reports/route_slack.txt
-
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
 save_stage
+
+extract_corners $out.spef
+stage_summary route

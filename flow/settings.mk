@@ -59,11 +59,19 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-# Hold is repaired with room for the 4 to 6 ps that flat timing reads worse
+# Hold is repaired with room for the 4 to 6 ps that flat timing reads worse.
+# Clock slew is held at the slow corner, where it is largest.
 iqe_lane.HOLD_SLACK_MARGIN     = 14
 iqe_lane.CTS_MAX_SKEW          = 30
+iqe_lane.CTS_MAX_SLEW          = 60
 iqe_top.HOLD_SLACK_MARGIN      = 8
 iqe_top.CTS_MAX_SKEW           = 30
+iqe_top.CTS_MAX_SLEW           = 60
+
+# -----------------------------------------------------------------------------
+# Repair on the routed lane
+# -----------------------------------------------------------------------------
+iqe_lane.ECO_SETUP_MARGIN      = 0
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -71,6 +79,10 @@ iqe_top.CTS_MAX_SKEW           = 30
 iqe_lane.MIN_ROUTING_LAYER     = M2
 iqe_lane.MAX_ROUTING_LAYER     = M6
 iqe_lane.MIN_CLK_ROUTING_LAYER = M4
+iqe_lane.ROUTING_LAYER_ADJUSTMENT = 0.25
+iqe_lane.ROUTE_SLACK_FLOOR     = -25
 iqe_top.MIN_ROUTING_LAYER      = M2
 iqe_top.MAX_ROUTING_LAYER      = M7
 iqe_top.MIN_CLK_ROUTING_LAYER  = M4
+iqe_top.ROUTING_LAYER_ADJUSTMENT = 0.25
+iqe_top.ROUTE_SLACK_FLOOR      = -25

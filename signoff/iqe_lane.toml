@@ -22,6 +22,20 @@ name = "shift"
 sdc  = ["constraints/iqe_lane.shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+# The top keeps 40% of the period on each side of every lane port, counted
+# from the lane's mean clock arrival. The top's station and merge drive the
+# lane pins through buffers of this size.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4
+against    = "mean"
+
+# -----------------------------------------------------------------------------
 # Memories
 # -----------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,5 @@
+run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_um2,commit,note
+001,2026-12-21,iqe_lane,synthesis,,,,,,,7d19e7e,first synthesis at TOPK_DEPTH 32: 33126 cells of which top-k 6974
+002,2026-12-21,iqe_lane,placement,45.8,0,7.0,,,5862,5f8d37c,first placement at TOPK_DEPTH 32: 36452 cells placed; ideal clocks
+003,2026-12-21,iqe_top,placement,148.2,0,35.7,,,5414,5f8d37c,first placement of the top on the placed lane abstract; ideal clocks
+004,2026-12-21,iqe_lane,GDS and sign-off,91.9,0,14.3,0,0,5508,4e81dde,TOPK_DEPTH 16: 36550 cells placed; LVT only; memories' y put on the M4 track grid; own clock buffer per memory clock pin; hold ECO after routing; sign-off fails only mutants (83.3%)

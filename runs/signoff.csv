@@ -1,0 +1,14 @@
+name,figure,value
+iqe_lane,bench_lane_mpostings_per_s,801
+iqe_lane,cell_area_um2,5508.44
+iqe_lane,core_area_um2,17373
+iqe_lane,die_area_um2,17947.7
+iqe_lane,excepted_endpoints,0
+iqe_lane,exceptions,2
+iqe_lane,hold_slack_ns,0.014255
+iqe_lane,period_ns,1.25
+iqe_lane,power_mw,54.4347
+iqe_lane,setup_slack_ns,0.09194
+iqe_lane,synth_cells,30343
+iqe_lane,timed_endpoints,32492
+iqe_lane,wire_length_um,170454
