@@ -42,7 +42,10 @@ The following table holds the findings of the first review.
      - Every link receiver and every result input of a merge node holds a
        skid FIFO as deep as the ready round trip, and ready is an advance
        permission (specification, section 3.3).
-     - TBD
+     - Lane runs ``feature`` (feature headers mid-block, words after
+       ``lnk_ready`` falls) and ``random`` seeds 1 to 3 (random
+       ``res_ready``), each with a scoreboard that takes every word
+       exactly once.
    * - R2
      - At a range end both heads hold 0xFFFFFFFF, the node emits on
        equality, and the top-k list takes document 1023's features. A
@@ -50,7 +53,9 @@ The following table holds the findings of the first review.
      - high
      - The segment end is a flag beside the docID. Two ended inputs pass one
        end flag without a match. No docID is reserved.
-     - TBD
+     - Lane run ``directed`` (one to four terms over 10 to 12 ranges, fewer
+       matches than the list holds, postings at offsets 0 and 1023)
+       and ``workload`` (lane figure 801, run 004).
    * - R3
      - A lane with no match has no entry to carry ``res_last``, so its
        column node waits forever. A lane left out of the next query drains
@@ -59,7 +64,9 @@ The following table holds the findings of the first review.
      - START latches the lane mask. Each list starts with a count word that
        carries ``res_last`` when empty. Nodes add counts and treat a
        masked-out lane as empty. A descriptor clears the top-k list.
-     - TBD
+     - Top run ``directed``: a lane without a match, a short lane, masks 0x01
+       and 0x81 after a full query, and a query without a match
+       anywhere.
    * - R4
      - Lane 0's next feature block waits about 1,000 cycles for its current
        block to end, and the ingress stalls for every lane; the engine falls
@@ -67,14 +74,17 @@ The following table holds the findings of the first review.
      - high
      - The feature store is refilled behind the current block, with reads
        ahead of writes. The source interleaves lanes.
-     - TBD
+     - Top run ``workload`` with staggered block boundaries (engine figure
+       6,467); the lane's assertion that no feature write overtakes a
+       pending read, in every run.
    * - R5
      - A 127-word segment fills the 128-word buffer, so the next range
        arrives only after the current one drains, about 8 cycles a range.
      - medium
      - Segments are at most 63 payload words, and the decoder predecodes the
        next header.
-     - TBD
+     - Lane run ``workload`` over more than eight ranges a block (lane figure
+       801); the decoder's full-rate assertion, in every run.
    * - R6
      - With toggles, a core reset after an odd number of accesses replays
        the last START, and a write answered with ``reg_err`` is performed
@@ -83,14 +93,18 @@ The following table holds the findings of the first review.
      - Four-phase handshake of levels. Both resets reach both domains and
        clear both halves. While the core is in reset the register side
        answers ``reg_err`` with zero data.
-     - TBD
+     - Top runs ``core_reset`` and ``reg_reset``: each reset alone in mid-
+       traffic, requests from three cycles before to three after each
+       edge after odd and even access counts, and an access in the
+       first cycle after each reset.
    * - R7
      - With W = 8 and tf = 1,000 in Q8.8, W x tf saturates and the term
        scores 0.26 instead of 7.99.
      - high
      - r = tf x recip(tf + K) in Q0.16, then W x r, with the table indexed
        by the normalized tf + K (specification, section 5).
-     - TBD
+     - Lane run ``directed`` (tf 1, 128, 1,000 and 65,535 at the smallest and
+       largest length); ``model/test_model.py``.
    * - R8
      - A two-term descriptor replaces a running four-term query. The words
        in the term 2 and 3 buffers are never decoded, no credit returns, and
@@ -98,28 +112,34 @@ The following table holds the findings of the first review.
      - high
      - START is refused while a query is in flight. A lane drops a
        descriptor that arrives while busy and pulses ``sts_error``.
-     - TBD
+     - Top run ``review`` (START mid-query refused, result unchanged, ingress
+       still flowing); lane run ``errors`` (descriptor while busy).
    * - R9
      - Macros draw 160 mW on 0.15 mm2, and with one feed point per bump the
        top reads 2.7 to 3.1% of drop, all of the 3%.
      - high
      - Budget split 0.75% lane and 2.25% top. Each bump pad on a 50 um grid
        is modelled as feed points along the M9 straps under it.
-     - TBD
+     - Sign-off ``ir`` of the lane: 0.51% against 0.75% (run 004). The top's
+       run is listed in the README.
    * - R10
      - A lane closed at exactly 8 ps of hold reads 4 to 6 ps worse in flat
        timing, and views written with ``set_driving_cell`` hide up to 23 ps.
      - medium
      - The lane repairs hold to 14 ps. Lane views are written one corner a
        session from an SDC without ``set_driving_cell``.
-     - TBD
+     - The lane's flow repairs hold to 14 ps (run 004: +14.3 ps at FF in
+       sign-off); ``scripts/flat_timing.tcl`` across all eight copies
+       at FF in both modes.
    * - R11
      - With ``scan_en`` held at 1 in the flow, an ICG passes no edge, so
        chain hops behind every gate go unrepaired.
      - medium
      - The flow times one SDC with ``scan_en`` free. Only sign-off's modes
        set it by case analysis.
-     - TBD
+     - The flow's constraints leave ``scan_en`` free; the lane's sign-off
+       hold in ``shift`` at FF passes (run 004), and the placement
+       report times a chain hop through an SI pin.
 
 3 Second review
 ===============
@@ -144,7 +164,9 @@ The following table holds the findings of the second review.
      - START is refused from an accepted START until the ``m_axis_tlast``
        beat of its packet is accepted. The query tag is latched with the
        mask.
-     - TBD
+     - Top runs ``review`` and ``random``: a second START for other lanes
+       while the first packet is held by ``m_axis_tready`` is refused
+       until its ``m_axis_tlast`` beat.
    * - C2
      - Nothing ends a block. A source that sends a range, the next feature
        block and then the block's last range deadlocks the ingress, and a
@@ -154,7 +176,10 @@ The following table holds the findings of the second review.
      - A feature header follows every segment of the previous block and
        ends it. Once the earlier segments drain, the rest of the block is
        written. A later segment of the old block is malformed.
-     - TBD
+     - Lane run ``directed`` (each feature header right after the last
+       segment of the previous block, refill behind the current block)
+       and ``errors`` (a segment of the old block after a new header
+       is malformed).
    * - C3
      - Beats for a lane without an open query fill its buffer and adapter,
        START is then refused, and the ingress stalls until reset.
@@ -162,7 +187,8 @@ The following table holds the findings of the second review.
      - A lane is open from an accepted START to its query-end beat. Beats
        for a closed lane are discarded and flagged. The source waits for the
        START acknowledge.
-     - TBD
+     - Top run ``review``: beats before START and after a lane's query end
+       are discarded with ERROR bit 1, and the next START is accepted.
    * - C4
      - A core reset shorter than a ``reg_clk`` period is missed by the
        register half, whose request is then executed after the reset. A
@@ -171,7 +197,10 @@ The following table holds the findings of the second review.
      - Each reset is held until the other half acknowledges it, the core
        half at least 16 more cycles, and the core half leaves reset only
        with the request level seen low.
-     - TBD
+     - Top run ``short_pulse``: ``rst_n`` low for four ``clk`` cycles between
+       two ``reg_clk`` edges and ``reg_rst_n`` low for one period,
+       during a QUERY write and during START; no write is done twice
+       or late and no START is replayed.
    * - C5
      - The throughput figures add the four decoders, so a lane at half rate
        passes on four-term queries.
@@ -179,4 +208,6 @@ The following table holds the findings of the second review.
      - The figures are measured on one-term and multi-term queries and the
        lower is reported. Each decoder asserts one posting a cycle while it
        has a complete posting and its consumer is ready.
-     - TBD
+     - Lane and top runs ``workload`` print the lower of the one-term and
+       multi-term figures (lane 801 one-term against 1,910 multi-
+       term); the decoder's full-rate assertion.
