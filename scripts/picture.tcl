@@ -27,4 +27,8 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 read_def $::env(FLOW_DEF)
 
 file mkdir [file dirname $::env(FLOW_IMAGE)]
-save_image -resolution 0.1 $::env(FLOW_IMAGE)
+set resolution 0.1
+if {[info exists ::env(FLOW_IMAGE_RESOLUTION)]} {
+    set resolution $::env(FLOW_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(FLOW_IMAGE)
