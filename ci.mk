@@ -2,6 +2,8 @@
 # ci.mk
 # Checks run on every change: make test
 # =============================================================================
+PYTHON ?= python3
+
 # Each step stops the run on its first failure. The sign-off command runs
 # with --only or --early, so its best verdict here is SIGNOFF PARTIAL.
 
@@ -14,7 +16,7 @@ test: test-model test-signoff-function test-lane-flow test-lane-equiv test-early
 # Reference model
 # -----------------------------------------------------------------------------
 test-model:
-	python3 -m pytest -q model/test_model.py
+	$(PYTHON) -m pytest -q model/test_model.py
 
 # -----------------------------------------------------------------------------
 # Specification, benches and mutants at both levels

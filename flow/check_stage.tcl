@@ -12,8 +12,9 @@ set failures {}
 # Constraints that match nothing
 # -----------------------------------------------------------------------------
 # The SDC is read under capture, so that every warning of an empty match is
-# seen here rather than only in the log.
-tee -variable sdc_messages -quiet {read_sdc [flow_setting FLOW_SDC]}
+# seen here rather than only in the log. The capture takes a command as a
+# list, without substitution, so the file name is put in beforehand.
+tee -variable sdc_messages -quiet [list read_sdc [flow_setting FLOW_SDC]]
 source $platform/setRC.tcl
 foreach line [split $sdc_messages \n] {
     if {[regexp {not found|matches nothing|no objects} $line]} {
@@ -37,7 +38,10 @@ foreach line [split $setup_messages \n] {
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set grid  [[[ord::get_db] getTech] getManufacturingGrid]
+if {$grid <= 0} {
+    set grid 1
+}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -53,8 +57,8 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend failures "macro: $name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
-        lappend failures "macro: $name is off the site grid"
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        lappend failures "macro: $name is off the manufacturing grid"
     }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -100,6 +104,7 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
+file mkdir [flow_setting FLOW_REPORTS]
 set report [flow_setting FLOW_REPORTS]/check_stage.txt
 set handle [open $report w]
 foreach failure $failures {

@@ -99,7 +99,9 @@ if {$level eq "iqe_lane"} {
             verdict [expr {[$box yMax] - [$core yMin] <= 2 * [$box dy] + [dbu 2.0]}] macros/$name/corner \
                 "stream buffer in a spine-side corner"
         } elseif {$master eq "fakeram_256x64"} {
-            verdict [expr {[$box yMax] == [$core yMax]}] macros/$name/flank "feature bank on the far flank"
+            # Banks stand at the core's far edge, lowered onto the M4 pin grid
+            verdict [expr {[$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] < [dbu 0.048]}] \
+                macros/$name/flank "feature bank on the far flank"
         }
         set edge [expr {$west ? [$box xMax] : [$box xMin]}]
         set kept 0
