@@ -43,13 +43,14 @@
     "plusargs": [
       "+test=directed",
       "+test=errors",
-      "+test=random +seed=1 +cases=random_1,random_2,random_3,directed",
-      "+test=random +seed=2 +cases=random_1,random_2,random_3,directed",
-      "+test=random +seed=3 +cases=random_1,random_2,random_3,directed",
+      "+test=random +seed=1 +cases=random_1,random_2,random_3,directed,coding",
+      "+test=random +seed=2 +cases=random_1,random_2,random_3,directed,coding",
+      "+test=random +seed=3 +cases=random_1,random_2,random_3,directed,coding",
       "+test=random +seed=4 +cases=errors,directed,errors",
       "+test=feature",
       "+test=reset +seed=1",
       "+test=reset +seed=2 +cases=random_2,directed",
+      "+test=edges",
       "+test=workload"
     ]
   },

@@ -460,6 +460,145 @@ def lane_random(seed, depth, queries=9):
     return words
 
 
+def code_walk(rotate):
+    """Code lengths that end a posting at every window offset with every delta and tf length.
+
+    The walk is an Euler circuit over the eight byte offsets of a word, with one
+    edge for each delta length (1 to 5) and tf length (1 to 3), so each of the
+    120 combinations of offset and lengths occurs exactly once."""
+    shapes = [(delta, tf) for delta in range(1, 6) for tf in range(1, 4)]
+    edges = {offset: shapes[rotate % 15:] + shapes[:rotate % 15] for offset in range(8)}
+    stack = [(0, None)]
+    circuit = []
+    while stack:
+        offset, shape = stack[-1]
+        if edges[offset]:
+            step = edges[offset].pop()
+            stack.append(((offset + sum(step)) % 8, step))
+        else:
+            stack.pop()
+            if shape is not None:
+                circuit.append(shape)
+    circuit.reverse()
+    seen = set()
+    offset = 0
+    for shape in circuit:
+        seen.add((offset,) + shape)
+        offset = (offset + sum(shape)) % 8
+    assert len(seen) == len(circuit) == 120 and offset == 0
+    return circuit
+
+
+def lead_in(offset):
+    """Code lengths that bring a segment from byte 0 to the given offset."""
+    if offset == 0:
+        return []
+    if offset == 1:
+        return [(5, 2), (1, 1)]
+    return [(offset - 1, 1)] if offset <= 6 else [(5, offset - 5)]
+
+
+def sized_tf(rng, size):
+    """A tf whose code is exactly size bytes, natural or padded."""
+    if size == 1 or rng.random() < 0.5:
+        return rng.randint(1, 127)
+    return rng.randint(128, 16383) if size == 2 else rng.randint(16384, 65535)
+
+
+def coding_block(rng, index, term_count, chunk=8):
+    """Every term walks all code shapes; each segment ends in one common match."""
+    walks = [code_walk(3 * term + index) for term in range(term_count)]
+    pieces = len(walks[0]) // chunk
+    ranges = []
+    base = 0
+    for piece in range(pieces):
+        shapes = []
+        for walk in walks:
+            start = sum(sum(shape) for shape in walk[:piece * chunk]) % 8
+            shapes.append(lead_in(start) + walk[piece * chunk:(piece + 1) * chunk] + [(1, rng.randint(1, 3))])
+        longest = max(len(term_shapes) for term_shapes in shapes)
+        common = base + 4 * longest
+        segments = []
+        for term, term_shapes in enumerate(shapes):
+            offsets = [base + term + 4 * number for number in range(len(term_shapes) - 1)] + [common]
+            postings = [(offset, sized_tf(rng, tf)) for offset, (_, tf) in zip(offsets, term_shapes)]
+            segments.append(Segment(index, base, postings, delta_sizes=[delta for delta, _ in term_shapes],
+                                    tf_sizes=[tf for _, tf in term_shapes]))
+        ranges.append(segments)
+        base = common + 1 + rng.randint(0, 3)
+    assert base <= BLOCK_SIZE
+    return Block(index, random_features(rng, 0.0), ranges)
+
+
+def held_group(rng, index, base, term_count, held, partner_only):
+    """Ranges that hold one term behind a long run of its partner.
+
+    The held term's queue fills with its last posting and the end flag of the
+    empty segment that follows, and its last posting is a match."""
+    runs = 120
+    last = base + runs + 10
+    ranges = []
+    first = [dict() for _ in range(term_count)]
+    partner = held ^ 1 if partner_only else None
+    for term in range(term_count):
+        if term == held:
+            tail = [last - 1 - step for step in range(4 if partner is None else 1)]
+            first[term] = {offset: rng.randint(1, 40) for offset in tail + [last]}
+        elif partner is None or term == partner:
+            first[term] = {offset: rng.randint(1, 40) for offset in range(base, base + runs)}
+            first[term][last] = rng.randint(1, 40)
+        else:
+            first[term] = {last: rng.randint(1, 40)}
+    ranges.append([Segment(index, base, sorted(postings.items())) for postings in first])
+    gap = last + 1
+    ranges.append([Segment(index, gap, [] if term == held else [(gap + 1 + term, 3)]) for term in range(term_count)])
+    common = gap + 8
+    ranges.append([Segment(index, gap + 6, [(common, rng.randint(1, 40))]) for _ in range(term_count)])
+    return ranges, common + 1
+
+
+def lane_coding(depth):
+    rng = random.Random(606)
+    words = []
+
+    # every code shape at every window offset, on every term
+    words += Query(bm25_descriptor(rng, 4), [coding_block(rng, 0x2A0, 4)], rng.getrandbits(64)).link_words()
+    words += Query(bm25_descriptor(rng, 3), [coding_block(rng, 0x2A1, 3)]).link_words()
+
+    # each term in turn held with an empty segment behind its last posting
+    ranges = []
+    base = 0
+    for held in range(4):
+        group, base = held_group(rng, 0x2A2, base, 4, held, True)
+        ranges += group
+    features = random_features(rng, 0.0)
+    words += Query(bm25_descriptor(rng, 4), [Block(0x2A2, features, ranges)]).link_words()
+
+    # term 2 alone in its leaf, held by the root
+    ranges, _ = held_group(rng, 0x2A3, 0, 3, 2, False)
+    words += Query(bm25_descriptor(rng, 3), [Block(0x2A3, random_features(rng, 0.0), ranges)]).link_words()
+    return words
+
+
+def lane_held(depth):
+    """A malformed posting waits in decoder 0 behind a long run of term 1."""
+    rng = random.Random(707)
+    words = []
+    features = random_features(rng, 0.0)
+    data = b"".join(vbyte_encode(delta) + vbyte_encode(tf) for delta, tf in ((1000, 3), (1, 5), (1, 2), (1, 7), (100, 1)))
+    raw = pack_payload(data)
+    held = [segment_header(len(raw), 5, 0, 0x2B0)] + raw
+    run = Segment(0x2B0, 0, [(offset, 1 + offset % 4) for offset in range(250)])
+    link = descriptor_link_words(bm25_descriptor(rng, 2)) + feature_link_words(0x2B0, features)
+    link += [link_word(0, 0, word) for word in held] + [link_word(1, 0, word) for word in run.words()]
+    tail = Segment(0x2B0, 1010, [(1012, 4)])
+    link += [link_word(term, 0, word) for term in range(2) for word in tail.words()]
+    link.append(link_word(KIND_QUERY_END, 0, 0))
+    words += link
+    words += small_query(rng, 0x2B1, 2).link_words()
+    return words
+
+
 def workload_query(rng, term_count, first_block, blocks, density):
     descriptor = bm25_descriptor(rng, term_count)
     chosen = []
@@ -782,6 +921,8 @@ def main():
     summary.append(write_lane_case(lane_directory, "errors", lane_errors(depth), depth, False))
     for seed in (1, 2, 3):
         summary.append(write_lane_case(lane_directory, "random_%d" % seed, lane_random(seed, depth), depth, False))
+    summary.append(write_lane_case(lane_directory, "coding", lane_coding(depth), depth, False))
+    summary.append(write_lane_case(lane_directory, "held", lane_held(depth), depth, False))
     summary.append(write_lane_case(lane_directory, "workload_1term", lane_workload(True, depth), depth, True))
     summary.append(write_lane_case(lane_directory, "workload_multi", lane_workload(False, depth), depth, False))
 

@@ -110,6 +110,38 @@ def test_malformed_segments():
     assert model.decode_segment(header, payload, 9) == ([(1, 1), (3, 2)], True)
 
 
+def code_shapes(segment):
+    """(window offset, delta bytes, tf bytes) of every posting in a segment."""
+    data = segment.payload()
+    shapes = []
+    position = 0
+    for _ in segment.postings:
+        start = position
+        position = model.vbyte_read(data, position, model.DELTA_BYTES_MAX, 32)[1]
+        middle = position
+        position = model.vbyte_read(data, position, model.TF_BYTES_MAX, 16)[1]
+        shapes.append((start % 8, middle - start, position - middle))
+    return shapes
+
+
+def test_coding_block_walks_every_shape():
+    rng = random.Random(5)
+    block = gen_cases.coding_block(rng, 0x2A0, 4)
+    for term in range(4):
+        seen = set()
+        for segments in block.ranges:
+            segment = segments[term]
+            words = segment.words()
+            decoded, malformed = model.decode_segment(words[0], words[1:], 0x2A0)
+            assert decoded == segment.postings and not malformed
+            seen.update(code_shapes(segment))
+        assert len(seen) == 120
+    common = [set(segments[0].postings[-1:]) for segments in block.ranges]
+    for number, segments in enumerate(block.ranges):
+        offsets = [set(offset for offset, _ in segment.postings) for segment in segments]
+        assert set.intersection(*offsets) == {offset for offset, _ in common[number]}
+
+
 # -----------------------------------------------------------------------------
 # Lists, merge and egress
 # -----------------------------------------------------------------------------
