@@ -183,8 +183,18 @@ module iqe_feature_store (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Checks start with the first reset, since every register holds a random
+    // value before it
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && write_fire) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_on && write_fire) begin
             assert (!(match_valid && match_doc[9:0] <= held_offset)) else $error("feature write overtakes a read at the root output");
             assert (!(valid_1 && doc_1[9:0] <= held_offset)) else $error("feature write overtakes a read at the banks");
             assert (!(valid_2 && doc_2[9:0] <= held_offset)) else $error("feature write overtakes a read beside the banks");

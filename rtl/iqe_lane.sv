@@ -459,8 +459,18 @@ module iqe_lane #(
         doc_history[3] <= doc_history[2];
     end
 
+    // Checks start with the first reset, since every register holds a random
+    // value before it
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && checks_on) begin
             assert (feature_valid == match_history[3]) else $error("feature latency above 4 cycles");
             if (feature_valid) begin
                 assert (feature_doc == doc_history[3]) else $error("feature read out of order");

@@ -101,8 +101,18 @@ module iqe_stream_buffer (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Checks start with the first reset, since every register holds a random
+    // value before it
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_on) begin
             assert (!(write_valid && stored == 8'd128)) else $error("stream buffer overflow");
         end
     end

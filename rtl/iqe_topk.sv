@@ -113,8 +113,18 @@ module iqe_topk #(
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Checks start with the first reset, since every register holds a random
+    // value before it
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !clear && candidate_valid) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_on && !clear && candidate_valid) begin
             for (int i = 1; i < TOPK_DEPTH; i++) begin
                 assert (!(beats[i - 1] && !beats[i])) else $error("top-k list out of order");
             end

@@ -602,8 +602,18 @@ module iqe_vbyte_decoder (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Checks start with the first reset, since every register holds a random
+    // value before it
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !clear) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_on && !clear) begin
             if (segment_running && !segment_tail_gone && window_valid[0] && shape_complete && out_free) begin
                 assert (posting_go) else $error("decoder held a complete posting with its consumer ready");
             end
