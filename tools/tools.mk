@@ -23,6 +23,15 @@ SIM_GATES    = -nospecify
 SIM_TOP      = --top
 SIM_VCD      = -vcd
 
+# Switching activity of one window as SAIF: $(call SIM_SAIF,FILE,SCOPE,FROM).
+# A run cut at a time, with a status file: $(call SIM_UNTIL,TIME,STATUS), and
+# $(call SIM_ENDED_AT,STATUS,TIME) passes only if the run reached that time.
+# Times are in the bench's precision (ps).
+SIM_THREADS  = --threads 4
+SIM_SAIF     = --activity $(1) --activity-scope $(2) --activity-from $(3)
+SIM_UNTIL    = -timeout $(1) --status $(2) --status-ended
+SIM_ENDED_AT = grep -qx 'timeout $(2)' $(1)
+
 # Equivalence: the reference is written by the synthesis tool, the job from
 # tools/eqcheck.yaml.in, and the check runs in the real folder of the job
 EQUIV        = eqcheck
