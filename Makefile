@@ -15,7 +15,7 @@ include flow/settings.mk
 
 .PHONY: all mem mem-test FORCE
 .PHONY: $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-pdn $(l)-scan $(l)-place $(l)-cts $(l)-route $(l)-final)
-.PHONY: iqe_lane-eco
+.PHONY: iqe_lane-eco iqe_top-gates iqe_top-eco
 .PHONY: iqe_lane-abstract $(foreach l,$(LEVELS),$(l)-check $(l)-picture)
 
 all: iqe_lane-place iqe_top-place
@@ -111,6 +111,8 @@ $(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/cts.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/route.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-final: $(BUILD)/$(l)/final.odb))
 iqe_lane-eco: $(BUILD)/iqe_lane/eco.odb
+iqe_top-gates: $(BUILD)/iqe_top/gates.odb
+iqe_top-eco: $(BUILD)/iqe_top/eco.odb
 
 $(BUILD)/iqe_lane/floorplan.odb: $(BUILD)/iqe_lane/synth.v FORCE
 	$(call layout,iqe_lane,floorplan,floorplan.tcl,$<)
@@ -136,14 +138,20 @@ $(BUILD)/iqe_top/pdn.odb: $(BUILD)/iqe_top/floorplan.odb FORCE
 	$(call layout,iqe_top,pdn,pdn.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/scan.odb: $(BUILD)/iqe_top/pdn.odb FORCE
 	$(call layout,iqe_top,scan,scan_swap.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
-$(BUILD)/iqe_top/place.odb: $(BUILD)/iqe_top/scan.odb FORCE
+$(BUILD)/iqe_top/gates.odb: $(BUILD)/iqe_top/scan.odb FORCE
+	$(call layout,iqe_top,gates,clock_gates.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+$(BUILD)/iqe_top/place.odb: $(BUILD)/iqe_top/gates.odb FORCE
 	$(call layout,iqe_top,place,place.tcl,$<,flow/scan_stitch.tcl $(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 
 $(BUILD)/iqe_top/cts.odb: $(BUILD)/iqe_top/place.odb FORCE
 	$(call layout,iqe_top,cts,cts.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
-$(BUILD)/iqe_top/route.odb: $(BUILD)/iqe_top/cts.odb FORCE
+$(BUILD)/iqe_top/rules.odb: $(BUILD)/iqe_top/cts.odb FORCE
+	$(call layout,iqe_top,rules,clock_rules.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+$(BUILD)/iqe_top/route.odb: $(BUILD)/iqe_top/rules.odb FORCE
 	$(call layout,iqe_top,route,route.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
-$(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/route.odb FORCE
+$(BUILD)/iqe_top/eco.odb: $(BUILD)/iqe_top/route.odb FORCE
+	$(call layout,iqe_top,eco,eco.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+$(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/eco.odb FORCE
 	$(call layout,iqe_top,final,finish.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 
 # -----------------------------------------------------------------------------
@@ -160,6 +168,19 @@ $(LANE_VIEWS) &: $(BUILD)/iqe_lane/final.odb FORCE
 	        FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner NUM_CORES=$(THREADS) \
 	        $(PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
+
+# The typical view is read by the top's sign-off alone, for power and clock
+# slew, so the top's synthesis and layout do not wait for it
+LANE_TYPICAL := $(BUILD)/iqe_lane/abstract/iqe_lane_typical.lib
+
+.PHONY: iqe_lane-typical
+iqe_lane-typical: $(LANE_TYPICAL)
+
+$(LANE_TYPICAL): $(BUILD)/iqe_lane/final.odb FORCE
+	$(call stage,$@,flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $< $(BUILD)/iqe_lane/final.spef constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/corners.tcl flow/common.tcl),\
+	  env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$< FLOW_OUT=$(BUILD)/iqe_lane/abstract/iqe_lane \
+	      FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=typical NUM_CORES=$(THREADS) \
+	      $(PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_typical.log flow/abstract.tcl > /dev/null)
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -187,6 +208,21 @@ $(BUILD)/iqe_lane/final.gds: $(BUILD)/iqe_lane/final.odb FORCE
 	      -rd out_file=$@ -rd tech_file=$(BUILD)/iqe_lane/klayout.lyt \
 	      -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/iqe_lane/logs/gds.log 2>&1)
 
+# The top takes the lane's GDS as a cell. The kit cells are drawn once, from
+# the kit, and the lane keeps only the cells of its own.
+.PHONY: iqe_top-gds
+iqe_top-gds: $(BUILD)/iqe_top/final.gds
+
+$(BUILD)/iqe_top/final.gds: $(BUILD)/iqe_top/final.odb $(BUILD)/iqe_lane/final.gds FORCE
+	$(call stage,$@,$(BUILD)/iqe_top/final.def $(BUILD)/iqe_lane/final.gds $(TOP_LEFS) flow/gds_merge.py $(MEMORIES),$(call CELL_GDS,iqe_top),\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	      --output $(BUILD)/iqe_top/klayout.lyt --reference-dir $(BUILD)/iqe_top \
+	      --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(call CELL_LEFS,iqe_top) $(MEMORY_LEFS) $(TOP_LEFS) && \
+	  klayout -zz -rd design_name=iqe_top -rd in_def=$(BUILD)/iqe_top/final.def \
+	      -rd cell_files='$(call CELL_GDS,iqe_top)' -rd block_files=$(BUILD)/iqe_lane/final.gds \
+	      -rd allow_empty='fake.*' -rd out_file=$@ -rd tech_file=$(BUILD)/iqe_top/klayout.lyt \
+	      -r flow/gds_merge.py > $(BUILD)/iqe_top/logs/gds.log 2>&1)
+
 # -----------------------------------------------------------------------------
 # Hand-off views of the lane
 # -----------------------------------------------------------------------------
@@ -202,6 +238,31 @@ iqe_lane-handoff: $(BUILD)/iqe_lane/final.gds $(LANE_VIEWS)
 	cp $(BUILD)/iqe_lane/final.sdc $(HANDOFF)/iqe_lane.sdc
 	cp $(LANE_VIEWS) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# -----------------------------------------------------------------------------
+# Bump feed points of the top's sign-off configuration
+# -----------------------------------------------------------------------------
+# The points follow the M9 straps of the final grid; the block between the
+# markers in signoff/iqe_top.toml is written anew.
+.PHONY: iqe_top-bumps
+iqe_top-bumps: $(BUILD)/iqe_top/final.odb
+	python3 flow/bump_sources.py $(BUILD)/iqe_top/final.def signoff/iqe_top.toml
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the top
+# -----------------------------------------------------------------------------
+TOP_HANDOFF := $(BUILD)/iqe_top/handoff
+
+.PHONY: iqe_top-handoff
+iqe_top-handoff: $(BUILD)/iqe_top/final.gds
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp $(BUILD)/iqe_top/final.gds $(TOP_HANDOFF)/iqe_top.gds
+	cp $(BUILD)/iqe_top/final.def $(TOP_HANDOFF)/iqe_top.def
+	cp $(BUILD)/iqe_top/final.v $(TOP_HANDOFF)/iqe_top.v
+	cp $(BUILD)/iqe_top/final.spef $(TOP_HANDOFF)/iqe_top.spef
+	cp $(BUILD)/iqe_top/final.sdc $(TOP_HANDOFF)/iqe_top.sdc
+	cp constraints/iqe_top.sdc constraints/iqe_top.func.sdc constraints/iqe_top.shift.sdc $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
 
 # -----------------------------------------------------------------------------
 # Equivalence of the lane's netlists with its RTL: tools/equiv.mk
@@ -255,7 +316,7 @@ include ci.mk
 
 .PHONY: signoff signoff-scripts check-scripts-fail
 .PHONY: check-flat-timing check-scan check-xstate check-slvt check-floorplan
-.PHONY: check-idle-power check-feature-latency check-ir-drop check-withdrawn
+.PHONY: check-idle-power check-idle-power-bad check-feature-latency check-ir-drop check-withdrawn
 
 CHECKS       := $(BUILD)/checks
 LANE_FINAL   := $(BUILD)/iqe_lane/final
@@ -266,19 +327,24 @@ CHECK_ENV     = SIM_RUN='$(SIM_RUN)' SIM_GATES='$(SIM_GATES)' SIM_TOP='$(SIM_TOP
 SIGNOFF_CHECKS := check-flat-timing check-scan check-xstate check-slvt check-floorplan \
                   check-idle-power check-feature-latency check-ir-drop check-withdrawn
 
-# The top's final stage is built on the lane's views, so one target rebuilds both
-signoff: iqe_lane-final iqe_top-final
+# The scripts run through SUBMAKE, not the make variable itself, so that a dry
+# run (make -n) never starts a sign-off run.
+SUBMAKE := $(MAKE)
+
+# The top's final stage is built on the lane's views, so one target rebuilds
+# both, with the GDS of each and the lane's typical view for the top's power
+signoff: iqe_lane-gds iqe_lane-typical iqe_top-gds
 	@failed=""; \
 	signoff run signoff/iqe_lane.toml || failed="$$failed iqe_lane"; \
 	signoff run signoff/iqe_top.toml || failed="$$failed iqe_top"; \
-	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	$(SUBMAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Every script runs, and the target fails if any of them did
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
@@ -341,25 +407,47 @@ check-floorplan: $(MEMORIES)
 # -----------------------------------------------------------------------------
 # Idle power against the workload
 # -----------------------------------------------------------------------------
-# The workload run of the top testbench and an idle run of the top, both on
-# the final netlists, with every signal dumped for the power analysis.
-POWER        := $(CHECKS)/power
-POWER_MODELS  = $(shell python3 scripts/kit_cells.py $(POWER) $(TOP_FINAL).v $(LANE_FINAL).v)
-POWER_ENV     = POWER_TOP_NETLIST=$(TOP_FINAL).v POWER_LANE_NETLIST=$(LANE_FINAL).v \
-                POWER_TOP_SPEF=$(TOP_FINAL).spef POWER_LANE_SPEF=$(LANE_FINAL).spef \
-                POWER_FULL_SCOPE=iqe_top_tb/dut POWER_IDLE_SCOPE=iqe_power_idle_tb/dut FLOW_MEMORIES=$(MEMORIES)
+# Both windows are simulated on the final netlists and kept as SAIF. The
+# full-load window is 4,000 core cycles in the multi-term workload, in which
+# every lane is busy. The run stops at the window's end, so the bench gives
+# no verdict there. The idle window starts after every lane's gate has closed.
+POWER           := $(CHECKS)/power
+POWER_MODELS     = $(shell python3 scripts/kit_cells.py $(POWER) $(TOP_FINAL).v $(LANE_FINAL).v)
+POWER_SOURCES    = $(POWER_MODELS) $(LANE_FINAL).v $(TOP_FINAL).v $(MACRO_MODELS)
+POWER_FULL_FROM := 36300000
+POWER_FULL_TO   := 41300000
+POWER_IDLE_FROM := 1000000
+POWER_ENV        = POWER_TOP_NETLIST=$(TOP_FINAL).v POWER_LANE_NETLIST=$(LANE_FINAL).v \
+                   POWER_TOP_SPEF=$(TOP_FINAL).spef POWER_LANE_SPEF=$(LANE_FINAL).spef \
+                   POWER_FULL_SCOPE=iqe_top_tb/dut FLOW_MEMORIES=$(MEMORIES)
 
 check-idle-power: $(MEMORIES)
 	@mkdir -p $(POWER)
-	env $(CHECK_ENV) SIM_OPTIONS='$(SIM_GATES) $(SIM_VCD) $(POWER)/workload.vcd' \
-	    scripts/bench_check.sh $(POWER)/workload.log iqe_top_tb \
-	    $(POWER_MODELS) $(LANE_FINAL).v $(TOP_FINAL).v $(MACRO_MODELS) tb/iqe_top_tb.sv +test=workload +period_ns=1.25
-	env $(CHECK_ENV) SIM_OPTIONS='$(SIM_GATES) $(SIM_VCD) $(POWER)/idle.vcd' \
-	    scripts/bench_check.sh $(POWER)/idle.log iqe_power_idle_tb \
-	    $(POWER_MODELS) $(LANE_FINAL).v $(TOP_FINAL).v $(MACRO_MODELS) tb/iqe_power_idle_tb.sv
-	env $(POWER_ENV) POWER_FULL_VCD=$(POWER)/workload.vcd POWER_IDLE_VCD=$(POWER)/idle.vcd \
-	    $(PNR_RUN) scripts/idle_power.tcl > $(POWER)/power.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|full load)' $(POWER)/power.log; exit $$status
+	rm -f $(POWER)/full.saif $(POWER)/idle.saif
+	$(SIM_RUN) $(SIM_GATES) $(SIM_THREADS) $(SIM_TOP) iqe_top_tb $(POWER_SOURCES) tb/iqe_top_tb.sv \
+	    $(call SIM_SAIF,$(POWER)/full.saif,iqe_top_tb.dut,$(POWER_FULL_FROM)) \
+	    $(call SIM_UNTIL,$(POWER_FULL_TO),$(POWER)/full.status) \
+	    +test=workload +period_ns=1.25 > $(POWER)/full.log 2>&1; \
+	    if ! $(call SIM_ENDED_AT,$(POWER)/full.status,$(POWER_FULL_TO)) || grep -q "BENCH FAIL" $(POWER)/full.log; then \
+	        echo "FAIL workload run did not reach the window's end cleanly, see $(POWER)/full.log"; exit 1; \
+	    fi
+	env $(CHECK_ENV) SIM_OPTIONS='$(SIM_GATES) $(SIM_THREADS) $(call SIM_SAIF,$(POWER)/idle.saif,iqe_power_idle_tb.dut,$(POWER_IDLE_FROM))' \
+	    scripts/bench_check.sh $(POWER)/idle.log iqe_power_idle_tb $(POWER_SOURCES) tb/iqe_power_idle_tb.sv
+	env $(POWER_ENV) POWER_FULL_SAIF=$(POWER)/full.saif POWER_IDLE_SAIF=$(POWER)/idle.saif POWER_IDLE_SCOPE=iqe_power_idle_tb/dut \
+	    sta -no_init -exit scripts/idle_power.tcl > $(POWER)/power.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|full load|idle)' $(POWER)/power.log; exit $$status
+
+# The full-load activity given as the idle one must fail the check
+check-idle-power-bad: $(MEMORIES)
+	@if env $(POWER_ENV) POWER_FULL_SAIF=$(POWER)/full.saif POWER_IDLE_SAIF=$(POWER)/full.saif POWER_IDLE_SCOPE=iqe_top_tb/dut \
+	    sta -no_init -exit scripts/idle_power.tcl > $(POWER)/bad.log 2>&1; then \
+	    echo "check-idle-power-bad: the check passed the full load as idle"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|full load|idle)' $(POWER)/bad.log; \
+	if ! grep -q '^FAIL idle power [0-9.]*% of full load' $(POWER)/bad.log; then \
+	    echo "check-idle-power-bad: the check did not reach its figure, see $(POWER)/bad.log"; exit 1; \
+	fi; \
+	echo "check-idle-power-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
 # Feature latency, IR drop of both levels, withdrawn memories
@@ -382,3 +470,4 @@ check-scripts-fail: $(MEMORIES)
 	env $(CHECK_ENV) PNR_RUN='$(PNR_RUN)' SIM_VCD='$(SIM_VCD)' CHECKS=$(CHECKS) \
 	    LANE_FINAL=$(LANE_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_LEFS='$(TOP_LEFS)' \
 	    scripts/check_scripts_fail.sh
+	$(SUBMAKE) --no-print-directory check-idle-power-bad

@@ -19,13 +19,14 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # -----------------------------------------------------------------------------
-# Specification, benches and mutants at both levels
+# Specification, benches, coverage and mutants at both levels
 # -----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS     ?= 12
 
 test-signoff-function:
-	signoff run signoff/iqe_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/iqe_top.toml  --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/iqe_lane.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/iqe_top.toml  --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 
 # -----------------------------------------------------------------------------
 # Lane flow through placement, with its integrity and floorplan checks
@@ -34,7 +35,7 @@ test-lane-flow: mem-test iqe_lane-place
 	env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$(BUILD)/iqe_lane/place.odb \
 	    FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_REPORTS=$(BUILD)/iqe_lane/reports \
 	    NUM_CORES=$(THREADS) $(PNR_RUN) -log $(BUILD)/iqe_lane/logs/check_stage.log flow/check_stage.tcl
-	$(MAKE) iqe_lane-check
+	$(SUBMAKE) iqe_lane-check
 
 # -----------------------------------------------------------------------------
 # Equivalence of the placed lane with its RTL
@@ -67,7 +68,7 @@ test-checks-fail: iqe_lane-place
 	else \
 	    echo "test-checks-fail: the integrity check failed as it must"; \
 	fi
-	@if $(MAKE) --no-print-directory iqe_lane-check CHECK_OVERRIDE="MAX_ROUTING_LAYER=M7" > $(BAD)/check_layout.log 2>&1; then \
+	@if $(SUBMAKE) --no-print-directory iqe_lane-check CHECK_OVERRIDE="MAX_ROUTING_LAYER=M7" > $(BAD)/check_layout.log 2>&1; then \
 	    echo "test-checks-fail: the floorplan check passed a wrong routing layer"; exit 1; \
 	else \
 	    echo "test-checks-fail: the floorplan check failed as it must"; \

@@ -8,8 +8,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# The typical view serves the top's power and clock slew figures
+dict set corner_pvt typical TT
 set corner [flow_setting FLOW_CORNER]
-set ::env(TIMING_CORNER) [dict get {slow SS fast FF} $corner]
+set ::env(TIMING_CORNER) [dict get $corner_pvt $corner]
 set ::sdc_drivers 0
 set ::clock_tree_built 1
 foreach lib [corner_libs $corner] {

@@ -69,9 +69,10 @@ iqe_top.CTS_MAX_SKEW           = 30
 iqe_top.CTS_MAX_SLEW           = 60
 
 # -----------------------------------------------------------------------------
-# Repair on the routed lane
+# Repair on the routed database
 # -----------------------------------------------------------------------------
 iqe_lane.ECO_SETUP_MARGIN      = 0
+iqe_top.ECO_SETUP_MARGIN       = 0
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -103,15 +103,8 @@ PYTHON
     $PNR_RUN scripts/floorplan_figures.tcl
 fi
 
-# -----------------------------------------------------------------------------
-# Idle power: the workload's activity given as the idle one
-# -----------------------------------------------------------------------------
-need idle_power "$TOP_FINAL.v" "$LANE_FINAL.v" "$CHECKS/power/workload.vcd" &&
-expect_failure idle_power env POWER_TOP_NETLIST="$TOP_FINAL.v" POWER_LANE_NETLIST="$LANE_FINAL.v" \
-  POWER_TOP_SPEF="$TOP_FINAL.spef" POWER_LANE_SPEF="$LANE_FINAL.spef" \
-  POWER_FULL_VCD="$CHECKS/power/workload.vcd" POWER_IDLE_VCD="$CHECKS/power/workload.vcd" \
-  POWER_FULL_SCOPE=iqe_top_tb/dut POWER_IDLE_SCOPE=iqe_top_tb/dut \
-  $PNR_RUN scripts/idle_power.tcl
+# Idle power: the make target check-idle-power-bad gives the full load's
+# activity as the idle one.
 
 # -----------------------------------------------------------------------------
 # Feature latency: the feature store behind one more register stage
