@@ -358,8 +358,8 @@ check-flat-timing: $(MEMORIES)
 	for mode in func shift; do \
 	    env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$$mode \
 	        FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_LANE_NETLIST=$(LANE_FINAL).v \
-	        FLAT_TOP_SPEF_SLOW=$(TOP_FINAL).spef FLAT_TOP_SPEF_FAST=$(TOP_FINAL).spef \
-	        FLAT_LANE_SPEF_SLOW=$(LANE_FINAL).spef FLAT_LANE_SPEF_FAST=$(LANE_FINAL).spef \
+	        FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+	        FLAT_LANE_SPEF=$(LANE_FINAL).spef \
 	        sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS)/flat_timing_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \

@@ -45,9 +45,24 @@ test-lane-equiv: iqe_lane-equiv-placed
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of every level
 # -----------------------------------------------------------------------------
-test-early: iqe_lane-place iqe_top-synth-early
+# The top is judged on its synthesized netlist with the placed lane's views.
+PLACED_VIEWS := $(BUILD)/iqe_lane/abstract_placed
+
+test-early: iqe_lane-place iqe_top-synth-early iqe_lane-abstract-placed
 	signoff run signoff/iqe_lane.toml --early $(BUILD)/iqe_lane/place.def
-	signoff run signoff/iqe_top.toml  --early $(BUILD)/iqe_top/early/synth.v
+	signoff run signoff/iqe_top.toml  --early $(BUILD)/iqe_top/early/synth.v -D lane_views=$(PLACED_VIEWS)
+
+.PHONY: iqe_lane-abstract-placed
+
+iqe_lane-abstract-placed: $(PLACED_VIEWS)/iqe_lane.lef
+
+$(PLACED_VIEWS)/iqe_lane.lef: $(BUILD)/iqe_lane/place.odb FORCE
+	$(call stage,$@,flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $< constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/corners.tcl flow/common.tcl),\
+	  for corner in typical fast slow; do \
+	    env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$< FLOW_OUT=$(PLACED_VIEWS)/iqe_lane \
+	        FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner FLOW_PARASITICS=placement \
+	        NUM_CORES=$(THREADS) $(PNR_RUN) -log $(PLACED_VIEWS)/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	  done)
 
 # -----------------------------------------------------------------------------
 # The project's own checks, each on a bad input

@@ -18,7 +18,14 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_db [flow_setting FLOW_IN]
-read_spef [file rootname [flow_setting FLOW_IN]].spef
+# The routed lane brings its extracted parasitics; the placed lane, whose
+# views serve the early checks of the top, is estimated.
+if {[flow_setting FLOW_PARASITICS extracted] eq "placement"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef [file rootname [flow_setting FLOW_IN]].spef
+}
 load_constraints
 set_propagated_clock [all_clocks]
 

@@ -47,8 +47,8 @@ if need flat_timing "$LANE_FINAL.spef" "$LANE_FINAL.v" "$TOP_FINAL.v" "$TOP_FINA
   awk '/^\*CAP/ {cap = 1; print; next} /^\*(RES|END)/ {cap = 0}
        cap && NF >= 3 {$NF = $NF * 50} {print}' "$LANE_FINAL.spef" > "$bad/lane_heavy.spef"
   expect_failure flat_timing env FLAT_MODE=func FLAT_TOP_NETLIST="$TOP_FINAL.v" FLAT_LANE_NETLIST="$LANE_FINAL.v" \
-  FLAT_TOP_SPEF_SLOW="$TOP_FINAL.spef" FLAT_TOP_SPEF_FAST="$TOP_FINAL.spef" \
-  FLAT_LANE_SPEF_SLOW="$bad/lane_heavy.spef" FLAT_LANE_SPEF_FAST="$bad/lane_heavy.spef" \
+  FLAT_TOP_SPEF="$TOP_FINAL.spef" \
+  FLAT_LANE_SPEF="$bad/lane_heavy.spef" \
   sta -no_init -exit scripts/flat_timing.tcl
 fi
 

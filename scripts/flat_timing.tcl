@@ -3,10 +3,10 @@
 # Flat timing of the top with every lane copy
 # =============================================================================
 # Run by sta, once for each mode (FLAT_MODE func or shift). FLAT_TOP_NETLIST
-# and FLAT_LANE_NETLIST are the final netlists; FLAT_TOP_SPEF_SLOW, _FAST and
-# FLAT_LANE_SPEF_SLOW, _FAST their parasitics, each lane copy annotated from
-# the lane's. FLOW_MEMORIES lists the memories' views. Exits 1 on negative
-# slack and on anything that can't be read.
+# and FLAT_LANE_NETLIST are the final netlists, FLAT_TOP_SPEF and
+# FLAT_LANE_SPEF their parasitics, each lane copy annotated from the lane's.
+# FLOW_MEMORIES lists the memories' views. Exits 1 on negative slack and on
+# anything that can't be read.
 
 proc stop {text} {
     puts "FAIL flat timing: $text"
@@ -74,16 +74,16 @@ if {[llength $lanes] != 8} {
     stop "[llength $lanes] lane copies in the top, 8 planned"
 }
 
-foreach corner {slow fast} {
-    set suffix [string toupper $corner]
-    if {[catch {read_spef -corner $corner [input FLAT_TOP_SPEF_$suffix]} message]} {
-        stop "top parasitics of the $corner corner: $message"
-    }
-    foreach lane $lanes {
-        set path [get_full_name $lane]
-        if {[catch {read_spef -corner $corner -path $path [input FLAT_LANE_SPEF_$suffix]} message]} {
-            stop "lane parasitics of the $corner corner on $path: $message"
-        }
+# The kit has one set of RC rules, so each file is read once for both
+# corners. A lane file read with -corner and -path together leaves the lane's
+# nets bare and lands on top nets of the same names.
+if {[catch {read_spef [input FLAT_TOP_SPEF]} message]} {
+    stop "top parasitics: $message"
+}
+foreach lane $lanes {
+    set path [get_full_name $lane]
+    if {[catch {read_spef -path $path [input FLAT_LANE_SPEF]} message]} {
+        stop "lane parasitics on $path: $message"
     }
 }
 
@@ -95,12 +95,43 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# A driver without parasitics fails the check.
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A driver without parasitics fails the check, unless its net has no load:
+# an output that nothing reads has no wire to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     stop "no parasitic annotation report"
 }
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name] || [string match *:* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        stop "unparsed line of the annotation report: $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+        incr unloaded
+    } else {
+        incr unannotated
+        if {$unannotated <= 10} {
+            puts "no parasitics: $name"
+        }
+    }
+}
+if {$unannotated + $unloaded != $listed} {
+    stop "$listed unannotated drivers reported, [expr {$unannotated + $unloaded}] read"
+}
+puts "drivers without parasitics: $unannotated loaded, $unloaded without a load"
 
 # -----------------------------------------------------------------------------
 # Slack

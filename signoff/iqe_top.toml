@@ -6,6 +6,11 @@ include  = "signoff/iqe_top.limits.toml"
 design   = "designs/iqe_top.json"
 patience = 3
 
+# The lane's views: those of the routed lane, or in CI those of the placed
+# lane, for the early run (-D lane_views=...)
+[vars]
+lane_views = "build/iqe_lane/abstract"
+
 [files]
 synth = "build/iqe_top/synth.v"
 def   = "build/iqe_top/final.def"
@@ -63,9 +68,9 @@ output_ns = [0.0, 4.0]
 # -----------------------------------------------------------------------------
 [[macro]]
 name = "iqe_lane"
-lef  = "build/iqe_lane/abstract/iqe_lane.lef"
+lef  = "$lane_views/iqe_lane.lef"
 gds  = "build/iqe_lane/final.gds"
-lib  = { slow = "build/iqe_lane/abstract/iqe_lane_slow.lib", fast = "build/iqe_lane/abstract/iqe_lane_fast.lib", typical = "build/iqe_lane/abstract/iqe_lane_typical.lib" }
+lib  = { slow = "$lane_views/iqe_lane_slow.lib", fast = "$lane_views/iqe_lane_fast.lib", typical = "$lane_views/iqe_lane_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
