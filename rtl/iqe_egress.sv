@@ -169,13 +169,20 @@ module iqe_egress #(
     if (reset_q) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-      m_axis_tkeep  <= 16'd0;
-      m_axis_tdata  <= 128'd0;
     end else if (beat_ready || m_axis_tready) begin
       m_axis_tvalid <= beat_valid;
       m_axis_tlast  <= beat_valid & beat_last;
-      m_axis_tkeep  <= beat_keep;
-      m_axis_tdata  <= beat_data;
+    end
+  end
+
+  // Beat fields load only with a beat and hold while the bus is idle.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      m_axis_tkeep <= 16'd0;
+      m_axis_tdata <= 128'd0;
+    end else if (beat_valid && (beat_ready || m_axis_tready)) begin
+      m_axis_tkeep <= beat_keep;
+      m_axis_tdata <= beat_data;
     end
   end
 

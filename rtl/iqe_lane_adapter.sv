@@ -79,6 +79,7 @@ module iqe_lane_adapter (
   logic [3:0]          credit_nonzero;
   logic [3:0]          credit_return;
   logic [3:0]          credit_spent;
+  logic                credit_update;
   logic [3:0]          outstanding;
   logic                term_word;
   logic [1:0]          term;
@@ -239,12 +240,14 @@ module iqe_lane_adapter (
     end
   end
 
+  assign credit_update = (credit_return != 4'd0) | (send_beat_word & term_word);
+
   // A flag per term keeps the credit test out of the send decision.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       credit         <= {4{CreditsAtReset}};
       credit_nonzero <= 4'b1111;
-    end else begin
+    end else if (credit_update) begin
       for (int i = 0; i < 4; i++) begin
         credit[i]         <= credit_next[i];
         credit_nonzero[i] <= (credit_next[i] != 8'd0);
@@ -283,7 +286,9 @@ module iqe_lane_adapter (
   end
 
   always_ff @(posedge clk) begin
-    postings_count <= header_postings;
+    if (send_beat_word && term_word && segment_header) begin
+      postings_count <= header_postings;
+    end
   end
 
   // ==========================================================================

@@ -73,6 +73,9 @@ module iqe_reg_bridge (
   port_state_t       port_state;
   logic              align_done;
   logic              request;
+  logic              request_write;
+  logic [9:0]        request_address;
+  logic [31:0]       request_wdata;
 
   // Core domain
   logic              core_pin_released_c;
@@ -87,6 +90,7 @@ module iqe_reg_bridge (
   logic              core_saw_reg_reset;
   access_state_t     access_state;
   logic              access_clear;
+  logic              access_take;
   logic              ack;
   logic              answer_error;
   logic [31:0]       answer_rdata;
@@ -205,9 +209,9 @@ module iqe_reg_bridge (
   // Request fields, stable while the request level is high
   always_ff @(posedge reg_clk) begin
     if (port_state == PortAlign) begin
-      access_write   <= reg_we;
-      access_address <= reg_addr[11:2];
-      access_wdata   <= reg_wdata;
+      request_write   <= reg_we;
+      request_address <= reg_addr[11:2];
+      request_wdata   <= reg_wdata;
     end
   end
 
@@ -255,6 +259,7 @@ module iqe_reg_bridge (
   // After any clear the core half waits for the request level to fall, so a
   // request from before is never executed twice.
   assign access_clear = core_reset | reg_reset_level_c;
+  assign access_take  = ~access_clear & (access_state == AccessIdle) & request_c;
 
   always_ff @(posedge clk) begin
     if (access_clear) begin
@@ -288,6 +293,17 @@ module iqe_reg_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // The request fields are taken into the core domain with the request, so
+  // that the register decode and its load enables start from core registers.
+  // The fields settled a register clock before the request level rose.
+  always_ff @(posedge clk) begin
+    if (access_take) begin
+      access_write   <= request_write;
+      access_address <= request_address;
+      access_wdata   <= request_wdata;
     end
   end
 

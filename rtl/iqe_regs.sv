@@ -85,6 +85,11 @@ module iqe_regs (
   logic             start_refuse;
   logic [10:0]      error_events;
   logic [10:0]      error_clear;
+  logic             error_write;
+  logic [7:0]       postings_clear;
+  logic [7:0]       fed_clear;
+  logic [7:0][16:0] postings_sum;
+  logic [7:0][16:0] fed_sum;
   logic [31:0]      read_data;
   logic             read_carry;
   logic             staged_valid;
@@ -253,13 +258,13 @@ module iqe_regs (
 
   // A new event wins over a clear of the same bit.
   assign error_events = {lane_error, malformed_beat, (closed_beat != 8'd0), start_refuse};
-  assign error_clear  = (write && access_address == AddressError) ?
-                        {access_wdata[15:8], access_wdata[2:0]} : 11'd0;
+  assign error_write  = write & (access_address == AddressError);
+  assign error_clear  = error_write ? {access_wdata[15:8], access_wdata[2:0]} : 11'd0;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       error_register <= 11'd0;
-    end else begin
+    end else if (error_write || error_events != 11'd0) begin
       error_register <= (error_register & ~error_clear) | error_events;
     end
   end
@@ -270,25 +275,44 @@ module iqe_regs (
 
   // A write clears the counter and drops the count of that cycle. Each
   // counter adds into its lower half, and the carry reaches the upper half
-  // one cycle later to keep the adder short.
+  // one cycle later to keep the adder short. Each half loads only when it
+  // changes, and the carry falls again in the cycle after it was set.
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      postings_clear[n] = reset_q | (write & postings_read & (lane == 3'(n)));
+      fed_clear[n]      = reset_q | (write & counter_read & ~postings_read & (lane == 3'(n)));
+      postings_sum[n]   = {1'b0, postings_low[n]} + 17'(postings_count[n]);
+      fed_sum[n]        = {1'b0, fed_low[n]} + 17'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
-      if (reset_q || (write && postings_read && lane == 3'(n))) begin
-        postings_low[n]   <= 16'd0;
-        postings_high[n]  <= 16'd0;
-        postings_carry[n] <= 1'b0;
-      end else begin
-        {postings_carry[n], postings_low[n]} <= {1'b0, postings_low[n]} + 17'(postings_valid[n] ? postings_count[n] : 8'd0);
-        postings_high[n]  <= postings_high[n] + 16'(postings_carry[n]);
+      // Postings
+      if (postings_clear[n]) begin
+        postings_low[n] <= 16'd0;
+      end else if (postings_valid[n]) begin
+        postings_low[n] <= postings_sum[n][15:0];
       end
-      if (reset_q || (write && counter_read && !postings_read && lane == 3'(n))) begin
-        fed_low[n]   <= 16'd0;
-        fed_high[n]  <= 16'd0;
-        fed_carry[n] <= 1'b0;
-      end else begin
-        {fed_carry[n], fed_low[n]} <= {1'b0, fed_low[n]} + 17'(fed[n]);
-        fed_high[n]  <= fed_high[n] + 16'(fed_carry[n]);
+      if (postings_clear[n]) begin
+        postings_high[n] <= 16'd0;
+      end else if (postings_carry[n]) begin
+        postings_high[n] <= postings_high[n] + 16'd1;
       end
+      postings_carry[n] <= ~postings_clear[n] & postings_valid[n] & postings_sum[n][16];
+
+      // Fed cycles
+      if (fed_clear[n]) begin
+        fed_low[n] <= 16'd0;
+      end else if (fed[n]) begin
+        fed_low[n] <= fed_sum[n][15:0];
+      end
+      if (fed_clear[n]) begin
+        fed_high[n] <= 16'd0;
+      end else if (fed_carry[n]) begin
+        fed_high[n] <= fed_high[n] + 16'd1;
+      end
+      fed_carry[n] <= ~fed_clear[n] & fed[n] & fed_sum[n][16];
     end
   end
 
@@ -297,22 +321,35 @@ module iqe_regs (
   // ==========================================================================
 
   // The answer takes two cycles, so that the pending carry of a counter is
-  // added after the read multiplexer.
+  // added after the read multiplexer. The answer fields load only with their
+  // access, because the bridge reads them only while they are valid.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       staged_valid   <= 1'b0;
-      staged_error   <= 1'b0;
-      staged_carry   <= 1'b0;
-      staged_rdata   <= 32'd0;
       response_valid <= 1'b0;
-      response_error <= 1'b0;
-      response_rdata <= 32'd0;
     end else begin
       staged_valid   <= access_valid;
-      staged_error   <= ~known | (write & read_only) | start_refuse;
-      staged_carry   <= read_carry;
-      staged_rdata   <= (read & known) ? read_data : 32'd0;
       response_valid <= staged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      staged_error <= 1'b0;
+      staged_carry <= 1'b0;
+      staged_rdata <= 32'd0;
+    end else if (access_valid) begin
+      staged_error <= ~known | (write & read_only) | start_refuse;
+      staged_carry <= read_carry;
+      staged_rdata <= (read & known) ? read_data : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      response_error <= 1'b0;
+      response_rdata <= 32'd0;
+    end else if (staged_valid) begin
       response_error <= staged_error;
       response_rdata <= staged_rdata + {15'd0, staged_carry, 16'd0};
     end

@@ -143,13 +143,19 @@ module iqe_station #(
     end
   end
 
-  // Data
+  // Data, loaded only with a valid word
   always_ff @(posedge clk) begin
-    lnk_kind    <= link_kind;
-    lnk_last    <= link_last;
-    lnk_data    <= link_data;
-    result_last <= res_last;
-    result_data <= res_data;
+    for (int i = 0; i < 2; i++) begin
+      if (link_valid[i]) begin
+        lnk_kind[i] <= link_kind[i];
+        lnk_last[i] <= link_last[i];
+        lnk_data[i] <= link_data[i];
+      end
+      if (res_valid[i]) begin
+        result_last[i] <= res_last[i];
+        result_data[i] <= res_data[i];
+      end
+    end
   end
 
   // A lane output repeats while its clock is stopped, so a result word counts

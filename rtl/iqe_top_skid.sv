@@ -22,6 +22,7 @@ module iqe_top_skid #(
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             advance;
+  logic             out_load;
 
   assign accept  = in_valid & in_ready;
   assign advance = ~out_valid | out_ready;
@@ -44,13 +45,14 @@ module iqe_top_skid #(
   end
 
   // data
-  // The skid entry loads whenever it is empty, because in_ready is then high
-  // and a word that is not accepted is never read from it.
+  // Both entries load only with a word, so that an idle bus holds still.
+  assign out_load  = advance & (skid_valid | in_valid);
+
   always_ff @(posedge clk) begin
-    if (in_ready) begin
+    if (accept) begin
       skid_data <= in_data;
     end
-    if (advance) begin
+    if (out_load) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end

@@ -111,7 +111,7 @@ reason = "four-phase request, acknowledge and reset levels, each through a two-s
 # Request fields and answer data are held for the whole handshake
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.access_write", "u_bridge.access_address", "u_bridge.access_wdata"]
+from   = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_wdata"]
 reason = "loaded in PortAlign and held until the acknowledge; the core reads them only once u_sync_request shows the request level"
 
 [[crossing]]
