@@ -18,7 +18,7 @@ include flow/settings.mk
 .PHONY: iqe_lane-eco iqe_top-gates iqe_top-eco
 .PHONY: iqe_lane-abstract $(foreach l,$(LEVELS),$(l)-check $(l)-picture)
 
-all: iqe_lane-place iqe_top-place
+all: iqe_lane-handoff iqe_lane-typical iqe_top-handoff
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -135,7 +135,7 @@ $(BUILD)/iqe_lane/final.odb: $(BUILD)/iqe_lane/eco.odb FORCE
 $(BUILD)/iqe_top/floorplan.odb: $(BUILD)/iqe_top/synth.v $(TOP_LEFS) FORCE
 	$(call layout,iqe_top,floorplan,floorplan.tcl,$<,$(TOP_LEFS) $(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/pdn.odb: $(BUILD)/iqe_top/floorplan.odb FORCE
-	$(call layout,iqe_top,pdn,pdn.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,pdn,pdn_top.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/scan.odb: $(BUILD)/iqe_top/pdn.odb FORCE
 	$(call layout,iqe_top,scan,scan_swap.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/gates.odb: $(BUILD)/iqe_top/scan.odb FORCE
