@@ -5,7 +5,7 @@
 # Usage: python3 flow/bump_sources.py FINAL.def signoff/iqe_top.toml
 #
 # Each rail is fed from bump pads on a 50 um grid, the two rails' grids
-# offset by half a pitch in x and y. A pad feeds the M9 strap of its rail
+# offset by half a pitch in x and y. A pad feeds every M9 strap of its rail
 # that runs under it, at points 2 um apart over the pad's 16 um, and no
 # other strap. The points replace the block between the markers in the
 # sign-off configuration.
@@ -43,15 +43,15 @@ def read_def(path):
 
 def pad_points(straps, x, y):
     under = [s for s in straps if abs(s[0] - x) <= PAD / 2]
-    if len(under) != 1:
+    if not under:
         return None
-    strap_x, low, high = under[0]
     count = int(PAD / STEP) + 1
     points = []
-    for k in range(count):
-        point_y = y - PAD / 2 + k * STEP
-        if low <= point_y <= high:
-            points.append((strap_x, point_y))
+    for strap_x, low, high in under:
+        for k in range(count):
+            point_y = y - PAD / 2 + k * STEP
+            if low <= point_y <= high:
+                points.append((strap_x, point_y))
     return points
 
 
