@@ -19,16 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Each lane draws about 78 mA at its M6 pins. M7 to M9 have 0.4 ohm a square,
 # so M7 straps stand every 3.6 um of each rail, three times the first grid,
-# and M8 and M9 straps are 5 um wide: at 0.544 um M7 and 1.6 um M8 and M9 the
-# top dropped 6.5% at the lanes' centres, a third in each layer.
+# and M8 and M9 straps take the widest allowed, 2 um, every 10 um: at 0.544 um
+# M7 and 1.6 um M8 and M9 every 25 um the top dropped 6.5% at the lanes'
+# centres, a third in each layer.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 5.0   -spacing 2.5   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 5.0   -spacing 2.5   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 10.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
