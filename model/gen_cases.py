@@ -737,6 +737,8 @@ def top_directed(depth):
               for lane in (1, 3, 4, 6, 7)}
     run_query(model, descriptor, 0xDA, 0xFFFF, bodies, sizes=lambda: rng.randint(1, 4))
 
+    credit_query(model, depth)
+
     # counters
     for lane in range(LANES):
         model.read(REG_POSTINGS + 4 * lane)
@@ -744,6 +746,67 @@ def top_directed(depth):
     model.read(REG_POSTINGS + 12)
     model.read(REG_STATUS)
     return model
+
+
+def term_words_sent(model, lane):
+    """Term words per term that the lane has been sent so far."""
+    counts = [0] * 4
+    for operation, target, user, _, _ in model.operations:
+        if operation == 1 and target == lane and user & 0x7 < 4:
+            counts[user & 0x3] += (user >> 3) + 1
+    return counts
+
+
+def padded_words(segment, words):
+    """Segment words with zero bytes after the last posting up to a length."""
+    segment.trailing = bytes(8 * words - len(segment.payload()))
+    return segment.words()
+
+
+def credit_query(model, depth):
+    """Four terms on lanes 3 and 5, aimed at the term decoders and credits."""
+    rng = random.Random(403)
+    descriptor = bm25_descriptor(rng, 4)
+    bodies = {}
+
+    # Lane 3: every posting of term 3 is a match with a two-byte tf behind a
+    # one-byte delta, so half of them start at an even byte of the window
+    # and are followed by a one-byte code.
+    base = 100
+    matches = sorted(rng.sample(range(base, base + 120), depth - 4))
+    terms = [{offset: random_tf(rng) for offset in matches} for _ in range(3)]
+    terms[0].update({offset: random_tf(rng) for offset in rng.sample(range(base, 1000), 60)})
+    terms.append({offset: rng.randint(128, 4000) for offset in matches})
+    block = hand_block(rng, 0x030700, terms, [0, base])
+    bodies[3] = lane_body(Query(descriptor, [block]))
+
+    # Lane 5: terms 0 to 2 are sent whole before term 3, their words
+    # counted from the start of the case so that a credit count of term 3
+    # that moved with them would read zero at the first term 3 word.
+    sent = term_words_sent(model, 5)
+    others = (128 - (sent[0] + sent[1] + sent[2] - sent[3])) % 256
+    if others < 128:
+        others += 256
+    shares = [(others + 2) // 3, (others + 1) // 3, others // 3, 0]
+    matches = sorted(rng.sample(range(0, 1024), 3))
+    terms = []
+    for term in range(4):
+        docs = set(matches) | set(rng.sample(range(0, 1024), 20))
+        terms.append({offset: random_tf(rng) for offset in docs})
+    block = hand_block(rng, 0x050700, terms, [0, 256, 512, 768])
+    words = feature_link_words(block.index, block.features)
+    for term in range(4):
+        segments = [segments[term] for segments in block.ranges]
+        payload = [len(pack_payload(segment.payload())) for segment in segments]
+        extra = shares[term] - len(segments) - sum(payload)
+        for number, segment in enumerate(segments):
+            add = min(extra, SEGMENT_WORDS_MAX - payload[number]) if term != 3 else 0
+            extra -= add
+            words += [link_word(term, 0, word) for word in padded_words(segment, payload[number] + add)]
+        assert term == 3 or extra == 0
+    words.append(link_word(KIND_QUERY_END, 0, 0))
+    bodies[5] = words
+    run_query(model, descriptor, 0x28, 0x1006, bodies, sizes=lambda: rng.randint(1, 4))
 
 
 def stray_beat(rng, lane, kind=0, last=1):
