@@ -16,18 +16,18 @@ placements of the hard lane ``iqe_lane``. ``make`` builds every view from
 the repository. The following table lists the hand-off views and the targets
 that build them.
 
-====================  ==========================================  =========================
-View                  File                                        Target
-====================  ==========================================  =========================
-lane GDS              ``build/iqe_lane/handoff/iqe_lane.gds``     ``make iqe_lane-handoff``
-lane abstract         ``build/iqe_lane/abstract/iqe_lane.lef``    ``make iqe_lane-abstract``
-lane timing views     ``iqe_lane_slow.lib``, ``iqe_lane_fast.lib``  ``make iqe_lane-abstract``
-lane netlist, SPEF    ``build/iqe_lane/handoff/``                 ``make iqe_lane-handoff``
-top GDS               ``build/iqe_top/final.gds``                 ``make iqe_top-gds``
-constraints           ``constraints/iqe_top.func.sdc``,           committed
-                      ``constraints/iqe_top.shift.sdc``
-memory list           ``build/mem/memories.list``                 ``make mem``
-====================  ==========================================  =========================
+========================  ==============================================  ===========================
+View                      File                                            Target
+========================  ==============================================  ===========================
+lane GDS                  ``build/iqe_lane/handoff/iqe_lane.gds``         ``make iqe_lane-handoff``
+lane abstract             ``build/iqe_lane/abstract/iqe_lane.lef``        ``make iqe_lane-abstract``
+lane timing views         ``iqe_lane_slow.lib``, ``_fast``, ``_typical``  ``make iqe_lane-abstract``
+lane netlist, SPEF        ``build/iqe_lane/handoff/``                     ``make iqe_lane-handoff``
+top GDS, netlist, SPEF    ``build/iqe_top/handoff/``                      ``make iqe_top-handoff``
+constraints               ``constraints/iqe_top.func.sdc``,               committed
+                          ``constraints/iqe_top.shift.sdc``
+memory list               ``build/mem/memories.list``                     ``make mem``
+========================  ==============================================  ===========================
 
 The lane's timing views are written one corner a session, from constraints
 without driving cells, because a view written with several corners loaded
@@ -77,6 +77,9 @@ port registers. Each port expects a BUFx2 driver and a 4 fF load.
 ==========
 
 The top routes signals on M1 to M7. M8 and M9 carry only the supply mesh,
-which the chip feeds from bump pads on a 50 um grid for each rail. The
-static IR-drop budget is 2.25% at the top and 0.75% in each lane, 3% in
-all.
+which the chip feeds from bump pads on a 50 um grid for each rail, the two
+rails' grids offset by half a pitch. Each pad is modelled as feed points
+2 um apart along the M9 straps of its rail under its 16 um. M7 straps stand
+every 3.6 um of each rail and M8 and M9 straps are 2 um wide every 10 um,
+because each lane draws about 78 mA at its M6 pins. The static IR-drop
+budget is 2.25% at the top and 0.75% in each lane, 3% in all.

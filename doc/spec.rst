@@ -4,9 +4,9 @@
    Balikesir-IQE engine specification
    ===========================================================================
 
-========================================
+=========================================
 Balikesir-IQE Inverted-Index Query Engine
-========================================
+=========================================
 
 1 Design
 ========

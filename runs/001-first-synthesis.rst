@@ -16,21 +16,21 @@ macros. Synthesis estimated the whole lane at a 768 ps period.
 The following table gives the cells of each unit against the plan's
 estimate.
 
-=====================  ============  =======
-Unit                   Cells         Plan
-=====================  ============  =======
-link receiver          2,225         1,200
-stream buffer (x4)     377 to 390    250
-decoder (x4)           2,267-2,339   1,800
-merge nodes            528, 528, 423 450
-feature store          1,251         600
-length norm            698           700
-term scorer (x4)       about 2,063   1,700
-score sum              267           300
-top-k list             6,974         4,700
-result sender          167           300
-delay lines            844           none
-=====================  ============  =======
+=====================  ===============  =======
+Unit                   Cells            Plan
+=====================  ===============  =======
+link receiver          2,225            1,200
+stream buffer (x4)     377 to 390       250
+decoder (x4)           2,267 to 2,339   1,800
+merge nodes            528, 528, 423    450
+feature store          1,251            600
+length norm            698              700
+term scorer (x4)       about 2,063      1,700
+score sum              267              300
+top-k list             6,974            4,700
+result sender          167              300
+delay lines            844              none
+=====================  ===============  =======
 
 The top-k list is the only unit whose size follows a parameter. It took
 3,384 cells at depth 16 and 10,660 at depth 48. Depth 16 brings the lane to

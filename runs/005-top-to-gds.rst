@@ -4,9 +4,9 @@
    Top from synthesis to GDS on the routed lane's views
    ===========================================================================
 
-=======================================
+==========================================
 Run 005: Top Synthesis to GDS and Sign-off
-=======================================
+==========================================
 
 The top was rebuilt from synthesis on the views of the routed and extracted
 lane (140.238 x 127.980 um), one corner a session, and taken through the
