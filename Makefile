@@ -324,7 +324,7 @@ TOP_FINAL    := $(BUILD)/iqe_top/final
 MACRO_MODELS := mem/models/fakeram_256x64.v mem/models/fakeregfile_128x64.v
 KIT_SEQ      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_ENV     = SIM_RUN='$(SIM_RUN)' SIM_GATES='$(SIM_GATES)' SIM_TOP='$(SIM_TOP)' FLOW_MEMORIES=$(MEMORIES)
-SIGNOFF_CHECKS := check-flat-timing check-scan check-xstate check-slvt check-floorplan \
+SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-scan check-xstate check-slvt check-floorplan \
                   check-idle-power check-feature-latency check-ir-drop check-withdrawn
 
 # The scripts run through SUBMAKE, not the make variable itself, so that a dry
@@ -364,6 +364,30 @@ check-flat-timing: $(MEMORIES)
 	    status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS)/flat_timing_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# -----------------------------------------------------------------------------
+# Insertion delay and skew of each level's clock tree
+# -----------------------------------------------------------------------------
+.PHONY: check-clock-tree check-clock-tree-bad
+
+check-clock-tree: $(MEMORIES)
+	@mkdir -p $(CHECKS)
+	env TREE_LEVEL=iqe_lane TREE_NETLIST=$(LANE_FINAL).v TREE_SPEF=$(LANE_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|clk|clock tree)' $(CHECKS)/clock_tree_lane.log; [ $$status -eq 0 ]
+	env TREE_LEVEL=iqe_top TREE_NETLIST=$(TOP_FINAL).v TREE_SPEF=$(TOP_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
+	    TREE_EXTRA_LIBS='$(TOP_LIBS)' sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|clk|reg_clk|clock tree)' $(CHECKS)/clock_tree_top.log; [ $$status -eq 0 ]
+
+# The synthesized lane, which has no tree, must fail the check
+check-clock-tree-bad: $(MEMORIES)
+	@mkdir -p $(CHECKS)
+	@if env TREE_LEVEL=iqe_lane TREE_NETLIST=$(BUILD)/iqe_lane/synth.v TREE_SPEF=$(LANE_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1; then \
+	    echo "check-clock-tree-bad: the check passed a netlist without a tree"; exit 1; \
+	fi; \
+	grep -q '^FAIL clk' $(CHECKS)/clock_tree_bad.log || { echo "check-clock-tree-bad: no figure, see $(CHECKS)/clock_tree_bad.log"; exit 1; }; \
+	echo "check-clock-tree-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -471,3 +495,4 @@ check-scripts-fail: $(MEMORIES)
 	    LANE_FINAL=$(LANE_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_LEFS='$(TOP_LEFS)' \
 	    scripts/check_scripts_fail.sh
 	$(SUBMAKE) --no-print-directory check-idle-power-bad
+	$(SUBMAKE) --no-print-directory check-clock-tree-bad
