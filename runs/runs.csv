@@ -5,3 +5,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 004,2026-12-21,iqe_lane,GDS and sign-off,91.9,0,14.3,0,0,5508,4e81dde,TOPK_DEPTH 16: 36550 cells placed; LVT only; memories' y put on the M4 track grid; own clock buffer per memory clock pin; hold ECO after routing; sign-off fails only mutants (83.3%)
 005,2026-12-21,iqe_top,GDS and sign-off,126.2,0,9.2,0,0,6353,e914fe3,on the routed lane views: 42071 cells placed; root clock gates fixed at the lane clock pins; spacing rule off the lane clock nets; hold repair after routing; own GDS merge; sign-off fails gatesim (lane RTL assertion from a random start) and levels
 006,2026-12-21,iqe_top,sign-off (stopped after ir),126.2,0,9.2,0,,6353,1f104d5,ir 6.50% VDD at the lanes; equiv against a re-synthesized netlist; gatesim passes
+007,2026-12-21,iqe_top,GDS and sign-off,127.5,0,11.6,0,0,6422,61cf0ac,SIGNOFF PASS (29 checks); frozen RTL; M7 every 3.6 um and 2 um M8/M9 every 10 um; IR 2.03%; idle power 11.1%

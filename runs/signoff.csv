@@ -13,16 +13,16 @@ iqe_lane,synth_cells,30343
 iqe_lane,timed_endpoints,32492
 iqe_lane,wire_length_um,170454
 iqe_top,bench_engine_mpostings_per_s,6467
-iqe_top,cell_area_um2,6352.64
+iqe_top,cell_area_um2,6422.02
 iqe_top,core_area_um2,174211
 iqe_top,die_area_um2,176129
-iqe_top,excepted_endpoints,3528
+iqe_top,excepted_endpoints,352
 iqe_top,exceptions,8
-iqe_top,hold_slack_ns,0.009185
+iqe_top,hold_slack_ns,0.011573
 iqe_top,max_delays_ns,1.25
 iqe_top,period_ns,1.25
-iqe_top,power_mw,11.5342
-iqe_top,setup_slack_ns,0.126223
-iqe_top,synth_cells,28159
-iqe_top,timed_endpoints,41768
-iqe_top,wire_length_um,395342
+iqe_top,power_mw,441.953
+iqe_top,setup_slack_ns,0.12746
+iqe_top,synth_cells,28020
+iqe_top,timed_endpoints,42334
+iqe_top,wire_length_um,392168
