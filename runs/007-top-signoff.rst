@@ -33,7 +33,9 @@ mutants caught                   90% (27 of 30)   93.3% (28)       85%
 router violations, DRC           0, 0             0, 0
 ===============================  ===============  ===============  ==========
 
-The own scripts on the same layout passed: clock trees (top ``clk`` 492.8 to 606.4 ps of
+The own scripts on the same layout passed: flat timing of both final
+netlists with all eight lane copies (func: setup +86.9 ps at SS, hold
++11.5 ps at FF; shift: setup +576.7 ps, hold +12.3 ps), clock trees (top ``clk`` 492.8 to 606.4 ps of
 insertion, 113.7 ps of skew; ``reg_clk`` 131.4 to 156.8 ps, 25.3 ps), scan
 shift through all 69 chains of the top (71,064 flops) and the 8 of the
 lane, the four-state reset check at both levels, SLVT share 0%, channels of
@@ -41,6 +43,5 @@ lane, the four-state reset check at both levels, SLVT share 0%, channels of
 any netlist, and the idle standard-cell power at 11.1% of full load (3.79 mW
 against 34.19 mW; 18.7% before the enables).
 
-Not run on this layout: flat timing across the hierarchy, which passed on
-the layout of run 006 (hold +11.1 ps at FF, func) and was not run again
-after the rebuild.
+Not run on this layout: nothing of the own scripts; ``make signoff`` as one
+command from a clean checkout was not run.
