@@ -68,7 +68,7 @@ $(PLACED_VIEWS)/iqe_lane.lef: $(BUILD)/iqe_lane/place.odb FORCE
 # The project's own checks, each on a bad input
 # -----------------------------------------------------------------------------
 # A constraint that names a missing port must stop the integrity check, and a
-# wrong routing layer must stop the floorplan check.
+# wrong routing layer or a moved outline must stop the floorplan check.
 BAD := $(BUILD)/ci_bad
 
 test-checks-fail: iqe_lane-place
@@ -87,6 +87,11 @@ test-checks-fail: iqe_lane-place
 	    echo "test-checks-fail: the floorplan check passed a wrong routing layer"; exit 1; \
 	else \
 	    echo "test-checks-fail: the floorplan check failed as it must"; \
+	fi
+	@if $(SUBMAKE) --no-print-directory iqe_lane-check CHECK_OVERRIDE="DIE_AREA='0 0 141.0 128.0'" > $(BAD)/check_outline.log 2>&1; then \
+	    echo "test-checks-fail: the floorplan check passed an outline other than the frozen one"; exit 1; \
+	else \
+	    echo "test-checks-fail: the floorplan check failed on a moved outline as it must"; \
 	fi
 
 # -----------------------------------------------------------------------------

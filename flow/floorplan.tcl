@@ -49,36 +49,43 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Die and core
 # -----------------------------------------------------------------------------
+# The outline was fixed at RTL freeze and comes from the settings, so that an
+# ECO or an RTL fix leaves it where it is. The starting utilization that it
+# gives is reported, and the floorplan check holds it to the specification's.
 set row_h  0.27
 set site_w 0.054
-set margin [flow_setting CORE_MARGIN]
+lassign [flow_setting DIE_AREA]  die_x0 die_y0 die_x1 die_y1
+lassign [flow_setting CORE_AREA] core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-if {$level eq "iqe_lane"} {
-    # The core holds cells and macros at the starting utilization. Its height
-    # is a whole number of row pairs, so that a mirrored copy keeps its rails
-    # in step.
-    set util        [expr {[flow_setting CORE_UTILIZATION] / 100.0}]
-    set aspect      [flow_setting CORE_ASPECT_RATIO]
-    set core_area   [expr {($cell_area + $macro_area) / $util}]
-    set core_width  [expr {$site_w * ceil(sqrt($core_area / $aspect) / $site_w)}]
-    set core_height [expr {2 * $row_h * ceil($core_area / $core_width / (2 * $row_h))}]
-} else {
-    # Four lanes and three channels set the width, with room for the lanes'
-    # track alignment. The die is twice as wide as high, and the spine takes
-    # the height that the two rows leave.
-    lassign [master_size iqe_lane] lane_w lane_h
-    set channel     [flow_setting LANE_CHANNEL]
-    set core_width  [expr {$site_w * ceil((4 * $lane_w + 3 * $channel + 0.432) / $site_w)}]
-    set die_height  [expr {($core_width + 2 * $margin) / [flow_setting DIE_ASPECT_RATIO]}]
-    set core_height [expr {$row_h * floor(($die_height - 2 * $margin) / $row_h)}]
-    set spine       [expr {$core_height - 2 * $lane_h}]
+# A lane's core is a whole number of row pairs high, so that a mirrored copy
+# keeps its rails in step.
+set rows [expr {$core_height / $row_h}]
+if {abs($rows - round($rows)) > 1e-6 || ($level eq "iqe_lane" && int(round($rows)) % 2 != 0)} {
+    error "floorplan: core height $core_height um is not a whole number of [expr {$level eq "iqe_lane" ? "row pairs" : "rows"}]"
 }
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set sites [expr {$core_width / $site_w}]
+if {abs($sites - round($sites)) > 1e-6} {
+    error "floorplan: core width $core_width um is not a whole number of sites"
+}
+
+if {$level eq "iqe_top"} {
+    # Four lanes and three channels must fit the core's width, and the spine
+    # takes the height that the two lane rows leave.
+    lassign [master_size iqe_lane] lane_w lane_h
+    set channel [flow_setting LANE_CHANNEL]
+    if {4 * $lane_w + 3 * $channel + 0.432 > $core_width + 1e-6} {
+        error "floorplan: four lanes and three channels need [expr {4 * $lane_w + 3 * $channel + 0.432}] um, the core has $core_width um"
+    }
+    set spine [expr {$core_height - 2 * $lane_h}]
+}
 
 initialize_floorplan -site [flow_setting PLACE_SITE] \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2), utilization %.1f%%" \

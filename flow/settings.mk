@@ -16,12 +16,14 @@ iqe_top.DONT_USE_CELLS         = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *x
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Starting utilization counts cells, with flops at their scan size, and macros
-# over the core. The core is 1.1 times as wide as high so that eight lanes and
-# the spine form a 2:1 die.
+# The outlines are those of RTL freeze. The lane's core was sized for a
+# starting utilization of 52% (cells with flops at their scan size, and
+# macros, over the core) at 1.1 times as wide as high, so that eight lanes and
+# the spine form a 2:1 die. The floorplan check reports the utilization that
+# the outline now gives against CORE_UTILIZATION.
+iqe_lane.DIE_AREA              = 0 0 140.238 127.980
+iqe_lane.CORE_AREA             = 1.08 1.08 139.158 126.900
 iqe_lane.CORE_UTILIZATION      = 52
-iqe_lane.CORE_ASPECT_RATIO     = 0.91
-iqe_lane.CORE_MARGIN           = 1.08
 iqe_lane.PLACE_SITE            = asap7sc7p5t
 iqe_lane.MACRO_STACK_GAP       = 1.08
 iqe_lane.MACRO_CHANNEL         = 6.48
@@ -32,9 +34,9 @@ iqe_lane.TAPCELL_DISTANCE      = 25
 iqe_lane.IO_PLACER_H           = M4
 iqe_lane.IO_PLACER_V           = M5
 
+iqe_top.DIE_AREA               = 0 0 593.568 296.730
+iqe_top.CORE_AREA              = 1.08 1.08 592.488 295.650
 iqe_top.LANE_CHANNEL           = 10
-iqe_top.DIE_ASPECT_RATIO       = 2
-iqe_top.CORE_MARGIN            = 1.08
 iqe_top.PLACE_SITE             = asap7sc7p5t
 iqe_top.MACRO_ROWS_HALO_X      = 0.54
 iqe_top.MACRO_ROWS_HALO_Y      = 0.54

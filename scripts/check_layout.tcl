@@ -68,6 +68,20 @@ if {$level eq "iqe_lane"} {
 # -----------------------------------------------------------------------------
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# Outline of RTL freeze
+set die [$block getDieArea]
+set die_now  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_now [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+foreach {item now key} [list floorplan/die $die_now DIE_AREA floorplan/core $core_now CORE_AREA] {
+    set same 1
+    foreach a $now b [flow_setting $key] {
+        if {abs($a - $b) > 0.0005} {
+            set same 0
+        }
+    }
+    verdict $same $item "$now, $key [flow_setting $key]"
+}
 if {$stage eq "floorplan" && $level eq "iqe_lane"} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -75,9 +89,13 @@ if {$stage eq "floorplan" && $level eq "iqe_lane"} {
         if {[string match TAPCELL* [$master getName]]} continue
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
+    # The outline is fixed, so the utilization is measured. It may fall as
+    # cells go, and may exceed the target by rounding only.
     set util [expr {100.0 * $used / $core_area}]
-    verdict [expr {abs($util - [dict get $target utilization]) <= 0.5}] floorplan/utilization \
-        [format "%.2f%% of %.1f um2 (cells and macros over the core)" $util $core_area]
+    set goal [dict get $target utilization]
+    verdict [expr {$util <= $goal + 0.5}] floorplan/utilization \
+        [format "%.2f%% of %.1f um2 (cells and macros over the core), target %d%%, %+.2f points" \
+            $util $core_area $goal [expr {$util - $goal}]]
 }
 
 # -----------------------------------------------------------------------------
