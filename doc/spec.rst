@@ -44,6 +44,7 @@ Engine rate                   6.4 G postings/s (8 x 800 M)
 Top-k depth ``TOPK_DEPTH``    16 to 48 (parameter of ``iqe_lane``)
 Feature block                 1,024 documents of 64 bits
 Memories                      64 macros (8 per lane)
+Standard cells                270,764 synthesized, 334,957 placed
 ============================  ===================================
 
 2 Clocks, resets and modes
@@ -471,7 +472,7 @@ result sender            iqe_result_tx       sends the list at query end
 
 The memories are reached through wrappers: ``iqe_sram_2p_128x64`` for each
 stream buffer and ``iqe_sram_1p_256x64`` for each feature bank. Their write
-masks are tied high.
+masks are tied high. Section 8.4 gives the cells of each unit.
 
 6.2 Decoding and intersection
 -----------------------------
@@ -578,7 +579,8 @@ stage has a two-entry skid buffer, so ready is registered between stations.
 A beat whose adapter is full stalls the bus behind it until the adapter
 drains. The result merge runs west: a column node for lanes c and c + 4 at
 each station, pair nodes for columns 0 and 1 and for columns 2 and 3, and
-the root next to the egress.
+the root next to the egress. Section 8.4 gives the cells of
+each unit.
 
 7.2 Queries
 -----------
@@ -623,14 +625,14 @@ lowers ``reg_req``; the engine lowers ``reg_ack``. Every access is one
 8.1 Lane
 --------
 
-The lane's area follows from its cells and macros at 52% starting
-utilization (cells and macros over the core). Its pins lie on the spine
-edge (south edge in R0). The four stream buffers stand at the two
-spine-side corners, two at each, with their pin edges facing inward. The
-decoders sit beside them and the merge tree at the centre. The four feature
-banks stand on the far flanks, two at each, around the scorer, and the
-top-k list lies between the scorer and the result pins. Every macro keeps a
-channel at its pin edge for hold buffers.
+The lane's outline follows from its cells and macros at 52% starting
+utilization (cells and macros over the core), as section 8.5 derives. Its
+pins lie on the spine edge (south edge in R0). The four stream buffers stand
+at the two spine-side corners, two at each, with their pin edges facing
+inward. The decoders sit beside them and the merge tree at the centre. The
+four feature banks stand on the far flanks, two at each, around the scorer,
+and the top-k list lies between the scorer and the result pins. Every macro
+keeps a channel at its pin edge for hold buffers.
 
 The lane routes signals on M1 to M6 and carries its supply pins on M6.
 
@@ -639,22 +641,471 @@ The lane routes signals on M1 to M6 and carries its supply pins on M6.
 
 The die is a 2:1 rectangle. Lanes 0 to 3 form the north row, west to east,
 placed R0. Lanes 4 to 7 form the south row, placed MX, so that every lane's
-pins face the spine. Channels between lanes are 10 um, within the 12 um
-limit. The spine holds the top logic. Ingress, egress, register port,
+pins face the spine. Channels between lanes are about 10 um, within the
+12 um limit. The spine holds the top logic. Ingress, egress, register port,
 clocks, resets and scan pins sit on the west edge within the spine's height,
-on M4 and M6. The top routes signals on M1 to M7; M8 and M9 carry only the
+on M4 and M6. The top routes signals on M1 to M7. M8 and M9 carry only the
 supply mesh, which is fed from bump pads on a 50 um grid for each rail.
 
-8.3 Sizes and margins
----------------------
+8.3 Cell counts
+---------------
 
-The lane outline is derived from the first synthesis and recorded with the
-run that measured it. The lane macros take 4 x 8.36 x 33.6 um plus
-4 x 16.72 x 42.0 um, about 3,930 um2. The lane's port budgets leave 40% of
-the period (500 ps) to the top on each side. Hold is repaired to 14 ps in
-the lane and 8 ps at the top, because flat timing reads a lane's hold 4 to
-6 ps worse than the lane alone. The static IR drop budget is 0.75% in the
-lane and 2.25% at the top, since the drops add.
+The counts in this section are standard-cell instances, with fill, tap,
+end-cap and decap cells left out and macros counted apart. They are taken by
+``scripts/cell_counts.py`` from the netlists of the signed-off layouts. The
+lane's come from run 004 as repeated on commit 1f104d5, whose sign-off read
+the same synthesized netlist and final DEF. The top's come from run 007
+(commit 61cf0ac). The engine is eight lanes and one top.
+
+The following table gives the size of each level against the specification's
+estimate.
+
+=======  ==========  ==========  =========  ==========  =========
+Level    Estimate    Synthesis   Over       Final ECO   Over
+=======  ==========  ==========  =========  ==========  =========
+lane     26,000      30,343      +16.7%     36,550      +40.6%
+top      16,000      28,020      +75.1%     42,557      +166.0%
+engine   224,000     270,764     +20.9%     334,957     +49.5%
+=======  ==========  ==========  =========  ==========  =========
+
+The estimate of about 224,000 instances is superseded. The planned size of
+the engine is now 270,764 synthesized cells, and 334,957 cells are placed at
+sign-off. Both synthesized counts lie under the cell ceilings of the
+sign-off limits (52,000 for the lane and 32,000 for the top). The design was
+neither padded nor cut to meet the estimate.
+
+The following table gives the areas and the cells that layout adds. Areas
+are the LEF outlines. The scan size counts every flip-flop as the scan
+flip-flop that replaces it after the floorplan.
+
+=================================  ==========  ==========  ===========
+Figure                             Lane        Top         Engine
+=================================  ==========  ==========  ===========
+cell area at synthesis (um2)       4,526.9     4,533.2     40,748.1
+cell area at scan size (um2)       5,085.1     5,248.2     45,928.6
+cell area after final ECO (um2)    5,508.4     6,422.0     50,489.5
+memories                           8           none        64
+memory area (um2)                  3,932.5     none        31,460.4
+fill cells                         264,683     775,266     2,892,730
+tap and end-cap cells              2,372       7,611       26,587
+decap cells                        0           0           0
+=================================  ==========  ==========  ===========
+
+8.4 Cells by unit
+-----------------
+
+Flat synthesis keeps unit names on registers only, so the script takes a
+unit from the instance-name prefix of its registers
+(``g_column[0].u_station.`` for example) and gives every nameless cell the
+unit that most of its loads carry, working back from the registers. Logic
+shared by two units goes to one of them, so the split between neighbouring
+units is good to a few hundred cells. The clock-tree buffers (``clkbuf_*``)
+and the repair buffers (``hold*``, ``rebuffer*``, ``load_slew*``,
+``input*``, ``output*``) that layout adds are counted apart.
+
+The following table gives the cells of each unit of the top against the
+first unit estimates of the plan, which added up to about 14,000 within the
+16,000 of the specification.
+
+=====================  ==============  ==========  ==========
+Unit                   First estimate  Synthesis   Final ECO
+=====================  ==============  ==========  ==========
+ingress                900             1,118       1,120
+spine stations (4)     1,600           9,000       8,803
+lane adapters (8)      5,600           6,700       6,888
+result merge (7)       2,450           6,246       6,253
+egress                 500             913         945
+register bridge        300             450         450
+registers              2,500           3,585       3,586
+root clock gates (8)   8               8           8
+clock-tree buffers     none            0           232
+repair buffers         none            0           14,272
+total                  about 14,000    28,020      42,557
+=====================  ==============  ==========  ==========
+
+The top holds 9,808 register bits (synthesis log of run 007), far more than
+the first estimates allowed for. The RTL keeps the 264-bit ingress beat (256
+data bits, lane, kind and word count) in two-entry skid buffers and gives
+every result input a FIFO. The units that grew most are the following.
+
+* Spine stations. Each station's bus stage is a two-entry skid buffer of the
+  264-bit beat with registered ready (530 bits and a 264-bit output select).
+  It also registers the link, result and status signals of its two lanes,
+  about 127 bits for each. The four stations hold 3,140 register bits.
+* Result merge. Every node holds a FIFO of 49-bit entries on each input,
+  deep enough for the ready round trip, and a 48-bit score and docID
+  compare. The seven nodes hold 1,854 register bits.
+* Lane adapters. Each adapter holds a whole 256-bit beat while it sends it
+  as four link words, with four 8-bit credit counters and the segment
+  counters (363 bits each).
+* Registers. Two 32-bit counters for each lane (postings and words fed) are
+  kept as 16-bit halves with a carry register each, so that the increment
+  closes at 800 MHz. They take 528 of the unit's 873 bits.
+
+Two properties of the netlist add to every unit. The kit's flip-flops give
+only an inverted output, so synthesis places an inverter behind most
+register outputs (6,510 of the top's 8,097 inverters). Synthesis also
+inserts 693 clock gates for the registers that load under an enable, which
+the idle-power limit calls for since commit 6aabe19.
+
+Layout adds 14,537 cells to the top. Of the 14,272 repair buffers, 7,990 are
+hold buffers (3,766 on scan hops from QN to SI and 3,453 on data inputs),
+3,361 are slew and load buffers, 2,612 setup rebuffers and 309 port buffers.
+The top's registers are clocked between 492.8 and 606.4 ps (section 8.10),
+so many short paths between them need delay. The clock tree has 232 buffers.
+
+The following table gives the cells of each unit of the lane at
+``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
+about 24,000 within the 26,000 of the specification.
+
+=====================  ==============  ==========  ==========
+Unit                   First estimate  Synthesis   Final ECO
+=====================  ==============  ==========  ==========
+link receiver          1,200           1,205       1,261
+stream buffers (4)     1,000           1,870       2,059
+decoders (4)           7,200           9,403       9,381
+merge tree (3)         1,350           1,411       1,435
+feature store          600             1,333       1,436
+length norm            700             705         703
+term scorers (4)       6,800           8,711       8,687
+score sum              300             274         273
+top-k list             4,700           3,230       3,231
+result sender          300             638         636
+delay lines            none            1,462       1,463
+pin registers          none            101         101
+clock-tree buffers     none            0           129
+repair buffers         none            0           5,755
+total                  about 24,000    30,343      36,550
+=====================  ==============  ==========  ==========
+
+The decoders and term scorers are above their estimates by their pipeline
+registers (a three-word window and a three-entry output queue in each
+decoder, eight stages with two-stage multiplies in each scorer), and delay
+lines carry the docID and tf values beside the scorers. The feature store
+carries the docID and the four tf values beside its read pipeline
+(288 bits). The top-k list is the only unit that follows a parameter, and
+depth 16 was chosen in run 001 to bring the lane nearest its estimate. At
+depth 32 the lane synthesized to 33,126 cells, the top-k list to 6,974 of
+them. Layout adds 6,207 cells. Of them 4,469 are hold buffers (3,245 on scan
+hops and 248 on memory inputs, whose hold time is 50 ps), 1,131 are setup
+rebuffers, 155 are port and slew buffers and 129 are clock-tree buffers. The
+rest are tie cells and remapped gates, net of the gates that repair removed.
+
+8.5 Lane outline
+----------------
+
+The lane's core was sized once, from the synthesized netlist of run 004 with
+every flip-flop at its scan size, because the scan swap follows the
+floorplan. The floorplan log gives the two terms (cells 5,085.1 um2, macros
+3,932.5 um2). The core is 1.1 times as wide as high (height over width
+0.91), and its height is a whole number of row pairs so that a mirrored copy
+keeps its rails in step.
+
+The following table derives the outline.
+
+=====================  ============  ========================================
+Figure                 Value         Derivation
+=====================  ============  ========================================
+cells at scan size     5,085.1 um2   synthesized netlist, run 004
+macros                 3,932.5 um2   4 x 8.36 x 33.6 plus 4 x 16.72 x 42.0 um
+core area at 52%       17,341.6 um2  (5,085.1 + 3,932.5) / 0.52
+core width             138.078 um    sqrt(17,341.6 / 0.91) = 138.05 um,
+                                     rounded up to 2,557 sites of 0.054 um
+core height            125.820 um    17,341.6 / 138.078 = 125.59 um, rounded
+                                     up to 233 row pairs of 0.54 um
+core area              17,373.0 um2  138.078 x 125.820 um
+starting utilization   51.9%         9,017.6 / 17,373.0
+die width              140.238 um    core and a margin of 1.08 um each side
+die height             127.980 um    core and a margin of 1.08 um each side
+die area               17,947.7 um2  140.238 x 127.980 um
+=====================  ============  ========================================
+
+The outline is fixed at RTL freeze. The settings hold the die (0 0 140.238
+127.980) and the core (1.08 1.08 139.158 126.900), the floorplan takes both
+from there, and the floorplan check reports the starting utilization that
+they give against the 52% of the specification. An ECO or an RTL fix
+therefore leaves the lane, and the top's floorplan around it, where they
+are. After the final ECO, cells, taps and macros fill 54.7% of the core
+(run 004).
+
+The aspect sets the spine. Four lanes side by side and two above each other
+in a 2:1 die leave a spine of 38.61 um at this aspect (section 8.8). A
+square lane of the same area would leave about 14 um, too little for the
+top's 637 west-edge pins (section 8.8).
+
+8.6 Macro channels and keep-outs
+--------------------------------
+
+Every memory has all its signal pins on one edge, on M4. A fakeram_256x64
+has 139 pins along 41.6 um of its west edge, and a fakeregfile_128x64 has
+210 pins along 31.8 um. The floorplan turns that edge toward the lane's
+centre (MY on the west flank, R0 on the east).
+
+The following table gives the memory positions of the floorplan (run 004).
+
+===================================  ======  ==================  =================
+Instance                             Orient  x (um)              y (um)
+===================================  ======  ==================  =================
+``gen_term[0].buffer.memory.macro``  MY      1.080 to 9.440      1.104 to 34.704
+``gen_term[1].buffer.memory.macro``  MY      1.080 to 9.440      35.808 to 69.408
+``gen_term[2].buffer.memory.macro``  R0      130.798 to 139.158  1.104 to 34.704
+``gen_term[3].buffer.memory.macro``  R0      130.798 to 139.158  35.808 to 69.408
+``feature_store.gen_bank[0]``        MY      1.080 to 17.800     84.864 to 126.864
+``feature_store.gen_bank[1]``        MY      24.280 to 41.000    84.864 to 126.864
+``feature_store.gen_bank[3]``        R0      99.238 to 115.958   84.864 to 126.864
+``feature_store.gen_bank[2]``        R0      122.438 to 139.158  84.864 to 126.864
+===================================  ======  ==================  =================
+
+The following table gives the channels and keep-outs around the memories.
+
+=====================  ========  ============================================
+Setting                Value     Use
+=====================  ========  ============================================
+MACRO_ROWS_HALO_X, _Y  0.54 um   rows are cut back from every memory edge
+MACRO_PIN_CHANNEL      3.0 um    soft placement blockage along each pin edge,
+                                 beyond the halo
+MACRO_CHANNEL          6.48 um   between the two feature banks of a flank
+MACRO_STACK_GAP        1.08 um   between the two stream buffers of a corner
+memory y grid          0.048 um  the M4 track pitch
+=====================  ========  ============================================
+
+Hold repair puts 3,245 of the lane's 4,469 hold buffers on scan hops and 248
+on memory inputs, whose hold time is 50 ps. A buffer for a memory input has
+to sit near the pin. The soft blockage keeps global placement off each pin
+edge and leaves 3.0 um that repair and legalization can still fill. The
+outer bank of each flank faces the inner bank's back, so its 139 signals
+cross the 6.48 um channel to the scorer. The channel holds the outer bank's
+halo and pin channel (3.54 um), the inner bank's halo (0.54 um) and 2.40 um
+of open rows. The stacked stream buffers meet back to back, so their gap
+holds only the two halos, 1.104 um once each y is rounded to the M4 track
+pitch. The memories' M4 pins lie 0.012 um above multiples of that pitch, and
+a memory placed off the grid leaves pins without an access point (run 004).
+
+8.7 Lane pins
+-------------
+
+All 146 signal pins of the lane lie on the spine edge, on M5, the vertical
+layer of the pin placer (``IO_PLACER_V``). The placer keeps two M5 tracks
+(0.096 um) between pins and stays clear of the stream buffers in both
+corners by a buffer's width, its halo and its pin channel, 11.90 um from
+each core edge.
+
+The following table counts the lane's pins.
+
+=========================================  ======  =========
+Group                                      Pins    Direction
+=========================================  ======  =========
+link words (valid, kind, last, data)       69      in
+link ready and credits                     5       out
+result words (valid, last, data)           50      out
+result ready                               1       in
+status (busy, error)                       2       out
+clock, reset, scan enable                  3       in
+scan chains                                16      in, out
+total                                      146
+=========================================  ======  =========
+
+The following table gives the edge that the pins need against the edge that
+is free for them.
+
+====================  ==========  =====================================
+Figure                Value       Derivation
+====================  ==========  =====================================
+edge needed           14.0 um     146 x 0.096 um
+edge free for pins    114.278 um  140.238 - 2 x (1.08 + 11.90) um
+slots                 1,190       114.278 / 0.096 um, floorplan log
+slots used            12%         146 / 1,190
+first pin             13.068 um   final DEF, run 004
+last pin              127.212 um  final DEF, run 004
+====================  ==========  =====================================
+
+8.8 Spine, channels and top pins
+--------------------------------
+
+The top's floorplan follows from the lane's outline and ``LANE_CHANNEL``
+(10 um). Each lane starts on a multiple of 0.432 um, where the M5 tracks of
+lane and top coincide, so the channels differ slightly from 10 um. The
+settings now hold the die (0 0 593.568 296.730) and the core (1.08 1.08
+592.488 295.650), and the floorplan checks that four lanes and three
+channels fit.
+
+The following table derives the outline of runs 005 and 007.
+
+==================  ==========  ============================================
+Figure              Value       Derivation
+==================  ==========  ============================================
+lane width          140.238 um  section 8.5
+lane height         127.980 um  section 8.5
+core width          591.408 um  4 x 140.238 + 3 x 10 + 0.432 = 591.384 um,
+                                rounded up to 10,952 sites
+die width           593.568 um  core and 1.08 um each side
+core height         294.570 um  593.568 / 2 - 2 x 1.08 = 294.624 um,
+                                rounded down to 1,091 rows of 0.27 um
+die height          296.730 um  core and 1.08 um each side, 2.0004 to 1
+spine               38.610 um   294.570 - 2 x 127.980 um
+lane x, column 0    1.296 um    1.08 + c x 150.238 um for column c,
+lane x, column 1    151.632 um  rounded up to a multiple of 0.432 um
+lane x, column 2    301.968 um
+lane x, column 3    451.872 um
+channel 0 to 1      10.098 um   151.632 - 1.296 - 140.238 um
+channel 1 to 2      10.098 um   301.968 - 151.632 - 140.238 um
+channel 2 to 3      9.666 um    451.872 - 301.968 - 140.238 um
+==================  ==========  ============================================
+
+The spine is 591.408 x 38.61 um (22,834 um2), and the top's cells take
+6,422.0 um2 of the 30,629.8 um2 of core that the lanes leave, 21.0%
+(run 007).
+
+The west edge between the lane rows also bounds the spine. The top has 637
+signal pins there, 362 on M4 at 0.096 um and 275 on M6 at 0.128 um, and the
+38.41 um of edge offers 701 slots (floorplan log). The pins fill 91% of
+them. At 18.2 pins a micron on the two layers they need 34.9 um, so a spine
+below about 35 um would not hold them.
+
+The floorplan logs quoted in sections 8.5 to 8.8 are those of commit
+f35ae29, which rebuilds the floorplans of runs 004 and 007 from the fixed
+outlines.
+
+8.9 Supply grid and static IR drop
+----------------------------------
+
+The static drops of the two levels add, so the limit of 3% of each rail is
+shared out. The lane keeps 0.75% and the top 2.25%. The lane's drop is
+measured from its M6 supply pins and the top's from the bump pads to its own
+cells and the lane pins, and their sum is checked by
+``scripts/ir_drop_sum.py``.
+
+The following table gives the drops at sign-off.
+
+=========  ======  ====================  ====================  =====
+Level      Budget  VDD                   VSS                   Run
+=========  ======  ====================  ====================  =====
+lane       0.75%   0.51% (3.58 mV)       0.51% (3.54 mV)       004
+top        2.25%   2.03% (14.2 mV)       1.29% (9.01 mV)       007
+sum        3%      2.54%                 1.79%                 007
+=========  ======  ====================  ====================  =====
+
+The drops are shares of the 0.70 V supply of the drop analysis. The lane's
+worst point lies at stream buffer ``gen_term[1]``, and the top's at lanes 1
+(VDD) and 2 (VSS).
+
+The following table gives the supply grid of both levels.
+
+=====  ========  ================  =====  ======================================
+Layer  Width     Pitch, each rail  Level  Use
+=====  ========  ================  =====  ======================================
+M1     0.018 um  0.54 um           both   rails along the rows
+M2     0.018 um  0.54 um           both   rails along the rows
+M5     0.12 um   5.4 um            both   straps
+M6     0.288 um  5.4 um            both   straps, the lane's 24 pins of each rail
+M7     0.544 um  3.6 um            top    straps over the lanes' M6 pins
+M8     2.0 um    10 um             top    mesh
+M9     2.0 um    10 um             top    mesh under the bump pads
+=====  ========  ================  =====  ======================================
+
+Each lane draws about 78 mA (54.4 mW, of which 46.9 mW in its memories,
+run 004) at its M6 pins. The bump pads stand on a 50 um grid for each rail
+(60 for VDD and 72 for VSS), each fed along the M9 straps of its rail under
+it (540 and 1,296 feed points). With M7 straps every 10.8 um and 1.6 um M8
+and M9 straps every 25 um the top read 6.50% at the lanes (run 006), about a
+third in each of M7, M8 and M9. M7 takes no wider strap than 0.544 um and M8
+and M9 none wider than 2 um, so the straps were made denser and wider
+instead, which brought the drop to 2.03% (run 007).
+
+8.10 Clock tree and hold margins
+--------------------------------
+
+Each lane's clock passes its root gate, which is placed in the row beside
+the lane's clock pin, 1.05 to 1.32 um from it. The top's tree balances the
+gates against the lanes' insertion delay from their views (145 to 176 ps at
+SS, run 005).
+
+The following table gives the insertion delays at SS, from
+``scripts/clock_tree.tcl`` on the final layouts.
+
+==========  ========  ===================  =========  =====
+Level       Clock     Insertion            Skew       Run
+==========  ========  ===================  =========  =====
+lane        clk       166.0 to 214.4 ps    48.4 ps    004
+top         clk       492.8 to 606.4 ps    113.7 ps   007
+top         reg_clk   131.4 to 156.8 ps    25.3 ps    007
+==========  ========  ===================  =========  =====
+
+Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
+with a margin on top of it (``HOLD_SLACK_MARGIN``). The lane keeps 14 ps and
+the top 8 ps, because flat timing reads a lane's hold 4 to 6 ps worse than
+the lane alone. A lane path therefore leaves repair at least 22 ps above its
+hold requirement, and a top path 16 ps.
+
+The following table gives the hold slack at FF against these margins.
+
+=====================  ======  ===========  ==========  =====
+Timing                 Margin  Uncertainty  Hold slack  Run
+=====================  ======  ===========  ==========  =====
+lane alone             14 ps   8 ps         +14.3 ps    004
+top alone              8 ps    8 ps         +11.6 ps    007
+flat, func                     8 ps         +11.5 ps    007
+flat, shift                    8 ps         +12.3 ps    007
+=====================  ======  ===========  ==========  =====
+
+8.11 Port budgets
+-----------------
+
+Each lane port leaves 40% of the period to the top on each side, counted
+from the lane's mean clock arrival (188.7 ps from its clock pin at SS,
+run 004). The top's ports carry the budgets of the specification, counted
+from the top's mean clock arrival in the port's domain (560.8 ps for ``clk``
+at SS, run 007).
+
+The following table gives the port budgets in func. The inside column is the
+period less the outside budget and the 25 ps setup uncertainty.
+
+=========================  =======  ========  ========  ======================
+Ports                      Clock    Outside   Inside    Basis
+=========================  =======  ========  ========  ======================
+lane, every port           clk      500 ps    725 ps    40% of 1,250 ps
+``s_axis_*``               clk      600 ps    625 ps    specification
+``m_axis_*``               clk      500 ps    725 ps    specification
+``reg_*``                  reg_clk  4,000 ps  5,975 ps  specification
+scan chains 0 to 67        clk      250 ps    975 ps    20% of 1,250 ps
+scan chain 68              reg_clk  4,000 ps  5,975 ps  40% of 10 ns
+=========================  =======  ========  ========  ======================
+
+The scan ports of chains 0 to 67 keep a fifth of the core period in func,
+because they reach the lanes' scan inputs across the die. In shift every
+clock runs at 10 ns. The lane ports and the top's scan and register ports
+then keep 40% of it (4,000 ps), and ``s_axis_*`` and ``m_axis_*`` keep
+600 ps and 500 ps.
+
+A word on a lane link crosses the boundary once, so the two shares add to
+one period: 500 ps for the top (station register, wires and buffers to the
+lane pin), 725 ps for the lane (pin to its input register) and 25 ps of
+uncertainty. An output of the lane splits the period the other way, with the
+lane's share from its register to the pin.
+
+The following table measures the slowest paths across the boundary by flat
+timing of the run 007 layouts at SS in func (``report_checks`` through the
+lane pins). Station c is the station of lane column c. Both shares are
+counted from the lane's mean clock arrival, taken as the arrival at the
+lane's clock pin plus 188.7 ps. The shares, the 25 ps of uncertainty and the
+slack add to 1,250 ps once the clock reconvergence pessimism removal (CRPR)
+is taken off the slack.
+
+==================================  ========  ========  ========  ========  ========
+Path                                Mean      Top       Lane      Slack     CRPR
+                                    arrival   share     share
+==================================  ========  ========  ========  ========  ========
+station 3 to lane 7 ``lnk_data``    538.8 ps  469.1 ps  210.1 ps  575.2 ps  29.4 ps
+lane 3 ``res_data`` to station 3    584.3 ps  178.9 ps  125.7 ps  956.3 ps  35.8 ps
+lane 3 ``lnk_credit`` to station 3  584.3 ps  354.2 ps  165.0 ps  741.6 ps  35.8 ps
+==================================  ========  ========  ========  ========  ========
+
+The link word is launched at 596.5 ps, after the lane's mean arrival, and
+reaches the lane pin at 1,007.9 ps, 469.1 ps after it and within the top's
+500 ps. The lane takes 150.2 ps from the pin to the register's D input and
+24.4 ps of setup, and its register is clocked 35.5 ps before the mean,
+210.1 ps of its 725 ps in all. Every share of the table lies within its
+budget.
 
 9 Performance
 =============
