@@ -8,78 +8,468 @@
 Balikesir-IQE Integration Notes
 =================================
 
-1 Deliverables
+The engine is handed over as one hard block, ``iqe_top``, which holds eight
+placements of the hardened lane ``iqe_lane`` in two rows and the top logic
+in the horizontal spine between them. The chip places four copies of
+``iqe_top`` beside its PCIe and DRAM controllers. Each copy takes posting
+lists and feature blocks on a 256-bit AXI4-Stream ingress, returns results
+on a 128-bit AXI4-Stream egress, and is loaded and started through a
+register port on its own clock. Every signal pin lies on the west edge.
+
+The figures in these notes come from run 004 (lane) and run 007 (top), at
+which both levels were signed off, and the release run will update them.
+Figures that rest on the memories' typical-only views are marked as
+estimates.
+
+The following table gives the main figures of one copy.
+
+==================  ============================================  ==========
+Item                Value                                         Run
+==================  ============================================  ==========
+outline             593.568 x 296.730 um (176,129 um2)            007
+lanes               8 of 140.238 x 127.980 um, north row R0,      004, 007
+                    south row MX
+memories            64, of which 32 fakeregfile_128x64 and 32
+                    fakeram_256x64
+standard cells      334,957 placed (42,557 top, 36,550 a lane)    004, 007
+clocks              ``clk`` 800 MHz, ``reg_clk`` 100 MHz
+signal pins         637 on the west edge, M4 and M6               007
+signal layers       M1 to M7 (lanes M1 to M6)
+supply              VDD and VSS on the M8 and M9 mesh
+throughput          6,467 M postings/s (limit 6,400)              007
+power, full load    442.0 mW at TT, estimate                      007
+==================  ============================================  ==========
+
+1 Memory remap
 ==============
 
-The engine is handed over as one hard top, ``iqe_top``, which holds eight
-placements of the hard lane ``iqe_lane``. ``make`` builds every view from
-the repository. The following table lists the hand-off views and the targets
-that build them.
+1.1 Feature store
+-----------------
 
-========================  ==============================================  ===========================
-View                      File                                            Target
-========================  ==============================================  ===========================
-lane GDS                  ``build/iqe_lane/handoff/iqe_lane.gds``         ``make iqe_lane-handoff``
-lane abstract             ``build/iqe_lane/abstract/iqe_lane.lef``        ``make iqe_lane-abstract``
-lane timing views         ``iqe_lane_slow.lib``, ``_fast``, ``_typical``  ``make iqe_lane-abstract``
-lane netlist, SPEF        ``build/iqe_lane/handoff/``                     ``make iqe_lane-handoff``
-top GDS, netlist, SPEF    ``build/iqe_top/handoff/``                      ``make iqe_top-handoff``
-constraints               ``constraints/iqe_top.func.sdc``,               committed
-                          ``constraints/iqe_top.shift.sdc``
-memory list               ``build/mem/memories.list``                     ``make mem``
-========================  ==============================================  ===========================
+The memory release withdraws fakeram_256x128, on which each lane's feature
+store was planned as two macros holding two documents a word. The feature
+store is rebanked onto four fakeram_256x64 macros interleaved by docID. The
+document at offset j of a block (j = ``docID[9:0]``) is held in bank
+``docID[1:0]`` at address ``docID[9:2]``, and the four banks of 256 words
+hold the 1,024 documents of a block exactly. Nothing else in the
+architecture changes. A lane holds eight macros and a copy 64.
 
-The lane's timing views are written one corner a session, from constraints
-without driving cells, because a view written with several corners loaded
-takes the slow clock-to-output at every corner and hides hold misses at the
-top.
+The following table lists the memories of one lane after the remap.
 
-2 Memory remap
-==============
+==================  =============  ======================  ============  ====  ====  ======
+Macro               Use            Wrapper                 Size (um)     Pins  Lane  Engine
+==================  =============  ======================  ============  ====  ====  ======
+fakeregfile_128x64  stream buffer  ``iqe_sram_2p_128x64``  8.36 x 33.6   210   4     32
+fakeram_256x64      feature bank   ``iqe_sram_1p_256x64``  16.72 x 42.0  139   4     32
+==================  =============  ======================  ============  ====  ====  ======
 
-The memory release withdraws fakeram_256x128. The feature store of each
-lane, planned as two 256x128 macros holding two documents a word, is
-rebanked onto four fakeram_256x64 macros interleaved by docID: bank
-``docID[1:0]``, address ``docID[9:2]``. A lane therefore holds four
-fakeram_256x64 and four fakeregfile_128x64, and the engine 64 macros. The
-feature read keeps the latency of the original plan, three cycles against a
-bound of four.
+Each memory has its signal pins on one edge on M4, turned toward the lane's
+centre, and the banks stand around the scorer.
 
-``mem/release.list`` names every shape of the release with its views.
-``mem/release.tcl`` removes the withdrawn shapes listed in
-``mem/withdrawn.list`` and writes the list that synthesis and layout read.
-``mem/check_netlist.tcl`` fails when a netlist names a withdrawn shape, and
-``make mem-test`` shows it failing on a netlist that does.
+.. figure:: img/iqe_lane.png
+   :width: 360
+   :alt: routed lane with its four feature banks along the far edge
 
-3 Clocks and resets at the boundary
-===================================
+   The routed lane (run 004). The four feature banks stand along the far
+   edge, two on each flank, the stream buffers at the spine-side corners,
+   and the pins on the spine edge at the bottom.
 
-``clk`` and ``reg_clk`` enter on the west edge and are asynchronous. Each
-lane is clocked through a root clock gate at its clock pin, whose test
-enable is ``scan_en``. ``rst_n`` and ``reg_rst_n`` are asynchronous at the
-pins and synchronized inside; each must be held low for at least two cycles
-of its clock.
+1.2 Read latency and refill
+---------------------------
 
-The engine has two modes for timing: ``func`` (``scan_en`` = 0) and
-``shift`` (``scan_en`` = 1, both clocks at 10 ns). The layout flow times
-one set of constraints with ``scan_en`` free.
+Feature latency is counted in clock edges from the cycle in which a matched
+docID is registered at the root output of the merge tree. The following
+table gives the read pipeline.
 
-4 Ports and budgets
-===================
+====  =======================================================
+Edge  Step
+====  =======================================================
+1     bank address registered toward the macros
+2     macros read
+3     read data registered beside the banks
+4     bank multiplexer output registered at the scorer input
+====  =======================================================
 
-Ingress, egress and the register port lie on the west edge within the
-spine's height, on M4 and M6. The port budgets are those of the
-specification: ingress 600 ps in and out, egress 500 ps in and out, and the
-register port 4 ns each way, counted from the mean clock arrival at the
-port registers. Each port expects a BUFx2 driver and a 4 fF load.
+The latency is therefore 4 cycles, which meets the bound of 4 that the
+original plan met. The address register is kept because the banks stand on
+the lane's flanks, far from the merge tree. The term frequencies travel
+beside the docID meanwhile. An assertion in the lane holds the bound, and
+the feature latency testbench measured 4 cycles as the longest of 400
+matches (run 007).
 
-5 Supplies
+The store is refilled while the previous block is still scored. Word j of
+the next block is written once every match of the current block that is
+still in the lane (in a stream buffer, the merge tree or the read pipeline)
+has an offset above j. Once every segment received before the new header
+has drained, the remaining words are written one a cycle. A read takes its
+bank ahead of a write in the same cycle, and an assertion checks that no
+write overtakes a pending read. The first block after a descriptor is
+written at once. Words that cannot be written yet wait in the link
+receiver's skid FIFO, and ``lnk_ready`` falls.
+
+1.3 Memory list and check
+-------------------------
+
+``mem/release.list`` names the 18 shapes of the release with their LEF,
+Liberty and Verilog views, and ``mem/withdrawn.list`` names
+fakeram_256x128. At build time ``mem/release.tcl`` (``make mem``) removes
+every withdrawn shape from the list, checks that each view of the other 17
+exists, and writes ``build/mem/memories.list`` with the removed shapes in
+its header. Synthesis and layout read only that list, so a design that
+still instantiates fakeram_256x128 finds no view of it and fails in
+synthesis.
+
+``mem/check_netlist.tcl`` fails on any netlist that instantiates a
+withdrawn shape, and on a netlist that is missing or empty. Synthesis runs
+it on every netlist that it writes, and ``make check-withdrawn`` runs it on
+the synthesized and final netlists of both levels, none of which names a
+withdrawn macro (run 007). ``make mem-test`` writes a small netlist with a
+fakeram_256x128 instance and passes only if the check fails on it with the
+following line.
+
+.. code-block:: text
+
+   FAIL build/mem/test/withdrawn_use.v:3: withdrawn macro fakeram_256x128
+
+2 Boundary
 ==========
 
-The top routes signals on M1 to M7. M8 and M9 carry only the supply mesh,
-which the chip feeds from bump pads on a 50 um grid for each rail, the two
-rails' grids offset by half a pitch. Each pad is modelled as feed points
-2 um apart along the M9 straps of its rail under its 16 um. M7 straps stand
-every 3.6 um of each rail and M8 and M9 straps are 2 um wide every 10 um,
-because each lane draws about 78 mA at its M6 pins. The static IR-drop
-budget is 2.25% at the top and 0.75% in each lane, 3% in all.
+2.1 Pins and port budgets
+-------------------------
+
+All 637 signal pins of ``iqe_top`` lie on its west edge between
+y = 129.168 and 167.568 um, within the spine's height, on M4 (0.096 um
+pitch) and M6 (0.128 um pitch). The spans of the interfaces overlap. The
+final DEF holds no supply pin, because the supply is reached on the M9
+straps (section 2.6). The following table counts the pins of each
+interface from the final DEF (run 007).
+
+=============  ===============================  ====  ====  ====  ====  ====  ====================
+Interface      Ports                            Pins  In    Out   M4    M6    y (um)
+=============  ===============================  ====  ====  ====  ====  ====  ====================
+ingress        ``s_axis_*``                     267   266   1     153   114   132.624 to 158.508
+egress         ``m_axis_*``                     147   1     146   85    62    139.404 to 159.852
+register port  ``reg_req``, ``reg_we``,         80    46    34    43    37    156.816 to 163.216
+               ``reg_addr``, ``reg_wdata``,
+               ``reg_ack``, ``reg_err``,
+               ``reg_rdata``
+clocks         ``clk``, ``reg_clk``             2     2     0     2     0     160.716, 159.468
+resets         ``rst_n``, ``reg_rst_n``         2     2     0     1     1     160.620, 160.528
+scan           ``scan_en``, ``scan_in[68:0]``,  139   70    69    78    61    129.168 to 167.568
+               ``scan_out[68:0]``
+total                                           637   387   250   362   275
+=============  ===============================  ====  ====  ====  ====  ====  ====================
+
+The port budgets are the time left outside the engine, counted from the
+engine's mean clock arrival at its port registers in the port's domain
+(section 2.2). Every port is timed with a BUFx2_ASAP7_75t_L driver and a
+4 fF load, and the minimum delay of every port is 0 ps. The following table
+gives the budgets of each mode. The budget of ``s_axis_*`` holds for
+``s_axis_tready`` too, and that of ``m_axis_*`` for ``m_axis_tready``.
+
+================================  =======  ========  ========  =========================
+Ports                             Clock    func      shift     Basis
+================================  =======  ========  ========  =========================
+``s_axis_*``                      clk      600 ps    600 ps    specification
+``m_axis_*``                      clk      500 ps    500 ps    specification
+``reg_*``                         reg_clk  4,000 ps  4,000 ps  specification
+scan chains 0 to 67               clk      250 ps    4,000 ps  20% and 40% of the period
+scan chain 68                     reg_clk  4,000 ps  4,000 ps  40% of the period
+``scan_en``                                constant  constant  case analysis
+``rst_n``, ``reg_rst_n``                   none      none      asynchronous, section 2.3
+================================  =======  ========  ========  =========================
+
+The register port belongs to ``reg_clk``, so its master in the chip must
+run on that clock. The scan ports of chains 0 to 67 keep a fifth of the
+core period in func, because they reach the lanes' scan inputs across the
+die.
+
+Inside a copy each lane's 146 signal pins lie on its spine edge on M5,
+between x = 13.068 and 127.212 um of the lane, and its supply on 24 M6
+shapes of each rail (run 004). The lane's port budgets give the top 40% of
+the period on each side.
+
+2.2 Clocks
+----------
+
+The engine has two clocks, asynchronous to each other. The register bridge
+is the only path between them. In shift, ``scan_en`` is 1 and both clocks
+run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks
+and their insertion delay inside the engine (run 007).
+
+===========  ========  =======  =================  ===========================
+Clock        func      shift    Insertion at SS    Mean arrival at the port
+                                                   registers, SS, TT and FF
+===========  ========  =======  =================  ===========================
+``clk``      1.250 ns  10.0 ns  492.8 to 606.4 ps  560.8, 427.6 and 350.3 ps
+``reg_clk``  10.0 ns   10.0 ns  131.4 to 156.8 ps  144.8, 108.1 and 87.0 ps
+===========  ========  =======  =================  ===========================
+
+Each lane is clocked through its own root clock gate (an ICG behind
+``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.05 to
+1.32 um from it (run 007). The lane adapter opens the gate while its lane
+is in reset, holds link words, expects credits or shows ``sts_busy``, and
+keeps it open 15 cycles after the last of these. A word is sent to a lane
+only once its gate has been open for two cycles. The test enable of every
+clock gate is ``scan_en``, so every gate is open in shift. The top's tree
+balances the gates against the lanes' insertion delay, which is 166.0 to
+214.4 ps at SS inside a lane (run 004).
+
+2.3 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+The following table gives what each clears (engine specification, section
+2.3).
+
+=============  =======  =============================  ===============================  ============
+Reset          Domain   Clears                         While it lasts                   Hold low for
+=============  =======  =============================  ===============================  ============
+``rst_n``      clk      ingress, stations, lane        ``s_axis_tready`` and            2 ``clk``
+                        adapters, lanes, result        ``m_axis_tvalid`` low, register  cycles
+                        merge, egress, query           requests answered at once with
+                        registers, core half of the    ``reg_err`` and zero data
+                        register bridge
+``reg_rst_n``  reg_clk  register half of the bridge    ``reg_ack`` low, a request cut   2 ``reg_clk``
+                                                       off gets no answer               cycles
+=============  =======  =============================  ===============================  ============
+
+Each reset passes a two-stage synchronizer (``iqe_sync``) into each clock
+domain, and both clocks must run during reset. Once a synchronizer has seen
+a reset, it is held inside the engine until the other half of the bridge
+has acknowledged it, and the core half is held at least 16 ``clk`` cycles
+more, which covers the lane reset pipeline and the link round trip. A
+pulse that one synchronizer samples therefore clears both halves, and no
+order between the two resets is required. A pulse shorter than one period
+of a domain's clock may be missed by the engine as a whole, and then no
+state changes.
+
+The first transfer after a reset may be presented in the first cycle after
+the reset pin rises. It waits, with ``s_axis_tready`` or ``reg_ack`` low,
+until the engine has left reset, and is then taken. Inside the engine the
+wire from each reset pin to the first synchronizer stages is bounded to
+1,250 ps, and the pins have no timing relation to either clock.
+
+2.4 Duties of the source and sink
+---------------------------------
+
+The engine relies on the chip's stream source and sink for the following
+(engine specification, sections 4.2, 4.6 and 7.2, and interface
+specification, sections 3 to 5).
+
+* The source waits for the acknowledge of the START write, given without
+  ``reg_err``, before it sends any beat of that query. A beat for a lane
+  that is not open yet is discarded and sets ERROR bit 1.
+* The source interleaves lanes. A lane's link takes one 64-bit word a cycle
+  and a beat carries four, so one lane alone takes a beat only every fourth
+  cycle. A beat for a full lane adapter stops the bus, and beats for other
+  lanes wait behind it. The engine rate of 6.4 G postings/s needs every
+  lane fed.
+* Every beat has ``s_axis_tlast`` high and a stream kind from 0 to 5.
+  Other beats are discarded and set ERROR bit 2.
+* Each lane's words follow the link order of the engine specification,
+  section 4.6. Every range holds a segment for every active term, and every
+  payload word that a header announces is sent. A lane that misses one
+  waits for it, and only a reset recovers it.
+* One query-end beat for each enabled lane closes the query. The egress
+  then sends one result packet for each accepted START, and the sink may
+  hold ``m_axis_tready`` low for any time without losing an entry.
+
+2.5 Scan
+--------
+
+Every flip-flop is a scan flip-flop, and each chain lies in one clock
+domain, so no lockup latch is needed inside the engine. ``scan_en`` is held
+constant in each mode by case analysis. The chip must change it only
+between idle clock cycles, because the layout left the whole core period to
+its tree across the spine and none outside. Port ``scan_in[8L + C]`` and
+``scan_out[8L + C]`` carry chain C of lane L. The following table gives
+the chains and their lengths, from the scan shift simulation of the final
+netlists (run 007).
+
+==============  ========  ======  ====================  ===========
+Chains          Clock     Count   Flip-flops a chain    Flip-flops
+==============  ========  ======  ====================  ===========
+0 to 63, lanes  clk       64      957 (958 for C = 7)   61,256
+64 to 67, top   clk       4       2,428 and 2,429       9,714
+68, top         reg_clk   1       94                    94
+total                     69                            71,064
+==============  ========  ======  ====================  ===========
+
+One load of the longest chain takes 2,429 shift cycles, 24.3 us at
+100 MHz. The memories lie outside the chains, and the engine holds no
+memory test logic.
+
+2.6 Supply
+----------
+
+The top routes signals on M1 to M7 and keeps M8 and M9 for its supply
+mesh. Each lane's M6 supply pins join the top's M7 straps that cross them.
+The following table gives the top's grid above the lanes
+(``flow/pdn_top.tcl``, run 007).
+
+=====  ========  ==================  ==========================================
+Layer  Width     Pitch of each rail  Use
+=====  ========  ==================  ==========================================
+M7     0.544 um  3.6 um              straps over the lanes' M6 pins
+M8     2.0 um    10 um               horizontal mesh
+M9     2.0 um    10 um               vertical straps, VDD at x = 9.08 + 10 k um,
+                                     VSS at x = 6.08 + 10 k um
+=====  ========  ==================  ==========================================
+
+The drop analysis feeds the mesh as the chip will, from bump pads on a
+50 um grid for each rail, the VSS grid offset from the VDD grid by half a
+pitch in x and y. Each pad is modelled as feed points 2 um apart over its
+16 um, along every M9 strap of its rail under it and no other.
+``flow/bump_sources.py`` writes the points from the final DEF into
+``[power.sources]`` of ``signoff/iqe_top.toml`` (``make iqe_top-bumps``).
+The following table gives the grid that the analysis assumed (run 007).
+
+====  ====  ==============  ==================  ===============  ===========
+Rail  Pads  Rows x columns  First pad centre    Straps under     Feed points
+                            (x, y in um)        a pad
+====  ====  ==============  ==================  ===============  ===========
+VDD   60    5 x 12          9.08, 48.365        1                540
+VSS   72    6 x 12          34.08, 23.365       2                1,296
+====  ====  ==============  ==================  ===============  ===========
+
+The static drops of the two levels add, and the specification's 3% of each
+rail is shared out as 0.75% to the lane and 2.25% to the top. The lane's
+drop is measured from its M6 pins and the top's from ideal sources at the
+feed points to its own cells and the lane pins. The following table gives
+the engine's part of the drop.
+
+=====  ======  ===============  ===============  ==========================  ========
+Level  Budget  VDD              VSS              Worst point                 Run
+=====  ======  ===============  ===============  ==========================  ========
+lane   0.75%   0.51% (3.58 mV)  0.51% (3.54 mV)  stream buffer                004
+                                                 ``gen_term[1]``
+top    2.25%   2.03% (14.2 mV)  1.29% (9.01 mV)  lane 1 (VDD), lane 2 (VSS)  007
+sum    3%      2.54% (17.8 mV)  1.79% (12.6 mV)                              004, 007
+=====  ======  ===============  ===============  ==========================  ========
+
+The percentages are shares of the 0.70 V supply that the drop analysis uses,
+at the currents of the TT power analysis. The millivolts are given so that
+the chip can set them against its own budget. Note that the drop above the
+feed points (bumps, package and the chip's grid) is not in these figures.
+
+2.7 Power
+---------
+
+Power was analysed at TT in two ways. Sign-off takes the activity of each
+level's workload bench, and counts each lane at the power of its own run.
+The idle-power check (``make check-idle-power``) simulates the whole engine
+on its final netlists, once over 4,000 cycles of the workload in which every
+lane is busy and once with every lane empty and the clocks running. Memory
+power rests on the memories' typical-only views, so every figure that
+includes it is an estimate. The following table gives the power of one
+copy.
+
+================================  ===================  ====================  =====
+Figure                            Value                Analysis              Run
+================================  ===================  ====================  =====
+copy at full load                 442.0 mW, estimate   sign-off              007
+top logic at full load            6.5 mW               sign-off              007
+lane at full load                 54.4 mW, of which    sign-off              004
+                                  46.9 mW memories,
+                                  estimate
+standard cells, full load         34.19 mW             idle-power check      007
+standard cells, idle              3.79 mW              idle-power check      007
+idle over full load, cells        11.1% (limit 15%)    idle-power check      007
+memories, full load               149.97 mW, estimate  idle-power check      007
+memories, idle                    8.25 mW, estimate    idle-power check      007
+================================  ===================  ====================  =====
+
+The two full-load figures differ in activity and in the memory model.
+Sign-off adds the specification's 3 mW for each fakeram_256x64 and 2 mW for
+each fakeregfile_128x64 to the power that the memories' Liberty views give,
+and the idle-power check reads the Liberty views alone. The supply should
+be planned on the sign-off figure.
+
+3 Hand-off views
+================
+
+``make handoff`` builds the views of both levels into ``build/handoff/``
+and writes a manifest there that gives the file, size, SHA-256 and commit
+of each view. The small views (LEF abstracts, Liberty views and hand-off
+SDC) are also committed in ``views/``, so that a chip flow can read them
+without a build. The following table lists the views, which are given for
+``iqe_top`` and for ``iqe_lane``.
+
+===========  ==============  ==================================================  ============
+View         Corner or mode  Use                                                 In views/
+===========  ==============  ==================================================  ============
+GDS                          layout for the chip merge                           no
+LEF                          placement of the copies and routing to their pins   yes
+Liberty      SS, TT, FF      timing of the copies, TT also for power             yes
+netlist                      chip netlist, simulation and LVS                    no
+SPEF         SS, TT, FF      parasitics for timing with the netlists             no
+SDC          func, shift     clocks, mode and port budgets of each mode          yes
+===========  ==============  ==================================================  ============
+
+SS is the specification's setup corner (0.63 V, 100 C) and FF its hold
+corner. The top's GDS holds the lane's GDS as a cell. The kit's memories
+ship no layout, so they are empty cells in both GDS files.
+
+The lane's Liberty views are written one corner a session, from constraints
+without driving cells, so that the top sees the true fast clock-to-output
+of each lane port. The memories have typical timing only, and the
+constraints derate them by 10% at every corner, so timing through them is
+an estimate in every Liberty view. ASAP7 has one set of extraction rules,
+so the three SPEF corners hold the same parasitics. The hand-off SDC holds
+the sign-off constraints of one mode written out as plain SDC, with the
+port budgets of section 2.1, so that it reads without the sign-off
+command's own procedures.
+
+4 Left to chip integration
+==========================
+
+The engine was signed off as a block. The following is left to chip
+integration.
+
+1. Bumps, pads and package. The drop figures assume the bump grid of
+   section 2.6 directly over the engine's M9 straps. The real bump map, the
+   package and the drop above the feed points are the chip's.
+2. The chip's grid above M9 and the real bump currents. The analysis put
+   ideal sources at the feed points. One copy draws about 631 mA at full
+   load (442.0 mW at 0.70 V, estimate, run 007), and four copies about
+   2.5 A. The engine takes 2.54% of VDD and 1.79% of VSS below the feed
+   points, and the chip's drop above them adds to that.
+3. Placement of the four copies. A copy's 637 pins lie on 38.4 um of its
+   west edge, so each copy is best placed with that edge toward the fabric
+   that feeds it. Orientation, spacing and routing to the pins are the
+   chip's. The engine uses every layer up to M7 for signals and M8 and M9
+   for its mesh, so any route over a copy must be planned against them.
+4. The chip-level clock source and its latency. The chip supplies ``clk``
+   at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
+   port budgets count from the engine's mean clock arrival (560.8 ps after
+   the ``clk`` pin and 144.8 ps after the ``reg_clk`` pin at SS, run 007).
+   The chip's tree must clock the registers at the far end of each port
+   that much later than the engine's clock pin, at every corner, or the
+   difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
+5. Reset generation. The chip holds each reset low for at least two cycles
+   of its clock with the clocks running, as section 2.3 gives.
+6. DFT at the chip level. Four copies bring 276 uncompressed chains of up
+   to 2,429 flip-flops. Scan compression, chain stitching across the copies
+   (with lockup latches where a chip chain crosses clock domains), the
+   ``scan_en`` and test-clock trees, ATPG patterns and coverage, and test
+   of the 256 memories are the chip's. The engine verified the shift
+   through every chain by simulation only (run 007).
+7. The memories' real views. The memories have typical-only Liberty views
+   and no layout, and their power comes from those views and the
+   specification's 3 mW and 2 mW a macro. Timing through them, power and
+   drop are therefore estimates. Their real views must replace these, and
+   the timing, power and drop analyses must be run again on them.
+8. DRC and LVS of the merged chip. The engine's DRC ran the kit's deck on a
+   sample of windows (39 of the lane's 195 in run 004, 360 of the top's
+   1,800 in run 007) and did not judge rules that stock blocks break too.
+   Its LVS traced metal and vias to the cells' pins without a device-level
+   deck, with the memories as black boxes. Full DRC, antenna checks and LVS
+   of the merged chip, with the memories' layouts, are the chip's.
+9. Timing of the chip. The engine's ports are timed only against the
+   budgets of section 2.1. The paths to and from the PCIe and DRAM
+   controllers and the chip's register bus, at every corner and with the
+   hand-off views of all four copies, are the chip's.
+10. Stopping the clocks of a whole idle copy. Inside a copy only the lanes
+    are gated, and an idle copy still clocks its top logic (section 2.7).
