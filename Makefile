@@ -304,6 +304,16 @@ iqe_lane-picture-final: $(BUILD)/iqe_lane/final.odb
 iqe_top-picture: $(BUILD)/iqe_top/place.odb
 	$(call picture,iqe_top,$(TOP_LEFS))
 
+# The routed top with its units coloured, the README's picture. Highlights
+# need the GUI, which runs offscreen.
+PICTURE_GUI_RUN := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
+.PHONY: iqe_top-picture-final
+iqe_top-picture-final: $(BUILD)/iqe_top/final.odb
+	env FLOW_DEF=$(BUILD)/iqe_top/final.def FLOW_MEMORIES=$(MEMORIES) ADDITIONAL_LEFS='$(TOP_LEFS)' \
+	    FLOW_IMAGE=$(BUILD)/iqe_top/reports/final.png FLOW_IMAGE_WIDTH=1600 \
+	    $(PICTURE_GUI_RUN) scripts/picture_top.tcl
+
 FORCE:
 
 include ci.mk
@@ -333,10 +343,13 @@ SUBMAKE := $(MAKE)
 
 # The top's final stage is built on the lane's views, so one target rebuilds
 # both, with the GDS of each and the lane's typical view for the top's power
+# SIGNOFF_FLAGS=--release makes the same runs the release runs.
+SIGNOFF_FLAGS ?=
+
 signoff: iqe_lane-gds iqe_lane-typical iqe_top-gds
 	@failed=""; \
-	signoff run signoff/iqe_lane.toml || failed="$$failed iqe_lane"; \
-	signoff run signoff/iqe_top.toml || failed="$$failed iqe_top"; \
+	signoff run signoff/iqe_lane.toml $(SIGNOFF_FLAGS) || failed="$$failed iqe_lane"; \
+	signoff run signoff/iqe_top.toml $(SIGNOFF_FLAGS) || failed="$$failed iqe_top"; \
 	$(SUBMAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
