@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=directed",
       "+test=review",
+      "+test=window",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset +seed=1",

@@ -960,6 +960,78 @@ def top_workload(one_term, depth):
     return model
 
 
+def cut_segment_words(segment, fill, in_tf):
+    """Header announcing every posting, payload ending inside a posting.
+
+    The last payload word ends in fill bytes of an unfinished posting: bytes
+    with the continuation flag set, behind a one-byte delta when in_tf."""
+    for keep in range(len(segment.postings) - 1, 0, -1):
+        kept = Segment(segment.block, segment.base, segment.postings[:keep]).payload()
+        if (-len(kept)) % 8 == fill:
+            break
+    else:
+        raise ValueError("no posting count gives a tail of %d bytes" % fill)
+    tail = bytes([0x01]) + bytes([0x80]) * (fill - 1) if in_tf else bytes([0x80]) * fill
+    payload = pack_payload(kept + tail)
+    header = segment_header(len(payload), len(segment.postings), segment.base, segment.block)
+    return [header] + payload
+
+
+# Unfinished postings at the end of a word: (in tf, bytes in the word)
+WINDOW_CUTS = [(False, 1), (False, 2), (False, 3), (False, 4), (True, 2), (True, 3)]
+
+
+def window_body(rng, descriptor, block_index, cuts):
+    """Lane words in which each cut segment is followed by a one-match range.
+
+    A cut segment runs a term alone, its partners empty, and ends inside a
+    posting, so that the decoder meets the unfinished posting at full rate
+    with the term's next segment already behind it in the window. The next
+    segment starts with the range's only match."""
+    term_count = descriptor.term_count
+    features = random_features(rng, 0.0)
+    words = feature_link_words(block_index, features)
+    base = rng.randint(0, 20)
+    for term, (in_tf, fill) in cuts:
+        postings = [(base + step, rng.randint(1, 200)) for step in range(48)]
+        for other in range(term_count):
+            if other != term:
+                words += [link_word(other, 0, word) for word in Segment(block_index, base, []).words()]
+        words += [link_word(term, 0, word) for word in cut_segment_words(Segment(block_index, base, postings), fill, in_tf)]
+        base += 48 + rng.randint(0, 8)
+        match = base + rng.randint(0, 1)
+        extra = rng.sample(range(match + 1, base + 24), 3 * term_count)
+        order = [term] + [other for other in range(term_count) if other != term]
+        for other in order:
+            postings = [(match, rng.randint(1, 300))] + [(offset, rng.randint(1, 9)) for offset in sorted(extra[3 * other:3 * other + 3])]
+            segment = Segment(block_index, base, postings)
+            words += [link_word(other, 0, word) for word in segment.words()]
+        base += 24 + rng.randint(0, 8)
+    assert base < BLOCK_SIZE
+    words.append(link_word(KIND_QUERY_END, 0, 0))
+    return words
+
+
+def top_window(depth):
+    """Segments that end inside a posting, on every lane and term."""
+    rng = random.Random(404)
+    model = TopModel(depth)
+    plan = [2, 2, 2, 4]
+    for number, term_count in enumerate(plan):
+        descriptor = bm25_descriptor(rng, term_count)
+        bodies = {}
+        for lane in range(LANES):
+            if term_count == 2:
+                cuts = [(1, WINDOW_CUTS[(lane + 2 * number) % 6]), (1 - lane % 2, WINDOW_CUTS[(lane + 2 * number + 1) % 6])]
+            else:
+                cuts = [(lane % 4, WINDOW_CUTS[lane % 6]), ((lane + 2) % 4, WINDOW_CUTS[(lane + 3) % 6])]
+            bodies[lane] = window_body(rng, descriptor, 0x0800 + (lane << 16) + number, cuts)
+        run_query(model, descriptor, 0xFF, 0x2001 + number, bodies)
+        model.read(REG_ERROR)
+        model.write(REG_ERROR, 0xFFFF)
+    return model
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -991,6 +1063,7 @@ def main():
 
     summary.append(write_top_case(top_directory, "directed", top_directed(depth)))
     summary.append(write_top_case(top_directory, "review", top_review(depth)))
+    summary.append(write_top_case(top_directory, "window", top_window(depth)))
     summary.append(write_top_case(top_directory, "workload_1term", top_workload(True, depth)))
     summary.append(write_top_case(top_directory, "workload_multi", top_workload(False, depth)))
 
