@@ -41,7 +41,7 @@ if {$sdc_mode eq "shift"} {
 # Drivers and loads
 # -----------------------------------------------------------------------------
 set inputs_all  [get_ports {clk rst_n scan_en scan_in* lnk_valid lnk_kind* lnk_last lnk_data* res_ready}]
-set outputs_all [get_ports {scan_out* lnk_ready lnk_credit* res_valid res_last res_data* sts_busy sts_error}]
+set outputs_all [get_ports {scan_out* lnk_ready lnk_credit* res_valid res_last res_data* sts_busy sts_error sts_fed sts_postings*}]
 if {$sdc_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs_all
 }
@@ -77,7 +77,7 @@ set_output_delay {*}$outside -max $budget $result_out
 set_output_delay {*}$outside -min 0 $result_out
 
 # Status to the lane adapter
-set status_out [get_ports {sts_busy sts_error}]
+set status_out [get_ports {sts_busy sts_error sts_fed sts_postings*}]
 set_output_delay {*}$outside -max $budget $status_out
 set_output_delay {*}$outside -min 0 $status_out
 

@@ -211,3 +211,99 @@ The following table holds the findings of the second review.
      - Lane and top runs ``workload`` print the lower of the one-term and
        multi-term figures (lane 801 one-term against 1,910 multi-
        term); the decoder's full-rate assertion.
+
+4 Throughput status
+===================
+
+The following table holds the finding that added the lane's throughput
+status ports after RTL freeze. The change was reviewed as the plan was, and
+the second table holds that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - POSTINGS counts the postings announced in the segment headers sent
+       and FED the cycles with a term word outstanding, so a one-term lane
+       reports more than one posting a cycle (lane ``workload`` 801, run
+       004). The refill at the start of each block, two cycles of it in the
+       stream buffer macro, and the late header after an empty segment are
+       hidden from the figure.
+     - medium
+     - The lane reports ``sts_fed`` and ``sts_postings`` from its stream
+       buffers and decoders, and the adapter counts delivered postings in
+       fed cycles only (specification, section 9). A word that finds its
+       stream buffer empty bypasses the macro, and a header that finds the
+       segment registers free is loaded into them at once.
+     - Lane and top runs ``workload`` (one-term figure at or below 800),
+       the lane and top runs of the bench lists with the new ports, and
+       the four-state check of the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - With fed cycles as section 9 defines them, each block start costs
+       five fed cycles before its first posting leaves the decoder, so a
+       one-term lane reads at most 800 P / (P + 5 B) for P postings in B
+       blocks: 795.9 on ``workload_1term`` (6,809 postings over 6,844 fed
+       cycles), under the goal of 800, and the engine under 6,400.
+     - high
+     - The definition is kept, since those cycles hold data and deliver
+       nothing. The miss stands in ``signoff/pending`` with its figure and
+       cause; the five cycles are the decoder's pipeline from the stream
+       buffer to its output.
+     - Lane and top runs ``workload``
+   * - U2
+     - Four new lane pins make the lane's views and the figures of runs
+       004 and 007 stale, and the top gains paths from the lane pins to
+       the adapters.
+     - medium
+     - Lane and top laid out again on the new RTL, views rewritten, flat
+       timing run through the ``sts_*`` pins.
+     - Runs 008 and 009, flat timing, report excerpts
+   * - U3
+     - A one-term query with a malformed segment (a header announcing five
+       postings over no words) delivers fewer postings than announced, so
+       POSTINGS is not exact there.
+     - medium
+     - The specification and interface state exactness for well-formed
+       segments only, and a bound otherwise.
+     - Lane and top benches, POSTINGS checks
+   * - U4
+     - Section 8.7 and the integration notes still count 146 lane pins.
+     - low
+     - Updated to 150 pins, 14.4 um of edge, 12.6% of the slots.
+     - Floorplan check on the new layout
+   * - U5
+     - POSTINGS cleared K cycles before FED reads K more postings than fed
+       cycles, so the ratio can exceed 800 on a one-term query.
+     - low
+     - The interface states that both counters are cleared and read while
+       no query is in flight.
+     - Top bench, counter reads between queries
+   * - U6
+     - No bench reads ``sts_fed`` or ``sts_postings``, and the four-state
+       benches leave them out.
+     - low
+     - The lane bench forms its figure from both ports and checks them,
+       and the four-state benches watch them.
+     - Lane bench runs, four-state runs
+   * - U7
+     - Sections 7.1 and 8.4 say that the stations register every lane
+       status signal, and count adapter segment counters that are gone.
+     - low
+     - Text corrected.
+     - none

@@ -59,22 +59,32 @@ Address     Name             Access  Contents
 0x024       WEIGHT01         RW      15:0 W0, 31:16 W1
 0x028       WEIGHT23         RW      15:0 W2, 31:16 W3
 0x02C       NORM             RW      15:0 A, 31:16 B
-0x100+4n    POSTINGS n       RO/WC   postings announced to lane n (n = 0-7)
+0x100+4n    POSTINGS n       RO/WC   postings delivered in lane n's fed
+                                     cycles (n = 0-7)
 0x140+4n    FED n            RO/WC   cycles in which lane n was fed (n = 0-7)
 ==========  ===============  ======  ========================================
 
 Unused bits of RW registers read zero and ignore writes.
 
 A register answer takes two ``clk`` cycles in the core half. Reading
-CONTROL returns zero without ``reg_err``. FED n counts only while the
-latched term count is 1 to 4.
+CONTROL returns zero without ``reg_err``.
 
-POSTINGS n adds the posting count of every segment header that adapter n
-sends to its lane. FED n counts the cycles in which every active term of
-lane n has at least one word outstanding, which is a word sent and not yet
-returned as a credit. Both are 32-bit counters that wrap, and any write to
-one clears it. ``POSTINGS n x 800 / FED n`` is the lane's rate in M
-postings/s as defined in the engine specification, section 9.
+FED n counts the cycles in which lane n is fed: a query is loaded in the
+lane and every active term holds undelivered postings in its stream buffer
+or its decoder's window (lane port ``sts_fed``). POSTINGS n adds, in each of
+these cycles, the number of postings that the lane's decoders deliver to
+the merge tree (lane port ``sts_postings``). Postings delivered outside a
+fed cycle are not counted, and neither counter moves while the lane's clock
+is gated. Both are 32-bit counters that wrap, and any write to one clears
+it. ``POSTINGS n x 800 / FED n`` is the lane's rate in M postings/s as
+defined in the engine specification, section 9. It never exceeds 800 for
+a one-term query, provided both counters are cleared and read while no
+query is in flight, since each clear and read is an access of its own.
+Over a one-term query of well-formed segments POSTINGS n grows by exactly
+the postings that its segment headers announce. Over a multi-term query,
+or one with a malformed segment, it grows by at most that number, since
+postings delivered after one list has ended fall outside fed cycles and a
+malformed segment delivers fewer postings than its header announces.
 
 2.3 ERROR register
 ------------------

@@ -192,7 +192,13 @@ Port               Dir   Width  Function
 ``res_data``       out   48     result word
 ``sts_busy``       out   1      a query is loaded and not yet drained
 ``sts_error``      out   1      one-cycle pulse for each error event
+``sts_fed``        out   1      the lane is fed (section 9)
+``sts_postings``   out   3      postings that the decoders delivered
 =================  ====  =====  ==========================================
+
+``sts_fed`` and ``sts_postings`` describe the same clock cycle, one cycle
+before they appear at the pins. A posting is delivered when the merge tree
+pops or strips a decoder head that holds one.
 
 3.3 Link timing
 ---------------
@@ -484,6 +490,18 @@ and the predecoded next docID, so that a merge node can advance in one
 cycle. It decodes the header of the next segment ahead of time, so ranges
 follow each other without a bubble.
 
+A word that reaches an empty stream buffer, with no read pending and a
+prefetch register free, is written straight to the prefetch register and
+is offered to the decoder in the next cycle. Every other word passes the
+macro, which takes two cycles more. A header word that the decoder takes
+while its segment registers are free is loaded into them at once. Otherwise
+it waits in a header register until the current segment has finished. A
+decoded posting passes three registers (the decoded item, the docID sum and
+the output queue) before it is presented at the head. The first posting of
+a block therefore reaches the merge tree six cycles after its header word
+is written to an empty stream buffer, and five of these cycles are counted
+as fed cycles (section 9).
+
 The end of a segment is a flag beside the docID, never a docID value. It
 rides on the segment's last posting, and stands alone only for an empty or
 malformed segment. Each
@@ -730,14 +748,15 @@ every result input a FIFO. The units that grew most are the following.
 
 * Spine stations. Each station's bus stage is a two-entry skid buffer of the
   264-bit beat with registered ready (530 bits and a 264-bit output select).
-  It also registers the link, result and status signals of its two lanes,
-  about 127 bits for each. The four stations hold 3,140 register bits.
+  It also registers the link, result and busy and error signals of its two
+  lanes, about 127 bits for each. The four stations hold 3,140 register bits.
 * Result merge. Every node holds a FIFO of 49-bit entries on each input,
   deep enough for the ready round trip, and a 48-bit score and docID
   compare. The seven nodes hold 1,854 register bits.
 * Lane adapters. Each adapter holds a whole 256-bit beat while it sends it
-  as four link words, with four 8-bit credit counters and the segment
-  counters (363 bits each).
+  as four link words, with four 8-bit credit counters, and registers its
+  lane's ``sts_fed`` and ``sts_postings`` once (363 bits each at run 007,
+  before the segment counters were replaced by those ports).
 * Registers. Two 32-bit counters for each lane (postings and words fed) are
   kept as 16-bit halves with a carry register each, so that the increment
   closes at 800 MHz. They take 528 of the unit's 873 bits.
@@ -884,7 +903,7 @@ a memory placed off the grid leaves pins without an access point (run 004).
 8.7 Lane pins
 -------------
 
-All 146 signal pins of the lane lie on the spine edge, on M5, the vertical
+All 150 signal pins of the lane lie on the spine edge, on M5, the vertical
 layer of the pin placer (``IO_PLACER_V``). The placer keeps two M5 tracks
 (0.096 um) between pins and stays clear of the stream buffers in both
 corners by a buffer's width, its halo and its pin channel, 11.90 um from
@@ -899,10 +918,10 @@ link words (valid, kind, last, data)       69      in
 link ready and credits                     5       out
 result words (valid, last, data)           50      out
 result ready                               1       in
-status (busy, error)                       2       out
+status (busy, error, fed, postings)        6       out
 clock, reset, scan enable                  3       in
 scan chains                                16      in, out
-total                                      146
+total                                      150
 =========================================  ======  =========
 
 The following table gives the edge that the pins need against the edge that
@@ -911,10 +930,10 @@ is free for them.
 ====================  ==========  =====================================
 Figure                Value       Derivation
 ====================  ==========  =====================================
-edge needed           14.0 um     146 x 0.096 um
+edge needed           14.4 um     150 x 0.096 um
 edge free for pins    114.278 um  140.238 - 2 x (1.08 + 11.90) um
 slots                 1,190       114.278 / 0.096 um, floorplan log
-slots used            12%         146 / 1,190
+slots used            12.6%       150 / 1,190
 first pin             13.068 um   final DEF, run 004
 last pin              127.212 um  final DEF, run 004
 ====================  ==========  =====================================
@@ -1110,10 +1129,23 @@ budget.
 9 Performance
 =============
 
-The lane figure counts the postings that the decoders deliver over the
-cycles in which every active stream buffer of the lane holds data, at
-800 MHz. The engine figure is the sum of the lane figures. Both are
-measured on one-term and on multi-term queries, and the lower is reported,
-so that a decoder at half rate cannot hide behind its neighbours. Each
-decoder also holds an assertion that it delivers a posting in every cycle
-in which its window holds a complete posting and its consumer is ready.
+A lane is fed in a cycle in which a query is loaded and every active term
+holds undelivered postings in its stream buffer or in its decoder's window.
+A term holds them while its stream buffer is not empty, its decoder's
+window holds a complete posting, or its decoder's output pipeline holds an
+entry. An end flag alone in the pipeline also counts, which can only lower
+the figure. A one-term query of well-formed segments thus delivers every posting in a
+fed cycle, so POSTINGS then equals the postings that its segment headers
+announce (a malformed segment delivers fewer, section 6.5), while
+a multi-term query can deliver postings after one of its lists has ended,
+in cycles that are not fed. The lane figure
+(``lane_mpostings_per_s``) is the number of postings that the decoders
+deliver in fed cycles, over the number of fed cycles, times 800 MHz. A
+decoder delivers at most one posting a cycle, so the figure never exceeds
+800 on a one-term query. The engine figure (``engine_mpostings_per_s``) is
+the sum of the lane figures, each formed from the POSTINGS and FED
+registers of its lane. Both figures are measured on one-term and on
+multi-term queries, and the lower is reported, so that a decoder at half
+rate cannot hide behind its neighbours. Each decoder also holds an
+assertion that it delivers a posting in every cycle in which its window
+holds a complete posting and its consumer is ready.

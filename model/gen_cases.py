@@ -13,11 +13,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from iqe_model import (  # noqa: E402
-    BLOCK_SIZE, KIND_FEATURE, KIND_QUERY_END, KIND_RESERVED, KIND_DESCRIPTOR, LANES,
+    BLOCK_SIZE, KIND_FEATURE, KIND_QUERY_END, KIND_RESERVED, KIND_DESCRIPTOR, LANES, OP_READ,
     REG_CONTROL, REG_ERROR, REG_FED, REG_ID, REG_NORM, REG_POSTINGS, REG_QUERY,
     REG_STATUS, REG_TERMS, REG_WEIGHT01, REG_WEIGHT23, SEGMENT_POSTINGS_MAX,
     SEGMENT_RESERVED_MASK, SEGMENT_WORDS_MAX, TOPK_DEPTH,
-    Beat, Block, Descriptor, Query, Segment, TopModel,
+    AmbiguousOperation, Beat, Block, Descriptor, Query, Segment, TopModel,
     descriptor_link_words, encode_link_line, encode_result_line, feature_link_words,
     feature_word, interleave_proportional, interleave_round_robin, lane_beats,
     link_word, pack_payload, result_list_words, run_lane, segment_header, vbyte_encode,
@@ -628,6 +628,54 @@ def lane_workload(one_term, depth):
 # Top cases
 # -----------------------------------------------------------------------------
 
+class EngineModel(TopModel):
+    """Top model whose POSTINGS n reads carry the range that the interface
+    specification allows. A one-term query adds exactly the postings that its
+    segment headers announce, and any other query at most that many, so a
+    read is exact only when every query of the lane since the clear had one
+    term. A query with an error event in the lane may drop postings and adds
+    to the upper bound alone."""
+
+    def __init__(self, depth=TOPK_DEPTH):
+        super().__init__(depth)
+        self.exact_postings = [0] * LANES
+        self.open_lanes = {}
+
+    def write(self, address, value):
+        if REG_POSTINGS <= address < REG_POSTINGS + 4 * LANES:
+            if self.in_flight:
+                raise AmbiguousOperation("POSTINGS cleared while a query is in flight")
+            self.exact_postings[(address - REG_POSTINGS) // 4] = 0
+        errors = [lane.error_count for lane in self.lanes]
+        accepted = super().write(address, value)
+        if address == REG_CONTROL and value & 1 and accepted:
+            terms = self.registers[REG_TERMS] & 0x7
+            for number in self.query["open"]:
+                self.open_lanes[number] = (self.lanes[number].postings_announced, errors[number], terms)
+        return accepted
+
+    def beat(self, beat):
+        closing = (beat.kind == KIND_QUERY_END and beat.last and self.query is not None
+                   and beat.lane in self.query["open"])
+        super().beat(beat)
+        if closing:
+            announced, errors, terms = self.open_lanes.pop(beat.lane)
+            lane = self.lanes[beat.lane]
+            if terms == 1 and lane.error_count == errors:
+                total = self.exact_postings[beat.lane] + lane.postings_announced - announced
+                self.exact_postings[beat.lane] = total & 0xFFFFFFFF
+
+    def read(self, address):
+        register = address & 0xFFC
+        if REG_POSTINGS <= register < REG_POSTINGS + 4 * LANES:
+            value, error = self._expected_read(address)
+            low = self.exact_postings[(register - REG_POSTINGS) // 4]
+            if low != value:
+                self.operations.append((OP_READ, 0, 0, address, value | (error << 32) | (1 << 33) | (low << 64)))
+                return value, error
+        return super().read(address)
+
+
 def write_top_case(directory, name, model):
     model.end()
     inputs = model.input_lines()
@@ -673,7 +721,7 @@ def shard_query(rng, descriptor, block_index, match, extra, blocks=1, span=(16, 
 
 def top_directed(depth):
     rng = random.Random(401)
-    model = TopModel(depth)
+    model = EngineModel(depth)
     model.read(REG_ID)
     model.read(0x030)
     model.read(REG_STATUS)
@@ -816,7 +864,7 @@ def stray_beat(rng, lane, kind=0, last=1):
 
 def top_review(depth):
     rng = random.Random(402)
-    model = TopModel(depth)
+    model = EngineModel(depth)
 
     # query A on lanes 0 to 3
     descriptor_a = bm25_descriptor(rng, 3)
@@ -931,7 +979,7 @@ def top_review(depth):
 
 def top_workload(one_term, depth):
     rng = random.Random(501 if one_term else 502)
-    model = TopModel(depth)
+    model = EngineModel(depth)
     for lane in range(LANES):
         model.write(REG_POSTINGS + 4 * lane, 0)
         model.write(REG_FED + 4 * lane, 0)
@@ -1015,7 +1063,7 @@ def window_body(rng, descriptor, block_index, cuts):
 def top_window(depth):
     """Segments that end inside a posting, on every lane and term."""
     rng = random.Random(404)
-    model = TopModel(depth)
+    model = EngineModel(depth)
     plan = [2, 2, 2, 4]
     for number, term_count in enumerate(plan):
         descriptor = bm25_descriptor(rng, term_count)

@@ -26,7 +26,9 @@ module iqe_lane #(
     output logic [47:0] res_data,
 
     output logic        sts_busy,
-    output logic        sts_error
+    output logic        sts_error,
+    output logic        sts_fed,
+    output logic [2:0]  sts_postings
 );
 
     // Chains are stitched in the layout.
@@ -131,6 +133,7 @@ module iqe_lane #(
 
     logic [3:0]  buffer_empty;
     logic [3:0]  decoder_idle;
+    logic [3:0]  decoder_holding;
     logic [3:0]  decoder_error;
     logic [3:0]  head_valid;
     logic [3:0]  head_posting;
@@ -169,6 +172,7 @@ module iqe_lane #(
             .head_tf    (head_tf[t]),
             .head_pop   (head_pop[t]),
             .head_strip (head_strip[t]),
+            .holding    (decoder_holding[t]),
             .idle       (decoder_idle[t]),
             .error      (decoder_error[t])
         );
@@ -435,6 +439,32 @@ module iqe_lane #(
             drained_front <= front_idle;
             drained_all   <= front_idle && !feature_valid && !(|score_valid) && !candidate_valid;
             sts_error     <= link_error || (|decoder_error);
+        end
+    end
+
+    // ========================================================================
+    // Throughput status
+    // ========================================================================
+
+    // A term is fed while its stream buffer holds a word or its decoder
+    // window holds a complete posting.
+    logic [3:0] term_fed;
+    logic [3:0] delivered;
+    logic       lane_fed;
+
+    assign term_fed = ~buffer_empty | decoder_holding | ~term_active;
+
+    assign lane_fed = sts_busy && (&term_fed);
+
+    assign delivered = head_valid & head_posting & (head_pop | head_strip);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sts_fed      <= 1'b0;
+            sts_postings <= 3'd0;
+        end else begin
+            sts_fed      <= lane_fed;
+            sts_postings <= 3'(delivered[0]) + 3'(delivered[1]) + 3'(delivered[2]) + 3'(delivered[3]);
         end
     end
 

@@ -34,6 +34,10 @@ module iqe_lane_adapter (
   input  logic         lane_busy,
   input  logic         lane_error,
 
+  // Lane throughput status, straight from the lane pins
+  input  logic         sts_fed,
+  input  logic [2:0]   sts_postings,
+
   // Lane control
   output logic         lane_rst_n,
   output logic         gate_enable,
@@ -64,8 +68,6 @@ module iqe_lane_adapter (
   logic [1:0]          hold_last_index;
   logic [1:0]          word_index;
   logic [3:0][63:0]    hold_words;
-  logic [5:0]          header_words;
-  logic [7:0]          header_postings;
   logic                beat_take;
   logic                beat_keep;
 
@@ -89,9 +91,8 @@ module iqe_lane_adapter (
   logic                send_beat_word;
   logic                send_descriptor;
 
-  logic [3:0][5:0]     segment_left;
-  logic                segment_header;
-  logic [3:0]          active_terms;
+  logic                lane_fed;
+  logic [2:0]          lane_postings;
 
   logic                wake;
   logic [3:0]          linger;
@@ -120,10 +121,8 @@ module iqe_lane_adapter (
   assign beat_take  = beat_valid & beat_ready;
   assign beat_keep  = beat_take & open;
 
-  assign header_words    = hold_words[word_index][5:0];
-  assign header_postings = hold_words[word_index][15:8];
-  assign term_word       = ~hold_kind[2];
-  assign term            = hold_kind[1:0];
+  assign term_word = ~hold_kind[2];
+  assign term      = hold_kind[1:0];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -175,17 +174,9 @@ module iqe_lane_adapter (
     if (reset_q) begin
       descriptor_pending <= 1'b0;
       descriptor_index   <= 2'd0;
-      active_terms       <= 4'd0;
     end else if (start && start_enable) begin
       descriptor_pending <= 1'b1;
       descriptor_index   <= 2'd0;
-      case (descriptor_terms)
-        3'd1:    active_terms <= 4'b0001;
-        3'd2:    active_terms <= 4'b0011;
-        3'd3:    active_terms <= 4'b0111;
-        3'd4:    active_terms <= 4'b1111;
-        default: active_terms <= 4'b0000;
-      endcase
     end else if (send_descriptor) begin
       if (descriptor_index == 2'd2) begin
         descriptor_pending <= 1'b0;
@@ -259,35 +250,38 @@ module iqe_lane_adapter (
   // Performance counters
   // ==========================================================================
 
-  // A term word is a segment header when the previous segment of that term
-  // has no payload word left.
-  assign segment_header = (segment_left[term] == 6'd0);
-
+  // The lane status is registered here as the station registers the other
+  // lane outputs, so that lane_fresh masks the values that a closed gate
+  // held. The count is read only in a fed cycle.
   always_ff @(posedge clk) begin
-    if (reset_q || (start && start_enable)) begin
-      segment_left <= '0;
-    end else if (send_beat_word && term_word) begin
-      if (segment_header) begin
-        segment_left[term] <= header_words;
-      end else begin
-        segment_left[term] <= segment_left[term] - 6'd1;
-      end
+    if (reset_q) begin
+      lane_fed <= 1'b0;
+    end else begin
+      lane_fed <= sts_fed;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (sts_fed) begin
+      lane_postings <= sts_postings;
+    end
+  end
+
+  // A posting counts only in a fed cycle, so both counters cover the same
+  // cycles.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       postings_valid <= 1'b0;
       fed            <= 1'b0;
     end else begin
-      postings_valid <= send_beat_word & term_word & segment_header;
-      fed            <= (active_terms != 4'd0) & ((outstanding | ~active_terms) == 4'b1111);
+      postings_valid <= lane_fresh & lane_fed & (lane_postings != 3'd0);
+      fed            <= lane_fresh & lane_fed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_beat_word && term_word && segment_header) begin
-      postings_count <= header_postings;
+    if (lane_fresh && lane_fed) begin
+      postings_count <= {5'd0, lane_postings};
     end
   end
 

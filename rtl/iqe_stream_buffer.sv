@@ -30,8 +30,20 @@ module iqe_stream_buffer (
     logic [63:0] read_data;
     logic        take;
     logic        issue;
+    logic        bypass;
+    logic        store;
+    logic [1:0]  fill_slot;
 
     assign take = out_take && (prefetch_count != 2'd0);
+
+    assign fill_slot = prefetch_count - {1'b0, take};
+
+    // A word that finds the buffer drained goes straight to the prefetch
+    // registers, which saves the macro's write and read cycles. Words behind
+    // a stored or pending word always take the macro, so order is kept.
+    assign bypass = write_valid && (stored == 8'd0) && !read_pending && (fill_slot != 2'd2);
+
+    assign store = write_valid && !bypass;
 
     // The decision reads only registers and the decoder's take, which the
     // decoder forms from its own registers.
@@ -45,15 +57,15 @@ module iqe_stream_buffer (
             read_pending   <= 1'b0;
             prefetch_count <= 2'd0;
         end else begin
-            if (write_valid) begin
+            if (store) begin
                 write_pointer <= write_pointer + 7'd1;
             end
             if (issue) begin
                 read_pointer <= read_pointer + 7'd1;
             end
-            stored         <= stored + {7'd0, write_valid} - {7'd0, issue};
+            stored         <= stored + {7'd0, store} - {7'd0, issue};
             read_pending   <= issue;
-            prefetch_count <= prefetch_count + {1'b0, read_pending} - {1'b0, take};
+            prefetch_count <= prefetch_count + {1'b0, read_pending || bypass} - {1'b0, take};
         end
     end
 
@@ -66,7 +78,7 @@ module iqe_stream_buffer (
         .read_enable   (issue),
         .read_address  (read_pointer),
         .read_data     (read_data),
-        .write_enable  (write_valid),
+        .write_enable  (store),
         .write_address (write_pointer),
         .write_data    (write_data)
     );
@@ -75,19 +87,22 @@ module iqe_stream_buffer (
     // Prefetch registers
     // ------------------------------------------------------------------------
 
-    logic [1:0] fill_slot;
+    logic        fill;
+    logic [63:0] fill_data;
 
-    assign fill_slot = prefetch_count - {1'b0, take};
+    assign fill = read_pending || bypass;
+
+    assign fill_data = read_pending ? read_data : write_data;
 
     always_ff @(posedge clk) begin
-        if (read_pending && fill_slot == 2'd0) begin
-            prefetch[0] <= read_data;
+        if (fill && fill_slot == 2'd0) begin
+            prefetch[0] <= fill_data;
         end else if (take) begin
             prefetch[0] <= prefetch[1];
         end
 
-        if (read_pending && fill_slot == 2'd1) begin
-            prefetch[1] <= read_data;
+        if (fill && fill_slot == 2'd1) begin
+            prefetch[1] <= fill_data;
         end
     end
 
@@ -113,7 +128,8 @@ module iqe_stream_buffer (
 
     always @(posedge clk) begin
         if (rst_n && checks_on) begin
-            assert (!(write_valid && stored == 8'd128)) else $error("stream buffer overflow");
+            assert (!(store && stored == 8'd128)) else $error("stream buffer overflow");
+            assert (!(read_pending && fill_slot == 2'd2)) else $error("stream buffer prefetch overrun");
         end
     end
 

@@ -121,6 +121,8 @@ module iqe_top #(
   logic [7:0][47:0]   res_data;
   logic [7:0]         sts_busy;
   logic [7:0]         sts_error;
+  logic [7:0]         sts_fed;
+  logic [7:0][2:0]    sts_postings;
 
   // Result merge: columns 0 to 3, pairs 4 and 5, root 6
   logic [6:0]         merge_valid;
@@ -315,6 +317,8 @@ module iqe_top #(
       .lane_credit        (lane_credit[l]),
       .lane_busy          (lane_busy[l]),
       .lane_error         (lane_error[l]),
+      .sts_fed            (sts_fed[l]),
+      .sts_postings       (sts_postings[l]),
       .lane_rst_n         (lane_rst_n[l]),
       .gate_enable        (gate_enable[l]),
       .lane_fresh         (lane_fresh[l]),
@@ -335,23 +339,25 @@ module iqe_top #(
     );
 
     iqe_lane u_lane (
-      .clk        (lane_clk[l]),
-      .rst_n      (lane_rst_n[l]),
-      .scan_en    (scan_en),
-      .scan_in    (scan_in[8*l +: 8]),
-      .scan_out   (scan_out[8*l +: 8]),
-      .lnk_valid  (lnk_valid[l]),
-      .lnk_ready  (lnk_ready[l]),
-      .lnk_kind   (lnk_kind[l]),
-      .lnk_last   (lnk_last[l]),
-      .lnk_data   (lnk_data[l]),
-      .lnk_credit (lnk_credit[l]),
-      .res_valid  (res_valid[l]),
-      .res_ready  (res_ready[l]),
-      .res_last   (res_last[l]),
-      .res_data   (res_data[l]),
-      .sts_busy   (sts_busy[l]),
-      .sts_error  (sts_error[l])
+      .clk          (lane_clk[l]),
+      .rst_n        (lane_rst_n[l]),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in[8*l +: 8]),
+      .scan_out     (scan_out[8*l +: 8]),
+      .lnk_valid    (lnk_valid[l]),
+      .lnk_ready    (lnk_ready[l]),
+      .lnk_kind     (lnk_kind[l]),
+      .lnk_last     (lnk_last[l]),
+      .lnk_data     (lnk_data[l]),
+      .lnk_credit   (lnk_credit[l]),
+      .res_valid    (res_valid[l]),
+      .res_ready    (res_ready[l]),
+      .res_last     (res_last[l]),
+      .res_data     (res_data[l]),
+      .sts_busy     (sts_busy[l]),
+      .sts_error    (sts_error[l]),
+      .sts_fed      (sts_fed[l]),
+      .sts_postings (sts_postings[l])
     );
 
   end

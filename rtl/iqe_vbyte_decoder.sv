@@ -20,6 +20,7 @@ module iqe_vbyte_decoder (
     input  logic        head_pop,
     input  logic        head_strip,
 
+    output logic        holding,
     output logic        idle,
     output logic        error
 );
@@ -249,7 +250,10 @@ module iqe_vbyte_decoder (
     logic       tail_done;
     logic       end_go;
     logic       segment_done;
+    logic       segment_free;
     logic       load_header;
+    logic       load_direct;
+    logic       load_segment;
     logic [1:0] shift;
 
     assign queue_room = (queue_count != 2'd3);
@@ -265,6 +269,11 @@ module iqe_vbyte_decoder (
     assign last_posting = (segment_left == 8'd1);
 
     assign posting_go = segment_running && !segment_tail_gone && window_valid[0] && shape_complete && out_free;
+
+    // A posting waits in the window or in the output pipeline. An end flag
+    // alone in the pipeline also counts, so the fed count can only be high.
+    assign holding = (segment_running && !segment_tail_gone && window_valid[0] && shape_complete)
+                  || item_valid || stage_valid || (queue_count != 2'd0);
 
     assign crosses = offset_sum[3] && (offset_sum[2:0] != 3'd0);
 
@@ -287,7 +296,32 @@ module iqe_vbyte_decoder (
 
     assign segment_done = (finishing && tail_done && (segment_end_sent || end_go)) || (posting_go && posting_drops_tail);
 
-    assign load_header = header_valid && (!segment_valid || segment_done);
+    assign segment_free = !segment_valid || segment_done;
+
+    assign load_header = header_valid && segment_free;
+
+    // A header that meets free segment registers skips the header register,
+    // so an empty or short segment does not delay the next one.
+    assign load_direct = take_header && segment_free;
+
+    assign load_segment = load_header || load_direct;
+
+    // Segment fields, from the header register or the word being taken
+    logic        next_bad;
+    logic [5:0]  next_words;
+    logic [7:0]  next_postings;
+    logic [9:0]  next_base;
+    logic [21:0] next_block;
+
+    assign next_bad = header_valid ? header_bad : word_data[63];
+
+    assign next_words = header_valid ? header_words : word_data[5:0];
+
+    assign next_postings = header_valid ? header_postings : word_data[15:8];
+
+    assign next_base = header_valid ? header_base : word_data[25:16];
+
+    assign next_block = header_valid ? header_block : word_data[53:32];
 
     always_comb begin
         shift = 2'd0;
@@ -334,13 +368,13 @@ module iqe_vbyte_decoder (
                 segment_tail_gone <= 1'b1;
             end
 
-            if (load_header) begin
+            if (load_segment) begin
                 segment_valid     <= 1'b1;
-                segment_left      <= header_bad ? 8'd0 : header_postings;
-                segment_tail_gone <= (header_words == 6'd0);
+                segment_left      <= next_bad ? 8'd0 : next_postings;
+                segment_tail_gone <= (next_words == 6'd0);
                 segment_end_sent  <= 1'b0;
                 segment_first     <= 1'b1;
-                segment_error     <= header_bad;
+                segment_error     <= next_bad;
             end else if (segment_done) begin
                 segment_valid <= 1'b0;
             end
@@ -348,9 +382,9 @@ module iqe_vbyte_decoder (
     end
 
     always_ff @(posedge clk) begin
-        if (load_header) begin
-            segment_base  <= header_base;
-            segment_block <= header_block;
+        if (load_segment) begin
+            segment_base  <= next_base;
+            segment_block <= next_block;
         end
     end
 
@@ -365,7 +399,7 @@ module iqe_vbyte_decoder (
         end else begin
             if (take_header) begin
                 fetch_left   <= word_data[5:0];
-                header_valid <= 1'b1;
+                header_valid <= !segment_free;
             end else begin
                 if (take_payload) begin
                     fetch_left <= fetch_left - 6'd1;
