@@ -158,15 +158,19 @@ $(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/eco.odb FORCE
 # Lane views for the top
 # -----------------------------------------------------------------------------
 # One corner a session, from constraints without driving cells, on the routed
-# and extracted lane
+# and extracted lane. Views are written on a fixed number of threads, so that
+# a rebuild gives the same files whatever THREADS is.
+VIEW_THREADS := 8
+VIEW_PNR_RUN  = $(subst -threads $(THREADS),-threads $(VIEW_THREADS),$(PNR_RUN))
+
 iqe_lane-abstract: $(LANE_VIEWS)
 
 $(LANE_VIEWS) &: $(BUILD)/iqe_lane/final.odb FORCE
 	$(call stage,$(BUILD)/iqe_lane/abstract/iqe_lane.lef,flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $< $(BUILD)/iqe_lane/final.spef constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/corners.tcl flow/common.tcl),\
 	  for corner in slow fast; do \
 	    env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$< FLOW_OUT=$(BUILD)/iqe_lane/abstract/iqe_lane \
-	        FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner NUM_CORES=$(THREADS) \
-	        $(PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	        FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner NUM_CORES=$(VIEW_THREADS) \
+	        $(VIEW_PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	  done)
 
 # The typical view is read by the top's sign-off alone, for power and clock
@@ -179,8 +183,8 @@ iqe_lane-typical: $(LANE_TYPICAL)
 $(LANE_TYPICAL): $(BUILD)/iqe_lane/final.odb FORCE
 	$(call stage,$@,flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $< $(BUILD)/iqe_lane/final.spef constraints/iqe_lane.sdc $(MEMORIES),$(call stage_settings,iqe_lane,flow/abstract.tcl flow/corners.tcl flow/common.tcl),\
 	  env $(call level_env,iqe_lane) FLOW_LEVEL=iqe_lane FLOW_IN=$< FLOW_OUT=$(BUILD)/iqe_lane/abstract/iqe_lane \
-	      FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=typical NUM_CORES=$(THREADS) \
-	      $(PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_typical.log flow/abstract.tcl > /dev/null)
+	      FLOW_SDC=constraints/iqe_lane.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=typical NUM_CORES=$(VIEW_THREADS) \
+	      $(VIEW_PNR_RUN) -log $(BUILD)/iqe_lane/logs/abstract_typical.log flow/abstract.tcl > /dev/null)
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -226,18 +230,78 @@ $(BUILD)/iqe_top/final.gds: $(BUILD)/iqe_top/final.odb $(BUILD)/iqe_lane/final.g
 # -----------------------------------------------------------------------------
 # Hand-off views of the lane
 # -----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/iqe_lane/handoff
+# Each level's views are built in its views folder, and make handoff gathers
+# them. Parasitics and constraints are written in OpenROAD, from the DEF as
+# sign-off reads the layout: the router's own extraction read the lane's
+# setup 5 ps off sign-off's, and its timer chose reference pins that put the
+# lane's shift setup 2 ps off.
+VIEW_RUN     := openroad -exit -no_splash -no_init -threads 1
+LANE_HANDOFF := $(BUILD)/iqe_lane/views
+LANE_SPEFS   := $(foreach c,SS TT FF,$(LANE_HANDOFF)/iqe_lane_$(c).spef)
+LANE_SDCS    := $(foreach m,func shift,$(foreach c,SS TT FF,$(LANE_HANDOFF)/iqe_lane.$(m).$(c).sdc))
+LANE_LIBS    := $(foreach c,SS TT FF,$(LANE_HANDOFF)/iqe_lane_$(c).lib)
+LANE_FILES   := $(BUILD)/iqe_lane/final.gds $(LANE_HANDOFF)/iqe_lane.lef $(LANE_LIBS) \
+                $(LANE_HANDOFF)/iqe_lane.v $(LANE_SPEFS) $(LANE_SDCS)
 
-.PHONY: iqe_lane-handoff
-iqe_lane-handoff: $(BUILD)/iqe_lane/final.gds $(LANE_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/iqe_lane/final.gds $(HANDOFF)/iqe_lane.gds
-	cp $(BUILD)/iqe_lane/final.def $(HANDOFF)/iqe_lane.def
-	cp $(BUILD)/iqe_lane/final.v $(HANDOFF)/iqe_lane.v
-	cp $(BUILD)/iqe_lane/final.spef $(HANDOFF)/iqe_lane.spef
-	cp $(BUILD)/iqe_lane/final.sdc $(HANDOFF)/iqe_lane.sdc
-	cp $(LANE_VIEWS) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+# OpenSTA passes no clock edge through a clock gate whose enable is held at
+# 1, as in shift, and sign-off times the registers behind it. The run-time
+# copies of the kit's sequential views drop the condition on the gate's clock
+# arc, as sign-off's own copies do.
+TIMING_LIBS  := $(BUILD)/timing_libs
+SEQ_COPIES   := $(foreach c,SS TT FF,$(TIMING_LIBS)/asap7sc7p5t_SEQ_LVT_$(c)_nldm_220123.lib)
+
+$(TIMING_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ {print; gate = 1; next} gate && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {sub(/when.*/, "")} {gate = 0; print}' $< > $@
+
+# $(call view_header,INPUT,OUTPUT,GENERATOR,DESCRIPTION)
+view_header = tclsh scripts/view_header.tcl $(1) $(2) $(3) "$(4)"
+
+# $(call handoff_spef,LEVEL,EXTRA LEFS)
+define handoff_spef
+	$(call stage,$(BUILD)/$(1)/views/$(1)_SS.spef,scripts/handoff_spef.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.def $(MEMORIES) $(2),,\
+	  env $(call level_env,$(1)) FLOW_LEVEL=$(1) FLOW_MEMORIES=$(MEMORIES) NUM_CORES=1 ADDITIONAL_LEFS='$(2)' \
+	      HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_OUT=$(BUILD)/$(1)/views/$(1) \
+	      $(VIEW_RUN) scripts/handoff_spef.tcl > $(BUILD)/$(1)/logs/handoff_spef.log 2>&1)
+endef
+
+# $(call handoff_sdc,LEVEL,MODE,EXTRA LEFS,EXTRA LIBS,EXTRA INPUTS)
+define handoff_sdc
+	$(call stage,$(BUILD)/$(1)/views/$(1).$(2).SS.sdc,scripts/handoff_sdc.tcl $(FLOW_COMMON) flow/corners.tcl $(BUILD)/$(1)/final.def \
+	    $(BUILD)/$(1)/views/$(1)_SS.spef constraints/$(1).sdc constraints/$(1).$(2).sdc /opt/signoff/sdc.tcl $(SEQ_COPIES) \
+	    $(MEMORIES) $(3) $(5),,\
+	  env $(call level_env,$(1)) FLOW_LEVEL=$(1) FLOW_MEMORIES=$(MEMORIES) NUM_CORES=1 ADDITIONAL_LEFS='$(3)' \
+	      ADDITIONAL_LIBS='$(4)' HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_MODE=$(2) \
+	      HANDOFF_SPEF=$(BUILD)/$(1)/views/$(1) HANDOFF_TIMING_LIBS=$(TIMING_LIBS) HANDOFF_OUT=$(BUILD)/$(1)/views/$(1).$(2).sdc \
+	      $(VIEW_RUN) scripts/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2).log 2>&1)
+endef
+
+# $(call handoff_netlist,LEVEL)
+define handoff_netlist
+	$(call stage,$(BUILD)/$(1)/views/$(1).v,scripts/handoff_netlist.tcl $(BUILD)/$(1)/final.odb,,\
+	  env FLOW_IN=$(BUILD)/$(1)/final.odb HANDOFF_OUT=$(BUILD)/$(1)/views/$(1).v \
+	      $(VIEW_PNR_RUN) -log $(BUILD)/$(1)/logs/handoff_netlist.log scripts/handoff_netlist.tcl > /dev/null)
+endef
+
+$(LANE_SPEFS) &: $(BUILD)/iqe_lane/final.odb FORCE
+	$(call handoff_spef,iqe_lane)
+
+$(foreach c,SS TT FF,$(LANE_HANDOFF)/iqe_lane.func.$(c).sdc) &: $(LANE_HANDOFF)/iqe_lane_SS.spef $(SEQ_COPIES) FORCE
+	$(call handoff_sdc,iqe_lane,func)
+$(foreach c,SS TT FF,$(LANE_HANDOFF)/iqe_lane.shift.$(c).sdc) &: $(LANE_HANDOFF)/iqe_lane_SS.spef $(SEQ_COPIES) FORCE
+	$(call handoff_sdc,iqe_lane,shift)
+
+$(LANE_HANDOFF)/iqe_lane.v: $(BUILD)/iqe_lane/final.odb FORCE
+	$(call handoff_netlist,iqe_lane)
+
+$(LANE_HANDOFF)/iqe_lane.lef: $(LANE_VIEWS)
+	$(call view_header,$(BUILD)/iqe_lane/abstract/iqe_lane.lef,$@,flow/abstract.tcl,abstract of the routed lane)
+$(LANE_HANDOFF)/iqe_lane_SS.lib: $(LANE_VIEWS)
+	$(call view_header,$(BUILD)/iqe_lane/abstract/iqe_lane_slow.lib,$@,flow/abstract.tcl,timing view of the routed lane at SS)
+$(LANE_HANDOFF)/iqe_lane_FF.lib: $(LANE_VIEWS)
+	$(call view_header,$(BUILD)/iqe_lane/abstract/iqe_lane_fast.lib,$@,flow/abstract.tcl,timing view of the routed lane at FF)
+$(LANE_HANDOFF)/iqe_lane_TT.lib: $(LANE_TYPICAL)
+	$(call view_header,$<,$@,flow/abstract.tcl,timing view of the routed lane at TT)
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the top's sign-off configuration
@@ -251,18 +315,105 @@ iqe_top-bumps: $(BUILD)/iqe_top/final.odb
 # -----------------------------------------------------------------------------
 # Hand-off views of the top
 # -----------------------------------------------------------------------------
-TOP_HANDOFF := $(BUILD)/iqe_top/handoff
+# The engine as the chip sees it: the lanes are merged into its GDS, and its
+# timing views are written one corner a session with the lane's view of that
+# corner.
+TOP_HANDOFF  := $(BUILD)/iqe_top/views
+TOP_ABSTRACT := $(BUILD)/iqe_top/abstract
+TOP_RAW      := $(TOP_ABSTRACT)/iqe_top.lef $(foreach c,slow fast typical,$(TOP_ABSTRACT)/iqe_top_$(c).lib)
+TOP_SPEFS    := $(foreach c,SS TT FF,$(TOP_HANDOFF)/iqe_top_$(c).spef)
+TOP_SDCS     := $(foreach m,func shift,$(foreach c,SS TT FF,$(TOP_HANDOFF)/iqe_top.$(m).$(c).sdc))
+TOP_VIEW_LIBS := $(foreach c,SS TT FF,$(TOP_HANDOFF)/iqe_top_$(c).lib)
+TOP_FILES    := $(BUILD)/iqe_top/final.gds $(TOP_HANDOFF)/iqe_top.lef $(TOP_VIEW_LIBS) \
+                $(TOP_HANDOFF)/iqe_top.v $(TOP_SPEFS) $(TOP_SDCS)
 
-.PHONY: iqe_top-handoff
-iqe_top-handoff: $(BUILD)/iqe_top/final.gds
-	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	cp $(BUILD)/iqe_top/final.gds $(TOP_HANDOFF)/iqe_top.gds
-	cp $(BUILD)/iqe_top/final.def $(TOP_HANDOFF)/iqe_top.def
-	cp $(BUILD)/iqe_top/final.v $(TOP_HANDOFF)/iqe_top.v
-	cp $(BUILD)/iqe_top/final.spef $(TOP_HANDOFF)/iqe_top.spef
-	cp $(BUILD)/iqe_top/final.sdc $(TOP_HANDOFF)/iqe_top.sdc
-	cp constraints/iqe_top.sdc constraints/iqe_top.func.sdc constraints/iqe_top.shift.sdc $(TOP_HANDOFF)/
-	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
+$(TOP_RAW) &: $(BUILD)/iqe_top/final.odb $(LANE_VIEWS) $(LANE_TYPICAL) FORCE
+	$(call stage,$(TOP_ABSTRACT)/iqe_top.lef,flow/abstract_top.tcl flow/corners.tcl $(FLOW_COMMON) $< $(BUILD)/iqe_top/final.spef constraints/iqe_top.sdc $(MEMORIES) $(LANE_VIEWS) $(LANE_TYPICAL),$(call stage_settings,iqe_top,flow/abstract_top.tcl flow/corners.tcl flow/common.tcl),\
+	  for corner in slow fast typical; do \
+	    env $(call level_env,iqe_top) FLOW_LEVEL=iqe_top FLOW_IN=$< FLOW_OUT=$(TOP_ABSTRACT)/iqe_top \
+	        FLOW_SDC=constraints/iqe_top.sdc FLOW_MEMORIES=$(MEMORIES) FLOW_CORNER=$$corner NUM_CORES=$(VIEW_THREADS) \
+	        ADDITIONAL_LIBS='$(TOP_LIBS)' \
+	        $(VIEW_PNR_RUN) -log $(BUILD)/iqe_top/logs/abstract_$$corner.log flow/abstract_top.tcl > /dev/null || exit 1; \
+	  done)
+
+$(TOP_SPEFS) &: $(BUILD)/iqe_top/final.odb $(TOP_LEFS) FORCE
+	$(call handoff_spef,iqe_top,$(TOP_LEFS))
+
+$(foreach c,SS TT FF,$(TOP_HANDOFF)/iqe_top.func.$(c).sdc) &: $(TOP_HANDOFF)/iqe_top_SS.spef $(SEQ_COPIES) $(LANE_VIEWS) $(LANE_TYPICAL) FORCE
+	$(call handoff_sdc,iqe_top,func,$(TOP_LEFS),$(TOP_LIBS),$(LANE_VIEWS) $(LANE_TYPICAL))
+$(foreach c,SS TT FF,$(TOP_HANDOFF)/iqe_top.shift.$(c).sdc) &: $(TOP_HANDOFF)/iqe_top_SS.spef $(SEQ_COPIES) $(LANE_VIEWS) $(LANE_TYPICAL) FORCE
+	$(call handoff_sdc,iqe_top,shift,$(TOP_LEFS),$(TOP_LIBS),$(LANE_VIEWS) $(LANE_TYPICAL))
+
+$(TOP_HANDOFF)/iqe_top.v: $(BUILD)/iqe_top/final.odb FORCE
+	$(call handoff_netlist,iqe_top)
+
+$(TOP_HANDOFF)/iqe_top.lef: $(TOP_RAW)
+	$(call view_header,$(TOP_ABSTRACT)/iqe_top.lef,$@,flow/abstract_top.tcl,abstract of the routed top with its lanes)
+$(TOP_HANDOFF)/iqe_top_SS.lib: $(TOP_RAW)
+	$(call view_header,$(TOP_ABSTRACT)/iqe_top_slow.lib,$@,flow/abstract_top.tcl,timing view of the routed top at SS)
+$(TOP_HANDOFF)/iqe_top_FF.lib: $(TOP_RAW)
+	$(call view_header,$(TOP_ABSTRACT)/iqe_top_fast.lib,$@,flow/abstract_top.tcl,timing view of the routed top at FF)
+$(TOP_HANDOFF)/iqe_top_TT.lib: $(TOP_RAW)
+	$(call view_header,$(TOP_ABSTRACT)/iqe_top_typical.lib,$@,flow/abstract_top.tcl,timing view of the routed top at TT)
+
+# -----------------------------------------------------------------------------
+# Hand-off folder and committed views
+# -----------------------------------------------------------------------------
+# build/handoff holds both levels and the memory list with its script, and a
+# manifest of every file. iqe_lane-handoff and iqe_top-handoff build it all.
+HANDOFF     := $(BUILD)/handoff
+MEM_HANDOFF := mem/release.tcl mem/release.list mem/withdrawn.list $(MEMORIES)
+
+.PHONY: handoff iqe_lane-handoff iqe_top-handoff views
+iqe_lane-handoff iqe_top-handoff: handoff
+
+handoff: $(LANE_FILES) $(TOP_FILES) $(MEMORIES)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/iqe_lane $(HANDOFF)/iqe_top $(HANDOFF)/mem
+	cp $(BUILD)/iqe_lane/final.gds $(HANDOFF)/iqe_lane/iqe_lane.gds
+	cp $(filter-out %.gds,$(LANE_FILES)) $(HANDOFF)/iqe_lane/
+	cp $(BUILD)/iqe_top/final.gds $(HANDOFF)/iqe_top/iqe_top.gds
+	cp $(filter-out %.gds,$(TOP_FILES)) $(HANDOFF)/iqe_top/
+	cp $(MEM_HANDOFF) $(HANDOFF)/mem/
+	scripts/handoff_manifest.sh $(HANDOFF)
+
+# The small views are committed; sign-off's rebuilt check compares them with
+# these built ones
+VIEW_FILES := $(foreach l,$(LEVELS),$(l)/$(l).lef $(foreach c,SS TT FF,$(l)/$(l)_$(c).lib) \
+                $(foreach m,func shift,$(foreach c,SS TT FF,$(l)/$(l).$(m).$(c).sdc)))
+
+views: handoff
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+
+# -----------------------------------------------------------------------------
+# Hand-off constraints against sign-off
+# -----------------------------------------------------------------------------
+# Each level's netlist, parasitics and hand-off constraints are timed in sta
+# at every corner and mode, and each worst slack must lie within 1 ps of the
+# figure in sign-off's report.
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+HANDOFF_CHECK_ENV = HANDOFF=$(HANDOFF) SIGNOFF_REPORTS=$(BUILD)/signoff TIMING_LIBS=$(TIMING_LIBS) \
+                    CHECKS=$(CHECKS) FLOW_MEMORIES=$(MEMORIES)
+
+check-handoff-sdc: handoff $(SEQ_COPIES)
+	env $(HANDOFF_CHECK_ENV) scripts/check_handoff_sdc.sh
+
+# The lane's shift constraints with every clock period cut by 100 ps must fail
+# the check's setup figure at every corner
+check-handoff-sdc-bad: handoff $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@awk '/^create_clock/ { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) = sprintf("%.4f", $$(i + 1) - 100) } {print}' \
+	    $(HANDOFF)/iqe_lane/iqe_lane.shift.SS.sdc > $(CHECKS)/handoff_sdc_bad.sdc
+	@if cmp -s $(HANDOFF)/iqe_lane/iqe_lane.shift.SS.sdc $(CHECKS)/handoff_sdc_bad.sdc; then \
+	    echo "check-handoff-sdc-bad: no clock period to change"; exit 1; \
+	fi
+	@if env $(HANDOFF_CHECK_ENV) HANDOFF_LEVELS=iqe_lane HANDOFF_MODES=shift BAD_SDC=$(CHECKS)/handoff_sdc_bad.sdc \
+	    scripts/check_handoff_sdc.sh > $(CHECKS)/handoff_sdc_bad.log 2>&1; then \
+	    echo "check-handoff-sdc-bad: the check passed a cut period"; exit 1; \
+	fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS)/handoff_sdc_bad.log; \
+	[ "$$(grep -cE '^FAIL iqe_lane +shift (SS|TT|FF) setup' $(CHECKS)/handoff_sdc_bad.log)" -eq 3 ] || \
+	    { echo "check-handoff-sdc-bad: not every corner failed, see $(CHECKS)/handoff_sdc_bad.log"; exit 1; }; \
+	echo "check-handoff-sdc-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
 # Equivalence of the lane's netlists with its RTL: tools/equiv.mk
@@ -335,18 +486,18 @@ MACRO_MODELS := mem/models/fakeram_256x64.v mem/models/fakeregfile_128x64.v
 KIT_SEQ      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_ENV     = SIM_RUN='$(SIM_RUN)' SIM_GATES='$(SIM_GATES)' SIM_TOP='$(SIM_TOP)' FLOW_MEMORIES=$(MEMORIES)
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-scan check-xstate check-slvt check-floorplan \
-                  check-idle-power check-feature-latency check-ir-drop check-withdrawn
+                  check-idle-power check-feature-latency check-ir-drop check-withdrawn check-handoff-sdc
 
 # The scripts run through SUBMAKE, not the make variable itself, so that a dry
 # run (make -n) never starts a sign-off run.
 SUBMAKE := $(MAKE)
 
-# The top's final stage is built on the lane's views, so one target rebuilds
-# both, with the GDS of each and the lane's typical view for the top's power
+# The hand-off folder needs both levels to GDS and every view, and sign-off
+# compares the committed views with it, so it comes first.
 # SIGNOFF_FLAGS=--release makes the same runs the release runs.
 SIGNOFF_FLAGS ?=
 
-signoff: iqe_lane-gds iqe_lane-typical iqe_top-gds
+signoff: handoff
 	@failed=""; \
 	signoff run signoff/iqe_lane.toml $(SIGNOFF_FLAGS) || failed="$$failed iqe_lane"; \
 	signoff run signoff/iqe_top.toml $(SIGNOFF_FLAGS) || failed="$$failed iqe_top"; \
@@ -509,3 +660,4 @@ check-scripts-fail: $(MEMORIES)
 	    scripts/check_scripts_fail.sh
 	$(SUBMAKE) --no-print-directory check-idle-power-bad
 	$(SUBMAKE) --no-print-directory check-clock-tree-bad
+	$(SUBMAKE) --no-print-directory check-handoff-sdc-bad

@@ -54,3 +54,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Committed hand-off views
+# -----------------------------------------------------------------------------
+# make views copies them from the hand-off folder that make handoff builds
+[[rebuilt]]
+committed = "views/iqe_lane.lef"
+built     = "build/handoff/iqe_lane/iqe_lane.lef"
+
+[[rebuilt]]
+committed = "views/iqe_lane_*.lib"
+built     = "build/handoff/iqe_lane/iqe_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/iqe_lane.*.sdc"
+built     = "build/handoff/iqe_lane/iqe_lane.*.sdc"
