@@ -416,6 +416,27 @@ check-handoff-sdc-bad: handoff $(SEQ_COPIES)
 	echo "check-handoff-sdc-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
+# Excerpts of the sign-off reports for the run records
+# -----------------------------------------------------------------------------
+.PHONY: excerpts excerpts-bad
+
+excerpts:
+	@mkdir -p $(CHECKS)
+	python3 scripts/report_excerpts.py $(CHECKS)/excerpts.rst
+
+# A setup report cut short must fail the excerpts
+excerpts-bad:
+	@rm -rf $(CHECKS)/bad/signoff && mkdir -p $(CHECKS)/bad/signoff
+	cp -rs $(abspath $(BUILD)/signoff/iqe_lane $(BUILD)/signoff/iqe_top) $(CHECKS)/bad/signoff/
+	rm $(CHECKS)/bad/signoff/iqe_lane/timing/func/SS/setup.rpt
+	head -n 40 $(BUILD)/signoff/iqe_lane/timing/func/SS/setup.rpt > $(CHECKS)/bad/signoff/iqe_lane/timing/func/SS/setup.rpt
+	@if python3 scripts/report_excerpts.py --signoff $(CHECKS)/bad/signoff > /dev/null 2> $(CHECKS)/bad/excerpts.log; then \
+	    echo "excerpts-bad: the script passed a cut setup report"; exit 1; \
+	fi; \
+	grep -q '^report_excerpts: FAIL .*no data arrival time' $(CHECKS)/bad/excerpts.log || { cat $(CHECKS)/bad/excerpts.log; exit 1; }; \
+	echo "excerpts-bad: the script failed as it must"
+
+# -----------------------------------------------------------------------------
 # Equivalence of the lane's netlists with its RTL: tools/equiv.mk
 # -----------------------------------------------------------------------------
 include tools/equiv.mk
@@ -517,10 +538,10 @@ signoff-scripts:
 # Flat timing, both modes at both corners
 # -----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
-check-flat-timing: $(MEMORIES)
+check-flat-timing: $(MEMORIES) $(SEQ_COPIES)
 	@mkdir -p $(CHECKS)
 	for mode in func shift; do \
-	    env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$$mode \
+	    env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$$mode FLAT_TIMING_LIBS=$(TIMING_LIBS) \
 	        FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_LANE_NETLIST=$(LANE_FINAL).v \
 	        FLAT_TOP_SPEF=$(TOP_FINAL).spef \
 	        FLAT_LANE_SPEF=$(LANE_FINAL).spef \
@@ -654,8 +675,8 @@ check-withdrawn:
 # -----------------------------------------------------------------------------
 # Each script fails on a bad input
 # -----------------------------------------------------------------------------
-check-scripts-fail: $(MEMORIES)
-	env $(CHECK_ENV) PNR_RUN='$(PNR_RUN)' SIM_VCD='$(SIM_VCD)' CHECKS=$(CHECKS) \
+check-scripts-fail: $(MEMORIES) $(SEQ_COPIES)
+	env $(CHECK_ENV) PNR_RUN='$(PNR_RUN)' SIM_VCD='$(SIM_VCD)' CHECKS=$(CHECKS) TIMING_LIBS=$(TIMING_LIBS) \
 	    LANE_FINAL=$(LANE_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_LEFS='$(TOP_LEFS)' \
 	    scripts/check_scripts_fail.sh
 	$(SUBMAKE) --no-print-directory check-idle-power-bad

@@ -89,4 +89,106 @@ foreach clock [get_clocks *] {
     }
 }
 puts "clock tree $level: [expr {$failed ? "FAIL" : "PASS"}]"
+
+# -----------------------------------------------------------------------------
+# Arrival by register group
+# -----------------------------------------------------------------------------
+# The TREE lines feed the sign-off excerpts and leave the verdict above as it
+# is. The latency report takes its smallest insertion from early and its
+# largest from late arrivals, so every register is also timed with the
+# derates set to one. Clock pins of memories and of blocks below are kept
+# apart, as the report leaves them out.
+proc clock_gate {pin} {
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_lib_cells -of_objects $cell]
+        if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+            return [get_full_name $cell]
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
+proc block_of {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set dot [string first . $name]
+    return [expr {$dot < 0 ? "(top)" : [string range $name 0 $dot-1]}]
+}
+
+proc late_arrivals {pins} {
+    lmap pin $pins { get_property $pin arrival_max_rise }
+}
+
+proc span {name key pins times} {
+    set low {1e30 {}}
+    set high {-1e30 {}}
+    foreach pin $pins time $times {
+        if {$time < [lindex $low 0]} { set low [list $time [get_full_name $pin]] }
+        if {$time > [lindex $high 0]} { set high [list $time [get_full_name $pin]] }
+    }
+    puts [format "TREE %s %s %d sinks %.1f %.1f ps %s %s" $name $key [llength $pins] \
+        [lindex $low 0] [lindex $high 0] [lindex $low 1] [lindex $high 1]]
+}
+
+if {[catch {
+    # Blocks below, from their views
+    set blocks {}
+    if {[info exists ::env(TREE_EXTRA_LIBS)]} {
+        foreach library [get_libs *] {
+            if {[get_property $library filename] in $::env(TREE_EXTRA_LIBS)} {
+                lappend blocks {*}[lmap cell [get_lib_cells [get_name $library]/*] { get_name $cell }]
+            }
+        }
+    }
+
+    # Derated arrival
+    set registers {}
+    set macros {}
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        dict set registers $name {}
+        dict set macros $name {}
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+            if {[get_property $master is_memory] || [get_name $master] in $blocks} {
+                dict lappend macros $name $pin
+            } else {
+                dict lappend registers $name $pin
+            }
+        }
+        set pins [dict get $registers $name]
+        span $name late $pins [late_arrivals $pins]
+        span $name early $pins [lmap pin $pins { get_property $pin arrival_min_rise }]
+    }
+
+    # Nominal arrival by group
+    foreach kind {cell_delay net_delay} {
+        set_timing_derate -early -$kind 1.0
+        set_timing_derate -late -$kind 1.0
+    }
+    dict for {name pins} $registers {
+        set times [late_arrivals $pins]
+        span $name nominal $pins $times
+        set groups {}
+        foreach pin $pins time $times {
+            set gating [expr {[clock_gate $pin] eq "" ? "ungated" : "gated"}]
+            dict lappend groups "block [block_of $pin]" [list $pin $time]
+            dict lappend groups "tree $gating" [list $pin $time]
+        }
+        dict for {key members} $groups {
+            span $name $key [lmap member $members { lindex $member 0 }] [lmap member $members { lindex $member 1 }]
+        }
+        set pins [dict get $macros $name]
+        if {[llength $pins]} {
+            span $name macros $pins [late_arrivals $pins]
+        }
+    }
+} message]} {
+    puts "TREE report failed: $message"
+}
 exit $failed

@@ -5,8 +5,9 @@
 # Run by sta, once for each mode (FLAT_MODE func or shift). FLAT_TOP_NETLIST
 # and FLAT_LANE_NETLIST are the final netlists, FLAT_TOP_SPEF and
 # FLAT_LANE_SPEF their parasitics, each lane copy annotated from the lane's.
-# FLOW_MEMORIES lists the memories' views. Exits 1 on negative slack and on
-# anything that can't be read.
+# FLOW_MEMORIES lists the memories' views and FLAT_TIMING_LIBS the folder of
+# the run-time copies of the kit's views. Exits 1 on negative slack, on a
+# register that no clock reaches and on anything that can't be read.
 
 proc stop {text} {
     puts "FAIL flat timing: $text"
@@ -33,8 +34,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # -----------------------------------------------------------------------------
 # Corners and libraries
 # -----------------------------------------------------------------------------
-# The memories have one view, which serves both corners.
+# The memories have one view, which serves both corners. The kit's
+# sequential views are read from run-time copies whose clock gate passes its
+# clock with the enable held, as in shift, where the stock views leave every
+# register behind a gate without a clock.
 define_corners slow fast
+set timing_libs [input FLAT_TIMING_LIBS]
 set memory_libs {}
 set handle [open [input FLOW_MEMORIES]]
 foreach line [split [read $handle] \n] {
@@ -47,7 +52,12 @@ foreach {corner pvt} {slow SS fast FF} {
         foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
                            AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
                            SEQ_${vt}_${pvt}_nldm_220123.lib] {
-            read_liberty -corner $corner $platform/asap7sc7p5t_$group
+            set lib $platform/asap7sc7p5t_$group
+            set copy [file join $timing_libs asap7sc7p5t_$group]
+            if {[file exists $copy]} {
+                set lib $copy
+            }
+            read_liberty -corner $corner $lib
         }
     }
     foreach lib $memory_libs {
@@ -156,5 +166,81 @@ if {$unannotated > 0} {
     puts "FAIL flat timing: $unannotated drivers without parasitics"
     set failed 1
 }
+
+# Every register must be clocked, or its paths go untimed
+set clocked 0
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+    if {[get_property $pin arrival_max_rise] ne "-INF"} {
+        incr clocked
+    }
+}
+if {[llength $registers] == 0 || $clocked < [llength $registers]} {
+    puts "FAIL $mode clock reaches $clocked of [llength $registers] register clock pins"
+    set failed 1
+} else {
+    puts "PASS $mode clock reaches all $clocked register clock pins"
+}
 puts "flat timing $mode: [expr {$failed ? "FAIL" : "PASS"}]"
+
+# -----------------------------------------------------------------------------
+# Paths across the lane boundary
+# -----------------------------------------------------------------------------
+# The BOUNDARY lines feed the sign-off excerpts and leave the verdict above
+# as it is. A lane pin joins the first group that matches its name and
+# direction, and a pin of no group joins "other", so that new ports are
+# always timed.
+set boundary_groups {
+    link              input  {lnk_*}
+    credit_ready      output {lnk_*}
+    result            output {res_*}
+    result_ready      input  {res_*}
+    status            output {sts_*}
+    scan              input  {scan_in*}
+    scan              output {scan_out*}
+    reset_scan_enable input  {rst_n scan_en}
+}
+
+if {[catch {
+    puts "BOUNDARY $mode clocked $clocked of [llength $registers] register clock pins"
+
+    # Lane pins by group
+    set members {}
+    foreach lane $lanes {
+        foreach pin [get_pins -of_objects $lane] {
+            set full [get_full_name $pin]
+            set port [string range $full [string last / $full]+1 end]
+            set direction [get_property $pin direction]
+            if {$port eq "clk"} continue
+            set key [list other $direction]
+            foreach {group side patterns} $boundary_groups {
+                set matched [lmap pattern $patterns { string match $pattern $port }]
+                if {$side eq $direction && 1 in $matched} {
+                    set key [list $group $direction]
+                    break
+                }
+            }
+            dict lappend members $key $pin
+        }
+    }
+    # Worst paths through each group
+    dict for {key pins} $members {
+        lassign $key group direction
+        set side [expr {$direction eq "input" ? "in" : "out"}]
+        foreach {check kind corner} {max setup slow min hold fast} {
+            set ends [find_timing_paths -through $pins -path_delay $check -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            set prefix "BOUNDARY $mode $group $side $kind $corner [llength $pins] pins"
+            if {[llength $ends] == 0} {
+                puts "$prefix none"
+                continue
+            }
+            set end [lindex $ends 0]
+            puts [format "%s %.1f ps %s %s" $prefix [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+} message]} {
+    puts "BOUNDARY report failed: $message"
+}
 exit $failed
