@@ -16,27 +16,28 @@ lists and feature blocks on a 256-bit AXI4-Stream ingress, returns results
 on a 128-bit AXI4-Stream egress, and is loaded and started through a
 register port on its own clock. Every signal pin lies on the west edge.
 
-The figures in these notes come from run 004 (lane) and run 007 (top), at
-which both levels were signed off, and the release run will update them.
-Figures that rest on the memories' typical-only views are marked as
-estimates.
+The figures in these notes come from run 008 (lane) and run 009 (top), the
+layouts of the current RTL. Static drop, full-load power, DRC and LVS were
+last analysed in runs 004 and 007, so those figures name these runs until
+the release run updates them. Figures that rest on the memories'
+typical-only views are marked as estimates.
 
 The following table gives the main figures of one copy.
 
 ==================  ============================================  ==========
 Item                Value                                         Run
 ==================  ============================================  ==========
-outline             593.568 x 296.730 um (176,129 um2)            007
-lanes               8 of 140.238 x 127.980 um, north row R0,      004, 007
+outline             593.568 x 296.730 um (176,129 um2)            009
+lanes               8 of 140.238 x 127.980 um, north row R0,      008, 009
                     south row MX
 memories            64, of which 32 fakeregfile_128x64 and 32
                     fakeram_256x64
-standard cells      334,957 placed (42,557 top, 36,550 a lane)    004, 007
+standard cells      328,887 placed (37,327 top, 36,445 a lane)    008, 009
 clocks              ``clk`` 800 MHz, ``reg_clk`` 100 MHz
-signal pins         637 on the west edge, M4 and M6               007
+signal pins         637 on the west edge, M4 and M6               009
 signal layers       M1 to M7 (lanes M1 to M6)
 supply              VDD and VSS on the M8 and M9 mesh
-throughput          6,467 M postings/s (limit 6,400)              007
+throughput          6,243 M postings/s (limit 6,400, not met)     009
 power, full load    442.0 mW at TT, estimate                      007
 ==================  ============================================  ==========
 
@@ -70,7 +71,7 @@ centre, and the banks stand around the scorer.
    :width: 360
    :alt: routed lane with its four feature banks along the far edge
 
-   The routed lane (run 004). The four feature banks stand along the far
+   The routed lane (run 008). The four feature banks stand along the far
    edge, two on each flank, the stream buffers at the spine-side corners,
    and the pins on the spine edge at the bottom.
 
@@ -95,7 +96,7 @@ original plan met. The address register is kept because the banks stand on
 the lane's flanks, far from the merge tree. The term frequencies travel
 beside the docID meanwhile. An assertion in the lane holds the bound, and
 the feature latency testbench measured 4 cycles as the longest of 400
-matches (run 007).
+matches (run 008).
 
 The store is refilled while the previous block is still scored. Word j of
 the next block is written once every match of the current block that is
@@ -123,9 +124,9 @@ synthesis.
 withdrawn shape, and on a netlist that is missing or empty. Synthesis runs
 it on every netlist that it writes, and ``make check-withdrawn`` runs it on
 the synthesized and final netlists of both levels, none of which names a
-withdrawn macro (run 007). ``make mem-test`` writes a small netlist with a
-fakeram_256x128 instance and passes only if the check fails on it with the
-following line.
+withdrawn macro (runs 008 and 009). ``make mem-test`` writes a small
+netlist with a fakeram_256x128 instance and passes only if the check fails
+on it with the following line.
 
 .. code-block:: text
 
@@ -142,22 +143,22 @@ y = 129.168 and 167.568 um, within the spine's height, on M4 (0.096 um
 pitch) and M6 (0.128 um pitch). The spans of the interfaces overlap. The
 final DEF holds no supply pin, because the supply is reached on the M9
 straps (section 2.6). The following table counts the pins of each
-interface from the final DEF (run 007).
+interface from the final DEF (run 009).
 
 =============  ===============================  ====  ====  ====  ====  ====  ====================
 Interface      Ports                            Pins  In    Out   M4    M6    y (um)
 =============  ===============================  ====  ====  ====  ====  ====  ====================
-ingress        ``s_axis_*``                     267   266   1     153   114   132.624 to 158.508
-egress         ``m_axis_*``                     147   1     146   85    62    139.404 to 159.852
-register port  ``reg_req``, ``reg_we``,         80    46    34    43    37    156.816 to 163.216
+ingress        ``s_axis_*``                     267   266   1     150   117   132.108 to 163.984
+egress         ``m_axis_*``                     147   1     146   88    59    140.556 to 156.432
+register port  ``reg_req``, ``reg_we``,         80    46    34    48    32    137.484 to 164.076
                ``reg_addr``, ``reg_wdata``,
                ``reg_ack``, ``reg_err``,
                ``reg_rdata``
-clocks         ``clk``, ``reg_clk``             2     2     0     2     0     160.716, 159.468
-resets         ``rst_n``, ``reg_rst_n``         2     2     0     1     1     160.620, 160.528
+clocks         ``clk``, ``reg_clk``             2     2     0     1     1     162.320, 141.420
+resets         ``rst_n``, ``reg_rst_n``         2     2     0     1     1     140.844, 141.840
 scan           ``scan_en``, ``scan_in[68:0]``,  139   70    69    78    61    129.168 to 167.568
                ``scan_out[68:0]``
-total                                           637   387   250   362   275
+total                                           637   387   250   366   271
 =============  ===============================  ====  ====  ====  ====  ====  ====================
 
 The port budgets are the time left outside the engine, counted from the
@@ -184,9 +185,9 @@ run on that clock. The scan ports of chains 0 to 67 keep a fifth of the
 core period in func, because they reach the lanes' scan inputs across the
 die.
 
-Inside a copy each lane's 146 signal pins lie on its spine edge on M5,
+Inside a copy each lane's 150 signal pins lie on its spine edge on M5,
 between x = 13.068 and 127.212 um of the lane, and its supply on 24 M6
-shapes of each rail (run 004). The lane's port budgets give the top 40% of
+shapes of each rail (run 008). The lane's port budgets give the top 40% of
 the period on each side.
 
 2.2 Clocks
@@ -196,25 +197,25 @@ The engine has two clocks, asynchronous to each other. The register bridge
 is the only path between them. In shift, ``scan_en`` is 1 and both clocks
 run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
 hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks
-and their insertion delay inside the engine (run 007).
+and their insertion delay inside the engine (run 009).
 
 ===========  ========  =======  =================  ===========================
 Clock        func      shift    Insertion at SS    Mean arrival at the port
                                                    registers, SS, TT and FF
 ===========  ========  =======  =================  ===========================
-``clk``      1.250 ns  10.0 ns  492.8 to 606.4 ps  560.8, 427.6 and 350.3 ps
-``reg_clk``  10.0 ns   10.0 ns  131.4 to 156.8 ps  144.8, 108.1 and 87.0 ps
+``clk``      1.250 ns  10.0 ns  507.6 to 622.2 ps  585.0, 436.9 and 351.1 ps
+``reg_clk``  10.0 ns   10.0 ns  176.6 to 212.3 ps  195.1, 145.3 and 116.5 ps
 ===========  ========  =======  =================  ===========================
 
 Each lane is clocked through its own root clock gate (an ICG behind
-``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.05 to
-1.32 um from it (run 007). The lane adapter opens the gate while its lane
+``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.07 to
+1.34 um from it (run 009). The lane adapter opens the gate while its lane
 is in reset, holds link words, expects credits or shows ``sts_busy``, and
 keeps it open 15 cycles after the last of these. A word is sent to a lane
 only once its gate has been open for two cycles. The test enable of every
 clock gate is ``scan_en``, so every gate is open in shift. The top's tree
-balances the gates against the lanes' insertion delay, which is 166.0 to
-214.4 ps at SS inside a lane (run 004).
+balances the gates against the lanes' insertion delay, which is 167.0 to
+218.6 ps at SS inside a lane (run 008).
 
 2.3 Resets
 ----------
@@ -286,18 +287,18 @@ between idle clock cycles, because the layout left the whole core period to
 its tree across the spine and none outside. Port ``scan_in[8L + C]`` and
 ``scan_out[8L + C]`` carry chain C of lane L. The following table gives
 the chains and their lengths, from the scan shift simulation of the final
-netlists (run 007).
+netlists (run 009).
 
-==============  ========  ======  ====================  ===========
-Chains          Clock     Count   Flip-flops a chain    Flip-flops
-==============  ========  ======  ====================  ===========
-0 to 63, lanes  clk       64      957 (958 for C = 7)   61,256
-64 to 67, top   clk       4       2,428 and 2,429       9,714
-68, top         reg_clk   1       94                    94
-total                     69                            71,064
-==============  ========  ======  ====================  ===========
+==============  ========  ======  ============================  ===========
+Chains          Clock     Count   Flip-flops a chain            Flip-flops
+==============  ========  ======  ============================  ===========
+0 to 63, lanes  clk       64      958 (957 for C = 0, 2 and 5)  61,288
+64 to 67, top   clk       4       2,380 and 2,381               9,522
+68, top         reg_clk   1       94                            94
+total                     69                                    70,904
+==============  ========  ======  ============================  ===========
 
-One load of the longest chain takes 2,429 shift cycles, 24.3 us at
+One load of the longest chain takes 2,381 shift cycles, 23.8 us at
 100 MHz. The memories lie outside the chains, and the engine holds no
 memory test logic.
 
@@ -307,7 +308,7 @@ memory test logic.
 The top routes signals on M1 to M7 and keeps M8 and M9 for its supply
 mesh. Each lane's M6 supply pins join the top's M7 straps that cross them.
 The following table gives the top's grid above the lanes
-(``flow/pdn_top.tcl``, run 007).
+(``flow/pdn_top.tcl``, run 009).
 
 =====  ========  ==================  ==========================================
 Layer  Width     Pitch of each rail  Use
@@ -374,11 +375,11 @@ top logic at full load            6.5 mW               sign-off              007
 lane at full load                 54.4 mW, of which    sign-off              004
                                   46.9 mW memories,
                                   estimate
-standard cells, full load         34.19 mW             idle-power check      007
-standard cells, idle              3.79 mW              idle-power check      007
-idle over full load, cells        11.1% (limit 15%)    idle-power check      007
-memories, full load               149.97 mW, estimate  idle-power check      007
-memories, idle                    8.25 mW, estimate    idle-power check      007
+standard cells, full load         34.45 mW             idle-power check      009
+standard cells, idle              3.65 mW              idle-power check      009
+idle over full load, cells        10.6% (limit 15%)    idle-power check      009
+memories, full load               149.92 mW, estimate  idle-power check      009
+memories, idle                    8.25 mW, estimate    idle-power check      009
 ================================  ===================  ====================  =====
 
 The two full-load figures differ in activity and in the memory model.
@@ -443,19 +444,19 @@ integration.
    for its mesh, so any route over a copy must be planned against them.
 4. The chip-level clock source and its latency. The chip supplies ``clk``
    at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
-   port budgets count from the engine's mean clock arrival (560.8 ps after
-   the ``clk`` pin and 144.8 ps after the ``reg_clk`` pin at SS, run 007).
+   port budgets count from the engine's mean clock arrival (585.0 ps after
+   the ``clk`` pin and 195.1 ps after the ``reg_clk`` pin at SS, run 009).
    The chip's tree must clock the registers at the far end of each port
    that much later than the engine's clock pin, at every corner, or the
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
 5. Reset generation. The chip holds each reset low for at least two cycles
    of its clock with the clocks running, as section 2.3 gives.
 6. DFT at the chip level. Four copies bring 276 uncompressed chains of up
-   to 2,429 flip-flops. Scan compression, chain stitching across the copies
+   to 2,381 flip-flops. Scan compression, chain stitching across the copies
    (with lockup latches where a chip chain crosses clock domains), the
    ``scan_en`` and test-clock trees, ATPG patterns and coverage, and test
    of the 256 memories are the chip's. The engine verified the shift
-   through every chain by simulation only (run 007).
+   through every chain by simulation only (run 009).
 7. The memories' real views. The memories have typical-only Liberty views
    and no layout, and their power comes from those views and the
    specification's 3 mW and 2 mW a macro. Timing through them, power and

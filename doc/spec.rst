@@ -44,7 +44,7 @@ Engine rate                   6.4 G postings/s (8 x 800 M)
 Top-k depth ``TOPK_DEPTH``    16 to 48 (parameter of ``iqe_lane``)
 Feature block                 1,024 documents of 64 bits
 Memories                      64 macros (8 per lane)
-Standard cells                270,764 synthesized, 334,957 placed
+Standard cells                271,024 synthesized, 328,887 placed
 ============================  ===================================
 
 2 Clocks, resets and modes
@@ -670,10 +670,9 @@ supply mesh, which is fed from bump pads on a 50 um grid for each rail.
 
 The counts in this section are standard-cell instances, with fill, tap,
 end-cap and decap cells left out and macros counted apart. They are taken by
-``scripts/cell_counts.py`` from the netlists of the signed-off layouts. The
-lane's come from run 004 as repeated on commit 1f104d5, whose sign-off read
-the same synthesized netlist and final DEF. The top's come from run 007
-(commit 61cf0ac). The engine is eight lanes and one top.
+``scripts/cell_counts.py`` from the synthesized and final netlists of the
+layouts that followed the RTL change of commit 35c1761, run 008 for the lane
+and run 009 for the top. The engine is eight lanes and one top.
 
 The following table gives the size of each level against the specification's
 estimate.
@@ -681,16 +680,16 @@ estimate.
 =======  ==========  ==========  =========  ==========  =========
 Level    Estimate    Synthesis   Over       Final ECO   Over
 =======  ==========  ==========  =========  ==========  =========
-lane     26,000      30,343      +16.7%     36,550      +40.6%
-top      16,000      28,020      +75.1%     42,557      +166.0%
-engine   224,000     270,764     +20.9%     334,957     +49.5%
+lane     26,000      30,546      +17.5%     36,445      +40.2%
+top      16,000      26,656      +66.6%     37,327      +133.3%
+engine   224,000     271,024     +21.0%     328,887     +46.8%
 =======  ==========  ==========  =========  ==========  =========
 
 The estimate of about 224,000 instances is superseded. The planned size of
-the engine is now 270,764 synthesized cells, and 334,957 cells are placed at
-sign-off. Both synthesized counts lie under the cell ceilings of the
-sign-off limits (52,000 for the lane and 32,000 for the top). The design was
-neither padded nor cut to meet the estimate.
+the engine is now 271,024 synthesized cells, and 328,887 cells are placed
+after the final ECO. Both synthesized counts lie under the cell ceilings of
+the sign-off limits (52,000 for the lane and 32,000 for the top). The design
+was neither padded nor cut to meet the estimate.
 
 The following table gives the areas and the cells that layout adds. Areas
 are the LEF outlines. The scan size counts every flip-flop as the scan
@@ -699,12 +698,12 @@ flip-flop that replaces it after the floorplan.
 =================================  ==========  ==========  ===========
 Figure                             Lane        Top         Engine
 =================================  ==========  ==========  ===========
-cell area at synthesis (um2)       4,526.9     4,533.2     40,748.1
-cell area at scan size (um2)       5,085.1     5,248.2     45,928.6
-cell area after final ECO (um2)    5,508.4     6,422.0     50,489.5
+cell area at synthesis (um2)       4,575.9     4,362.9     40,970.0
+cell area at scan size (um2)       5,134.4     5,063.9     46,138.9
+cell area after final ECO (um2)    5,550.2     5,989.3     50,391.3
 memories                           8           none        64
 memory area (um2)                  3,932.5     none        31,460.4
-fill cells                         264,683     775,266     2,892,730
+fill cells                         263,301     789,677     2,896,085
 tap and end-cap cells              2,372       7,611       26,587
 decap cells                        0           0           0
 =================================  ==========  ==========  ===========
@@ -728,20 +727,20 @@ first unit estimates of the plan, which added up to about 14,000 within the
 =====================  ==============  ==========  ==========
 Unit                   First estimate  Synthesis   Final ECO
 =====================  ==============  ==========  ==========
-ingress                900             1,118       1,120
-spine stations (4)     1,600           9,000       8,803
-lane adapters (8)      5,600           6,700       6,888
-result merge (7)       2,450           6,246       6,253
-egress                 500             913         945
-register bridge        300             450         450
-registers              2,500           3,585       3,586
+ingress                900             1,118       1,118
+spine stations (4)     1,600           8,998       8,959
+lane adapters (8)      5,600           5,435       5,507
+result merge (7)       2,450           6,260       6,262
+egress                 500             905         937
+register bridge        300             452         452
+registers              2,500           3,480       3,480
 root clock gates (8)   8               8           8
-clock-tree buffers     none            0           232
-repair buffers         none            0           14,272
-total                  about 14,000    28,020      42,557
+clock-tree buffers     none            0           277
+repair buffers         none            0           10,327
+total                  about 14,000    26,656      37,327
 =====================  ==============  ==========  ==========
 
-The top holds 9,808 register bits (synthesis log of run 007), far more than
+The top holds 9,616 register bits (synthesis log of run 009), far more than
 the first estimates allowed for. The RTL keeps the 264-bit ingress beat (256
 data bits, lane, kind and word count) in two-entry skid buffers and gives
 every result input a FIFO. The units that grew most are the following.
@@ -755,23 +754,24 @@ every result input a FIFO. The units that grew most are the following.
   compare. The seven nodes hold 1,854 register bits.
 * Lane adapters. Each adapter holds a whole 256-bit beat while it sends it
   as four link words, with four 8-bit credit counters, and registers its
-  lane's ``sts_fed`` and ``sts_postings`` once (363 bits each at run 007,
-  before the segment counters were replaced by those ports).
+  lane's ``sts_fed`` and ``sts_postings`` once (339 bits each, against 363
+  at run 007, when segment-header counters stood in place of these ports).
 * Registers. Two 32-bit counters for each lane (postings and words fed) are
   kept as 16-bit halves with a carry register each, so that the increment
   closes at 800 MHz. They take 528 of the unit's 873 bits.
 
 Two properties of the netlist add to every unit. The kit's flip-flops give
 only an inverted output, so synthesis places an inverter behind most
-register outputs (6,510 of the top's 8,097 inverters). Synthesis also
-inserts 693 clock gates for the registers that load under an enable, which
-the idle-power limit calls for since commit 6aabe19.
+register outputs (6,435 of the top's 7,694 inverters take their input from
+a register's QN at run 009). Synthesis also inserts 693 clock gates for the
+registers that load under an enable, which the idle-power limit calls for
+since commit 6aabe19.
 
-Layout adds 14,537 cells to the top. Of the 14,272 repair buffers, 7,990 are
-hold buffers (3,766 on scan hops from QN to SI and 3,453 on data inputs),
-3,361 are slew and load buffers, 2,612 setup rebuffers and 309 port buffers.
-The top's registers are clocked between 492.8 and 606.4 ps (section 8.10),
-so many short paths between them need delay. The clock tree has 232 buffers.
+Layout adds 10,671 cells to the top. Of the 10,327 repair buffers, 4,384
+are hold buffers, 3,404 are slew and load buffers, 2,231 setup rebuffers and
+308 port buffers. The top's registers are clocked between 507.6 and
+622.2 ps (section 8.10), so many short paths between them need delay. The
+clock tree has 277 buffers.
 
 The following table gives the cells of each unit of the lane at
 ``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
@@ -780,21 +780,21 @@ about 24,000 within the 26,000 of the specification.
 =====================  ==============  ==========  ==========
 Unit                   First estimate  Synthesis   Final ECO
 =====================  ==============  ==========  ==========
-link receiver          1,200           1,205       1,261
-stream buffers (4)     1,000           1,870       2,059
-decoders (4)           7,200           9,403       9,381
-merge tree (3)         1,350           1,411       1,435
-feature store          600             1,333       1,436
-length norm            700             705         703
-term scorers (4)       6,800           8,711       8,687
-score sum              300             274         273
-top-k list             4,700           3,230       3,231
-result sender          300             638         636
+link receiver          1,200           1,175       1,338
+stream buffers (4)     1,000           2,183       2,338
+decoders (4)           7,200           9,349       9,312
+merge tree (3)         1,350           1,353       1,352
+feature store          600             1,332       1,384
+length norm            700             717         716
+term scorers (4)       6,800           8,613       8,596
+score sum              300             280         279
+top-k list             4,700           3,314       3,313
+result sender          300             629         624
 delay lines            none            1,462       1,463
-pin registers          none            101         101
-clock-tree buffers     none            0           129
-repair buffers         none            0           5,755
-total                  about 24,000    30,343      36,550
+pin registers          none            139         139
+clock-tree buffers     none            0           147
+repair buffers         none            0           5,444
+total                  about 24,000    30,546      36,445
 =====================  ==============  ==========  ==========
 
 The decoders and term scorers are above their estimates by their pipeline
@@ -805,10 +805,23 @@ carries the docID and the four tf values beside its read pipeline
 (288 bits). The top-k list is the only unit that follows a parameter, and
 depth 16 was chosen in run 001 to bring the lane nearest its estimate. At
 depth 32 the lane synthesized to 33,126 cells, the top-k list to 6,974 of
-them. Layout adds 6,207 cells. Of them 4,469 are hold buffers (3,245 on scan
-hops and 248 on memory inputs, whose hold time is 50 ps), 1,131 are setup
-rebuffers, 155 are port and slew buffers and 129 are clock-tree buffers. The
+them. Layout adds 5,899 cells. Of them 4,345 are hold buffers, 941 are setup
+rebuffers, 158 are port and slew buffers and 147 are clock-tree buffers. The
 rest are tie cells and remapped gates, net of the gates that repair removed.
+
+The hold buffers are named ``hold`` and a number. Each is counted once, by
+the first of the following that its fan-out reaches through further buffers
+and inverters: the SI pin of a scan flip-flop or the ``scan_in`` pin of a
+lane (scan hop), a memory pin (memory input), another lane pin (lane input),
+and any other pin or port (functional). The following table counts them in
+the final netlists of runs 008 and 009.
+
+=====  ========  ============  ==========  ==========  =====
+Level  Scan hop  Memory input  Lane input  Functional  Total
+=====  ========  ============  ==========  ==========  =====
+lane   3,287     230           0           828         4,345
+top    2,805     0             1           1,578       4,384
+=====  ========  ============  ==========  ==========  =====
 
 8.5 Lane outline
 ----------------
@@ -844,8 +857,9 @@ The outline is fixed at RTL freeze. The settings hold the die (0 0 140.238
 from there, and the floorplan check reports the starting utilization that
 they give against the 52% of the specification. An ECO or an RTL fix
 therefore leaves the lane, and the top's floorplan around it, where they
-are. After the final ECO, cells, taps and macros fill 54.7% of the core
-(run 004).
+are. On the netlist of run 008 the check reports 52.19% (cells at scan size
+5,134.4 um2 and macros 3,932.5 um2 over 17,373.0 um2). After the final ECO,
+cells, taps and macros fill 55.0% of the core (run 008).
 
 The aspect sets the spine. Four lanes side by side and two above each other
 in a 2:1 die leave a spine of 38.61 um at this aspect (section 8.8). A
@@ -860,7 +874,7 @@ has 139 pins along 41.6 um of its west edge, and a fakeregfile_128x64 has
 210 pins along 31.8 um. The floorplan turns that edge toward the lane's
 centre (MY on the west flank, R0 on the east).
 
-The following table gives the memory positions of the floorplan (run 004).
+The following table gives the memory positions of the floorplan (run 008).
 
 ===================================  ======  ==================  =================
 Instance                             Orient  x (um)              y (um)
@@ -888,17 +902,18 @@ MACRO_STACK_GAP        1.08 um   between the two stream buffers of a corner
 memory y grid          0.048 um  the M4 track pitch
 =====================  ========  ============================================
 
-Hold repair puts 3,245 of the lane's 4,469 hold buffers on scan hops and 248
-on memory inputs, whose hold time is 50 ps. A buffer for a memory input has
-to sit near the pin. The soft blockage keeps global placement off each pin
-edge and leaves 3.0 um that repair and legalization can still fill. The
-outer bank of each flank faces the inner bank's back, so its 139 signals
-cross the 6.48 um channel to the scorer. The channel holds the outer bank's
-halo and pin channel (3.54 um), the inner bank's halo (0.54 um) and 2.40 um
-of open rows. The stacked stream buffers meet back to back, so their gap
-holds only the two halos, 1.104 um once each y is rounded to the M4 track
-pitch. The memories' M4 pins lie 0.012 um above multiples of that pitch, and
-a memory placed off the grid leaves pins without an access point (run 004).
+Hold repair puts 3,287 of the lane's 4,345 hold buffers on scan hops and 230
+on memory inputs, whose hold time is 50 ps (section 8.4, run 008). A buffer
+for a memory input has to sit near the pin. The soft blockage keeps global
+placement off each pin edge and leaves 3.0 um that repair and legalization can
+still fill. The outer bank of each flank faces the inner bank's back, so its
+139 signals cross the 6.48 um channel to the scorer. The channel holds the
+outer bank's halo and pin channel (3.54 um), the inner bank's halo (0.54 um)
+and 2.40 um of open rows. The stacked stream buffers meet back to back, so
+their gap holds only the two halos, 1.104 um once each y is rounded to the M4
+track pitch. The memories' M4 pins lie 0.012 um above multiples of that pitch,
+and a memory placed off the grid leaves pins without an access point
+(run 004).
 
 8.7 Lane pins
 -------------
@@ -934,8 +949,8 @@ edge needed           14.4 um     150 x 0.096 um
 edge free for pins    114.278 um  140.238 - 2 x (1.08 + 11.90) um
 slots                 1,190       114.278 / 0.096 um, floorplan log
 slots used            12.6%       150 / 1,190
-first pin             13.068 um   final DEF, run 004
-last pin              127.212 um  final DEF, run 004
+first pin             13.068 um   final DEF, run 008
+last pin              127.212 um  final DEF, run 008
 ====================  ==========  =====================================
 
 8.8 Spine, channels and top pins
@@ -948,7 +963,7 @@ settings now hold the die (0 0 593.568 296.730) and the core (1.08 1.08
 592.488 295.650), and the floorplan checks that four lanes and three
 channels fit.
 
-The following table derives the outline of runs 005 and 007.
+The following table derives the outline of runs 005, 007 and 009.
 
 ==================  ==========  ============================================
 Figure              Value       Derivation
@@ -972,18 +987,19 @@ channel 2 to 3      9.666 um    451.872 - 301.968 - 140.238 um
 ==================  ==========  ============================================
 
 The spine is 591.408 x 38.61 um (22,834 um2), and the top's cells take
-6,422.0 um2 of the 30,629.8 um2 of core that the lanes leave, 21.0%
-(run 007).
+5,989.3 um2 of the 30,629.8 um2 of core that the lanes leave, 19.6%
+(run 009).
 
 The west edge between the lane rows also bounds the spine. The top has 637
-signal pins there, 362 on M4 at 0.096 um and 275 on M6 at 0.128 um, and the
-38.41 um of edge offers 701 slots (floorplan log). The pins fill 91% of
-them. At 18.2 pins a micron on the two layers they need 34.9 um, so a spine
+signal pins there, 366 on M4 at 0.096 um and 271 on M6 at 0.128 um (run 009),
+and the 38.41 um of edge offers 701 slots (floorplan log). The pins fill 91%
+of them. At 18.2 pins a micron on the two layers they need 34.9 um, so a spine
 below about 35 um would not hold them.
 
-The floorplan logs quoted in sections 8.5 to 8.8 are those of commit
-f35ae29, which rebuilds the floorplans of runs 004 and 007 from the fixed
-outlines.
+The floorplan logs quoted in sections 8.6 to 8.8 are those of runs 008 and
+009, which give the same memory positions, pin slots and lane positions as
+the floorplans of runs 004 and 007. The sizing terms of section 8.5 come
+from the floorplan log of run 004 as rebuilt on commit f35ae29.
 
 8.9 Supply grid and static IR drop
 ----------------------------------
@@ -1035,9 +1051,10 @@ instead, which brought the drop to 2.03% (run 007).
 --------------------------------
 
 Each lane's clock passes its root gate, which is placed in the row beside
-the lane's clock pin, 1.05 to 1.32 um from it. The top's tree balances the
-gates against the lanes' insertion delay from their views (145 to 176 ps at
-SS, run 005).
+the lane's clock pin, 1.07 to 1.34 um from it (run 009). The top's tree
+balances the gates against the lanes' insertion delay from their views
+(152 to 183 ps at SS in the views of run 008, the minimum and maximum clock
+tree paths at the smallest input slew).
 
 The following table gives the insertion delays at SS, from
 ``scripts/clock_tree.tcl`` on the final layouts.
@@ -1045,9 +1062,9 @@ The following table gives the insertion delays at SS, from
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
 ==========  ========  ===================  =========  =====
-lane        clk       166.0 to 214.4 ps    48.4 ps    004
-top         clk       492.8 to 606.4 ps    113.7 ps   007
-top         reg_clk   131.4 to 156.8 ps    25.3 ps    007
+lane        clk       167.0 to 218.6 ps    51.5 ps    008
+top         clk       507.6 to 622.2 ps    114.6 ps   009
+top         reg_clk   176.6 to 212.3 ps    35.7 ps    009
 ==========  ========  ===================  =========  =====
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
@@ -1061,20 +1078,20 @@ The following table gives the hold slack at FF against these margins.
 =====================  ======  ===========  ==========  =====
 Timing                 Margin  Uncertainty  Hold slack  Run
 =====================  ======  ===========  ==========  =====
-lane alone             14 ps   8 ps         +14.3 ps    004
-top alone              8 ps    8 ps         +11.6 ps    007
-flat, func                     8 ps         +11.5 ps    007
-flat, shift                    8 ps         +12.3 ps    007
+lane alone             14 ps   8 ps         +14.2 ps    008
+top alone              8 ps    8 ps         +10.9 ps    009
+flat, func                     8 ps         +10.8 ps    009
+flat, shift                    8 ps         +11.9 ps    009
 =====================  ======  ===========  ==========  =====
 
 8.11 Port budgets
 -----------------
 
 Each lane port leaves 40% of the period to the top on each side, counted
-from the lane's mean clock arrival (188.7 ps from its clock pin at SS,
-run 004). The top's ports carry the budgets of the specification, counted
-from the top's mean clock arrival in the port's domain (560.8 ps for ``clk``
-at SS, run 007).
+from the lane's mean clock arrival (187.7 ps from its clock pin at SS,
+run 008). The top's ports carry the budgets of the specification, counted
+from the top's mean clock arrival in the port's domain (585.0 ps for ``clk``
+at SS, run 009).
 
 The following table gives the port budgets in func. The inside column is the
 period less the outside budget and the 25 ps setup uncertainty.
@@ -1103,27 +1120,28 @@ uncertainty. An output of the lane splits the period the other way, with the
 lane's share from its register to the pin.
 
 The following table measures the slowest paths across the boundary by flat
-timing of the run 007 layouts at SS in func (``report_checks`` through the
-lane pins). Station c is the station of lane column c. Both shares are
-counted from the lane's mean clock arrival, taken as the arrival at the
-lane's clock pin plus 188.7 ps. The shares, the 25 ps of uncertainty and the
-slack add to 1,250 ps once the clock reconvergence pessimism removal (CRPR)
-is taken off the slack.
+timing of the layouts of runs 008 and 009 at SS in func (``report_checks``
+through the lane pins). Station c is the station of lane column c. Both
+shares are counted from the lane's mean clock arrival, taken as the arrival
+at the lane's clock pin plus 187.7 ps. The arrival at a lane pin is read at
+the output of the cell that drives it. The shares, the 25 ps of uncertainty
+and the slack add to 1,250 ps once the clock reconvergence pessimism removal
+(CRPR) is taken off the slack.
 
 ==================================  ========  ========  ========  ========  ========
 Path                                Mean      Top       Lane      Slack     CRPR
                                     arrival   share     share
 ==================================  ========  ========  ========  ========  ========
-station 3 to lane 7 ``lnk_data``    538.8 ps  469.1 ps  210.1 ps  575.2 ps  29.4 ps
-lane 3 ``res_data`` to station 3    584.3 ps  178.9 ps  125.7 ps  956.3 ps  35.8 ps
-lane 3 ``lnk_credit`` to station 3  584.3 ps  354.2 ps  165.0 ps  741.6 ps  35.8 ps
+station 3 to lane 3 ``lnk_data``    547.1 ps  490.6 ps  181.5 ps  577.4 ps  24.5 ps
+lane 3 ``res_data`` to station 3    594.7 ps  110.9 ps  274.3 ps  876.4 ps  36.6 ps
+lane 3 ``lnk_credit`` to station 3  594.7 ps  314.2 ps  151.9 ps  783.4 ps  24.5 ps
 ==================================  ========  ========  ========  ========  ========
 
-The link word is launched at 596.5 ps, after the lane's mean arrival, and
-reaches the lane pin at 1,007.9 ps, 469.1 ps after it and within the top's
-500 ps. The lane takes 150.2 ps from the pin to the register's D input and
-24.4 ps of setup, and its register is clocked 35.5 ps before the mean,
-210.1 ps of its 725 ps in all. Every share of the table lies within its
+The link word is launched at 608.0 ps, after the lane's mean arrival, and
+reaches the lane pin at 1,037.7 ps, 490.6 ps after it and within the top's
+500 ps. The lane takes 127.6 ps from the pin to the register's D input and
+23.2 ps of setup, and its register is clocked 30.7 ps before the mean,
+181.5 ps of its 725 ps in all. Every share of the table lies within its
 budget.
 
 9 Performance
