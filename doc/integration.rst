@@ -17,9 +17,9 @@ on a 128-bit AXI4-Stream egress, and is loaded and started through a
 register port on its own clock. Every signal pin lies on the west edge.
 
 The figures in these notes come from run 008 (lane) and run 009 (top), the
-layouts of the current RTL. Static drop, full-load power, DRC and LVS were
-last analysed in runs 004 and 007, so those figures name these runs until
-the release run updates them. Figures that rest on the memories'
+layouts of the current RTL. Static drop, full-load power, DRC and LVS come
+from run 010, the whole sign-off of the same layouts from a clean
+checkout. Figures that rest on the memories'
 typical-only views are marked as estimates.
 
 The following table gives the main figures of one copy.
@@ -38,7 +38,7 @@ signal pins         637 on the west edge, M4 and M6               009
 signal layers       M1 to M7 (lanes M1 to M6)
 supply              VDD and VSS on the M8 and M9 mesh
 throughput          6,243 M postings/s (limit 6,400, not met)     009
-power, full load    442.0 mW at TT, estimate                      007
+power, full load    442.6 mW at TT, estimate                      010
 ==================  ============================================  ==========
 
 1 Memory remap
@@ -325,7 +325,7 @@ pitch in x and y. Each pad is modelled as feed points 2 um apart over its
 16 um, along every M9 strap of its rail under it and no other.
 ``flow/bump_sources.py`` writes the points from the final DEF into
 ``[power.sources]`` of ``signoff/iqe_top.toml`` (``make iqe_top-bumps``).
-The following table gives the grid that the analysis assumed (run 007).
+The following table gives the grid that the analysis assumed (run 010).
 
 ====  ====  ==============  ==================  ===============  ===========
 Rail  Pads  Rows x columns  First pad centre    Straps under     Feed points
@@ -344,10 +344,10 @@ the engine's part of the drop.
 =====  ======  ===============  ===============  ==========================  ========
 Level  Budget  VDD              VSS              Worst point                 Run
 =====  ======  ===============  ===============  ==========================  ========
-lane   0.75%   0.51% (3.58 mV)  0.51% (3.54 mV)  stream buffer                004
+lane   0.75%   0.51% (3.58 mV)  0.51% (3.54 mV)  stream buffer                010
                                                  ``gen_term[1]``
-top    2.25%   2.03% (14.2 mV)  1.29% (9.01 mV)  lane 1 (VDD), lane 2 (VSS)  007
-sum    3%      2.54% (17.8 mV)  1.79% (12.6 mV)                              004, 007
+top    2.25%   2.03% (14.2 mV)  1.29% (9.03 mV)  lane 1 (VDD), lane 2 (VSS)  010
+sum    3%      2.54% (17.8 mV)  1.80% (12.6 mV)                              010
 =====  ======  ===============  ===============  ==========================  ========
 
 The percentages are shares of the 0.70 V supply that the drop analysis uses,
@@ -370,9 +370,9 @@ copy.
 ================================  ===================  ====================  =====
 Figure                            Value                Analysis              Run
 ================================  ===================  ====================  =====
-copy at full load                 442.0 mW, estimate   sign-off              007
-top logic at full load            6.5 mW               sign-off              007
-lane at full load                 54.4 mW, of which    sign-off              004
+copy at full load                 442.6 mW, estimate   sign-off              010
+top logic at full load            6.3 mW               sign-off              010
+lane at full load                 54.5 mW, of which    sign-off              010
                                   46.9 mW memories,
                                   estimate
 standard cells, full load         34.45 mW             idle-power check      009
@@ -433,9 +433,9 @@ integration.
    section 2.6 directly over the engine's M9 straps. The real bump map, the
    package and the drop above the feed points are the chip's.
 2. The chip's grid above M9 and the real bump currents. The analysis put
-   ideal sources at the feed points. One copy draws about 631 mA at full
-   load (442.0 mW at 0.70 V, estimate, run 007), and four copies about
-   2.5 A. The engine takes 2.54% of VDD and 1.79% of VSS below the feed
+   ideal sources at the feed points. One copy draws about 632 mA at full
+   load (442.6 mW at 0.70 V, estimate, run 010), and four copies about
+   2.5 A. The engine takes 2.54% of VDD and 1.80% of VSS below the feed
    points, and the chip's drop above them adds to that.
 3. Placement of the four copies. A copy's 637 pins lie on 38.4 um of its
    west edge, so each copy is best placed with that edge toward the fabric
@@ -463,8 +463,8 @@ integration.
    drop are therefore estimates. Their real views must replace these, and
    the timing, power and drop analyses must be run again on them.
 8. DRC and LVS of the merged chip. The engine's DRC ran the kit's deck on a
-   sample of windows (39 of the lane's 195 in run 004, 360 of the top's
-   1,800 in run 007) and did not judge rules that stock blocks break too.
+   sample of windows (39 of the lane's 195 and 360 of the top's 1,800 in
+   run 010) and did not judge rules that stock blocks break too.
    Its LVS traced metal and vias to the cells' pins without a device-level
    deck, with the memories as black boxes. Full DRC, antenna checks and LVS
    of the merged chip, with the memories' layouts, are the chip's.

@@ -1010,14 +1010,15 @@ measured from its M6 supply pins and the top's from the bump pads to its own
 cells and the lane pins, and their sum is checked by
 ``scripts/ir_drop_sum.py``.
 
-The following table gives the drops at sign-off.
+The following table gives the drops at sign-off. Runs 004 and 007 read the
+same figures but 9.01 mV on the top's VSS.
 
 =========  ======  ====================  ====================  =====
 Level      Budget  VDD                   VSS                   Run
 =========  ======  ====================  ====================  =====
-lane       0.75%   0.51% (3.58 mV)       0.51% (3.54 mV)       004
-top        2.25%   2.03% (14.2 mV)       1.29% (9.01 mV)       007
-sum        3%      2.54%                 1.79%                 007
+lane       0.75%   0.51% (3.58 mV)       0.51% (3.54 mV)       010
+top        2.25%   2.03% (14.2 mV)       1.29% (9.03 mV)       010
+sum        3%      2.54%                 1.80%                 010
 =========  ======  ====================  ====================  =====
 
 The drops are shares of the 0.70 V supply of the drop analysis. The lane's
@@ -1038,8 +1039,8 @@ M8     2.0 um    10 um             top    mesh
 M9     2.0 um    10 um             top    mesh under the bump pads
 =====  ========  ================  =====  ======================================
 
-Each lane draws about 78 mA (54.4 mW, of which 46.9 mW in its memories,
-run 004) at its M6 pins. The bump pads stand on a 50 um grid for each rail
+Each lane draws about 78 mA (54.5 mW, of which 46.9 mW in its memories,
+run 010) at its M6 pins. The bump pads stand on a 50 um grid for each rail
 (60 for VDD and 72 for VSS), each fed along the M9 straps of its rail under
 it (540 and 1,296 feed points). With M7 straps every 10.8 um and 1.6 um M8
 and M9 straps every 25 um the top read 6.50% at the lanes (run 006), about a
