@@ -31,8 +31,7 @@ Level       Verdict         Checks
 iqe_lane    SIGNOFF OPEN    29 passed; open: goals (795 of 800)
 iqe_top     SIGNOFF OPEN    29 passed; open: goals (6,243 of 6,400),
                             levels (the lane's open verdict)
-scripts     see run 010     passed on the same layouts in runs 008
-                            and 009; run 010's state in its record
+scripts     all passed      ``make signoff-scripts``, 11 scripts
 ==========  ==============  ===========================================
 
 3 Figures
@@ -53,13 +52,13 @@ static drop, lane                            0.51%           0.75%    010
 static drop, top (VDD)                       2.03%           2.25%    010
 static drop, both levels added               2.54%           3%       010
 power with the lanes counted (TT)            442.6 mW                 010
-idle standard-cell power                     10.6% of full   15%      009
+idle standard-cell power                     10.6% of full   15%      010
 SLVT share                                   0%              35%      009
 lane die area                                17,947.7 um2    17,950   010
 top die area                                 176,129.4 um2   176,130  010
 lane throughput, lower of 1 and 4 terms      795 M/s         800      010
 engine throughput, lower of 1 and 4 terms    6,243 M/s       6,400    010
-feature latency                              4 cycles        4        009
+feature latency                              4 cycles        4        010
 standard cells, engine, after layout         328,887                  010
 ===========================================  ==============  =======  =====
 
