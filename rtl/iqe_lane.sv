@@ -75,6 +75,7 @@ module iqe_lane #(
     logic [3:0]  decoder_take;
     logic [3:0]  term_write;
     logic [63:0] term_data;
+    logic        term_header;
     logic        feature_write;
     logic [9:0]  feature_offset;
     logic [32:0] feature_word;
@@ -102,6 +103,7 @@ module iqe_lane #(
         .decoder_take    (decoder_take),
         .term_write      (term_write),
         .term_data       (term_data),
+        .term_header     (term_header),
         .feature_valid   (feature_write),
         .feature_offset  (feature_offset),
         .feature_data    (feature_word),
@@ -134,6 +136,7 @@ module iqe_lane #(
     logic [3:0]  buffer_empty;
     logic [3:0]  decoder_idle;
     logic [3:0]  decoder_holding;
+    logic [3:0]  payload_take;
     logic [3:0]  decoder_error;
     logic [3:0]  head_valid;
     logic [3:0]  head_posting;
@@ -165,6 +168,7 @@ module iqe_lane #(
             .word_valid (word_valid),
             .word_data  (word_data),
             .word_take  (decoder_take[t]),
+            .payload_take (payload_take[t]),
             .head_valid   (head_valid[t]),
             .head_posting (head_posting[t]),
             .head_end     (head_end[t]),
@@ -446,13 +450,54 @@ module iqe_lane #(
     // Throughput status
     // ========================================================================
 
-    // A term is fed while its stream buffer holds a word or its decoder
-    // window holds a complete posting.
+    // Payload words are counted apart from segment headers, which hold no
+    // posting. A word counts from the second cycle after its write, the
+    // earliest in which the decoder can take a posting that ends in it.
+    logic [7:0] payload_words [4];
+    logic [3:0] payload_aged;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            for (int i = 0; i < 4; i++) begin
+                payload_words[i] <= 8'd0;
+                payload_aged[i]  <= 1'b0;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                payload_words[i] <= payload_words[i] + {7'd0, term_write[i] && !term_header} - {7'd0, payload_take[i]};
+                payload_aged[i]  <= (payload_words[i] != {7'd0, payload_take[i]});
+            end
+        end
+    end
+
+    // A term that holds a posting now is fed once that posting has had time
+    // to pass the decoder's three output registers, so the held state is
+    // delayed by the same three cycles.
+    logic [3:0] term_held;
+    logic [2:0] held_history [4];
     logic [3:0] term_fed;
     logic [3:0] delivered;
     logic       lane_fed;
 
-    assign term_fed = ~buffer_empty | decoder_holding | ~term_active;
+    assign term_held = decoder_holding | payload_aged;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            for (int i = 0; i < 4; i++) begin
+                held_history[i] <= 3'd0;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                held_history[i] <= {held_history[i][1:0], term_held[i]};
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            term_fed[i] = held_history[i][2] || !term_active[i];
+        end
+    end
 
     assign lane_fed = sts_busy && (&term_fed);
 
@@ -504,6 +549,9 @@ module iqe_lane #(
             assert (feature_valid == match_history[3]) else $error("feature latency above 4 cycles");
             if (feature_valid) begin
                 assert (feature_doc == doc_history[3]) else $error("feature read out of order");
+            end
+            for (int i = 0; i < 4; i++) begin
+                assert (!(payload_take[i] && payload_words[i] == 8'd0)) else $error("payload word taken but not counted");
             end
         end
     end

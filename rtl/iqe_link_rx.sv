@@ -18,6 +18,7 @@ module iqe_link_rx (
 
     output logic [3:0]  term_write,
     output logic [63:0] term_data,
+    output logic        term_header,
 
     output logic        feature_valid,
     output logic [9:0]  feature_offset,
@@ -159,6 +160,8 @@ module iqe_link_rx (
     // ------------------------------------------------------------------------
 
     assign segment_header = (words_left[term_index] == 6'd0);
+
+    assign term_header = segment_header;
 
     assign block_mismatch = !block_valid || (head_data[53:32] != current_block);
 

@@ -11,6 +11,7 @@ module iqe_vbyte_decoder (
     input  logic        word_valid,
     input  logic [63:0] word_data,
     output logic        word_take,
+    output logic        payload_take,
 
     output logic        head_valid,
     output logic        head_posting,
@@ -99,6 +100,8 @@ module iqe_vbyte_decoder (
     assign take_header = word_take && fetch_header;
 
     assign take_payload = word_take && !fetch_header;
+
+    assign payload_take = take_payload;
 
     // ------------------------------------------------------------------------
     // Shapes at every offset
@@ -270,10 +273,8 @@ module iqe_vbyte_decoder (
 
     assign posting_go = segment_running && !segment_tail_gone && window_valid[0] && shape_complete && out_free;
 
-    // A posting waits in the window or in the output pipeline. An end flag
-    // alone in the pipeline also counts, so the fed count can only be high.
-    assign holding = (segment_running && !segment_tail_gone && window_valid[0] && shape_complete)
-                  || item_valid || stage_valid || (queue_count != 2'd0);
+    // complete posting in the window
+    assign holding = segment_running && !segment_tail_gone && window_valid[0] && shape_complete;
 
     assign crosses = offset_sum[3] && (offset_sum[2:0] != 3'd0);
 
