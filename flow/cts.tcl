@@ -86,6 +86,48 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     lappend leaves [list {*}[pin_xy $iterm] $net]
 }
 
+# A buffer legalized at the row end beside its memory sits up to 5 um of M1
+# and M2 rail from the last M5 strap, and two of them there on one rail read
+# 4.5 mV of drop. Each buffer is therefore placed at the M5 supply strap
+# nearest its pin, on the rows' side of the memory.
+set ::straps {}
+set ::memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::memory_boxes [$inst getBBox]
+    }
+}
+foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDY] < [$box getDX]} continue
+        lappend ::straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+}
+
+proc strap_x {x y} {
+    set best $x
+    set best_distance -1
+    foreach strap $::straps {
+        lassign $strap strap_x y0 y1
+        if {$y < $y0 || $y > $y1} continue
+        set covered 0
+        foreach box $::memory_boxes {
+            if {$strap_x >= [$box xMin] && $strap_x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} continue
+        set distance [expr {abs($strap_x - $x)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $strap_x
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set memory_pins {}
 foreach iterm $macro_clocks {
     dict lappend memory_pins [$iterm getInst] $iterm
@@ -107,6 +149,7 @@ dict for {inst iterms} $memory_pins {
     foreach iterm $iterms {
         $iterm connect [$feed getNet]
         lassign [pin_xy $iterm] x y
+        set x [strap_x $x $y]
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [sta::db_to_sta_pin $iterm] \
             -location [list [microns $x] [microns $y]] \
             -buffer_name clkbuf_memory_$index -net_name clknet_memory_$index

@@ -55,6 +55,10 @@ iqe_lane.PDN_PIN_LAYER         = M6
 iqe_lane.PLACE_DENSITY         = 0.62
 iqe_lane.SCAN_CHAINS           = clk:0:8
 iqe_top.PLACE_DENSITY          = 0.60
+# Each column's fence reaches this far past its lane pins, and a channel of
+# this width is left free between two fences of the spine units.
+iqe_top.SPINE_FENCE_MARGIN     = 10
+iqe_top.SPINE_FENCE_CHANNEL    = 4
 iqe_top.SCAN_CHAINS            = clk:64:4 reg_clk:68:1
 iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 
