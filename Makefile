@@ -415,6 +415,20 @@ check-handoff-sdc-bad: handoff $(SEQ_COPIES)
 	    { echo "check-handoff-sdc-bad: not every corner failed, see $(CHECKS)/handoff_sdc_bad.log"; exit 1; }; \
 	echo "check-handoff-sdc-bad: the check failed as it must"
 
+# The engine's share of the reset wires, which the top's Liberty views leave
+# out, for the integration notes
+.PHONY: reset-budget
+reset-budget: handoff $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@for corner in SS TT FF; do \
+	    env CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/iqe_top/iqe_top.v \
+	        CHECK_SPEF=$(HANDOFF)/iqe_top/iqe_top_$$corner.spef CHECK_SDC=$(HANDOFF)/iqe_top/iqe_top.func.$$corner.sdc \
+	        CHECK_TIMING_LIBS=$(TIMING_LIBS) CHECK_EXTRA_LIBS=$(HANDOFF)/iqe_lane/iqe_lane_$$corner.lib \
+	        FLOW_MEMORIES=$(MEMORIES) sta -no_init -exit -threads 1 scripts/reset_budget.tcl \
+	        > $(CHECKS)/reset_budget_$$corner.log 2>&1 || { tail -n 3 $(CHECKS)/reset_budget_$$corner.log; exit 1; }; \
+	    grep -E '^(SS|TT|FF) ' $(CHECKS)/reset_budget_$$corner.log; \
+	done | tee $(CHECKS)/reset_budget.txt
+
 # -----------------------------------------------------------------------------
 # Excerpts of the sign-off reports for the run records
 # -----------------------------------------------------------------------------

@@ -451,26 +451,56 @@ integration.
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
 5. Reset generation. The chip holds each reset low for at least two cycles
    of its clock with the clocks running, as section 2.3 gives.
-6. DFT at the chip level. Four copies bring 276 uncompressed chains of up
+6. Reset constraints. The engine bounds the wire from each reset pin to the
+   first synchronizer stages to 1,250 ps, clock latency aside, and gives it
+   no hold relation. The timing model writer keeps neither exception, so
+   the top's Liberty views give ``rst_n`` and ``reg_rst_n`` ordinary setup
+   and hold arcs against ``clk`` and ``reg_clk``. The hold arc asks for
+   about 524 ps after the ``clk`` edge at SS, which no asynchronous reset
+   can meet, so the chip's constraints must remove it, for a copy
+   ``u_iqe`` as follows.
+
+   .. code-block:: tcl
+
+      set_false_path -hold -to [get_pins {u_iqe/rst_n u_iqe/reg_rst_n}]
+
+   The setup arcs then time each reset as a path of one period of the
+   capturing clock, with the engine's clock latency counted. A
+   ``set_max_delay`` to the pins is no direct bound on the chip's wire,
+   since the timer adds the arc's setup value (-415 ps at SS against
+   ``clk``) to it. The chip's own wire from its reset generator to the pin
+   should stay within what the engine leaves of the 1,250 ps. The table
+   below gives the engine's part at each corner, from the pin to the slower
+   first stage (``make reset-budget`` on the hand-off views of run 010).
+   The constraint above was tried on a netlist that holds one copy with
+   the SS view, where it removed both hold arcs and left the setup arcs.
+
+   =============  ========  ========  ========  =================
+   Pin            SS        TT        FF        Left for the chip
+   =============  ========  ========  ========  =================
+   ``rst_n``      709.3 ps  525.3 ps  418.2 ps  about 500 ps
+   ``reg_rst_n``  293.5 ps  214.4 ps  169.0 ps  about 920 ps
+   =============  ========  ========  ========  =================
+7. DFT at the chip level. Four copies bring 276 uncompressed chains of up
    to 2,381 flip-flops. Scan compression, chain stitching across the copies
    (with lockup latches where a chip chain crosses clock domains), the
    ``scan_en`` and test-clock trees, ATPG patterns and coverage, and test
    of the 256 memories are the chip's. The engine verified the shift
    through every chain by simulation only (run 009).
-7. The memories' real views. The memories have typical-only Liberty views
+8. The memories' real views. The memories have typical-only Liberty views
    and no layout, and their power comes from those views and the
    specification's 3 mW and 2 mW a macro. Timing through them, power and
    drop are therefore estimates. Their real views must replace these, and
    the timing, power and drop analyses must be run again on them.
-8. DRC and LVS of the merged chip. The engine's DRC ran the kit's deck on a
+9. DRC and LVS of the merged chip. The engine's DRC ran the kit's deck on a
    sample of windows (39 of the lane's 195 and 360 of the top's 1,800 in
    run 010) and did not judge rules that stock blocks break too.
    Its LVS traced metal and vias to the cells' pins without a device-level
    deck, with the memories as black boxes. Full DRC, antenna checks and LVS
    of the merged chip, with the memories' layouts, are the chip's.
-9. Timing of the chip. The engine's ports are timed only against the
-   budgets of section 2.1. The paths to and from the PCIe and DRAM
-   controllers and the chip's register bus, at every corner and with the
-   hand-off views of all four copies, are the chip's.
-10. Stopping the clocks of a whole idle copy. Inside a copy only the lanes
+10. Timing of the chip. The engine's ports are timed only against the
+    budgets of section 2.1. The paths to and from the PCIe and DRAM
+    controllers and the chip's register bus, at every corner and with the
+    hand-off views of all four copies, are the chip's.
+11. Stopping the clocks of a whole idle copy. Inside a copy only the lanes
     are gated, and an idle copy still clocks its top logic (section 2.7).

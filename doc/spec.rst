@@ -1004,25 +1004,34 @@ from the floorplan log of run 004 as rebuilt on commit f35ae29.
 ----------------------------------
 
 The static drops of the two levels add, so the limit of 3% of each rail is
-shared out. The lane keeps 0.75% and the top 2.25%. The lane's drop is
-measured from its M6 supply pins and the top's from the bump pads to its own
-cells and the lane pins, and their sum is checked by
-``scripts/ir_drop_sum.py``.
+shared out. The drop analysis of sign-off runs at the typical corner's
+supply of 0.70 V and gives each drop in mV and as a share of 0.70 V, and its
+limits (0.75% for the lane and 2.25% for the top) are shares of that
+supply. The targets stand at 0.63 V, the supply of the setup corner, where
+the same drop in mV is a share 1.11 times larger. The split is therefore
+set on the 0.63 V basis: the lane keeps 0.70% (4.41 mV) and the top 2.30%
+(14.49 mV), 3% (18.9 mV) in all. On the 0.70 V basis these are 0.63% and
+2.07%, inside the sign-off limits of both levels. The lane's drop is
+measured from its M6 supply pins and the top's from the bump pads to its
+own cells and the lane pins. ``scripts/ir_drop_sum.py`` holds each level's
+drop in mV to its share and the sum to 18.9 mV.
 
-The following table gives the drops at sign-off. Runs 004 and 007 read the
-same figures but 9.01 mV on the top's VSS.
+The following table gives the drops at sign-off on both bases.
 
-=========  ======  ====================  ====================  =====
-Level      Budget  VDD                   VSS                   Run
-=========  ======  ====================  ====================  =====
-lane       0.75%   0.51% (3.58 mV)       0.51% (3.54 mV)       010
-top        2.25%   2.03% (14.2 mV)       1.29% (9.03 mV)       010
-sum        3%      2.54%                 1.80%                 010
-=========  ======  ====================  ====================  =====
+=========  ===========  ============  ============  ============  ============  =====
+Level      Share        VDD           VDD at        VSS           VSS at        Run
+           at 0.63 V    at 0.70 V     0.63 V        at 0.70 V     0.63 V
+=========  ===========  ============  ============  ============  ============  =====
+lane       0.70%        0.51%         0.57%         0.51%         0.56%         010
+                        (3.58 mV)                   (3.54 mV)
+top        2.30%        2.03%         2.26%         1.29%         1.43%         010
+                        (14.23 mV)                  (9.03 mV)
+sum        3%           2.54%         2.83%         1.80%         2.00%         010
+=========  ===========  ============  ============  ============  ============  =====
 
-The drops are shares of the 0.70 V supply of the drop analysis. The lane's
-worst point lies at stream buffer ``gen_term[1]``, and the top's at lanes 1
-(VDD) and 2 (VSS).
+The lane's worst point lies at stream buffer ``gen_term[1]``, and the top's
+at lanes 1 (VDD) and 2 (VSS). Runs 004 and 007 read the same figures but
+9.01 mV on the top's VSS.
 
 The following table gives the supply grid of both levels.
 

@@ -152,12 +152,13 @@ expect_failure feature_latency scripts/bench_check.sh "$bad/feature.sim.log" iqe
   tb/iqe_feature_latency_tb.sv
 
 # -----------------------------------------------------------------------------
-# IR drop: two reports of 2% each
+# IR drop: a top within its limit at the analysis supply, 2.25% of 0.70 V,
+# but over its share of 0.63 V
 # -----------------------------------------------------------------------------
-for level in lane top; do
-  printf '{"name": "%s", "not_run": [], "figures": {"ir_drop_pct": 2.0}, "checks": {"ir": {"status": "pass"}}}\n' \
-    "$level" > "$bad/ir_$level.json"
-done
+printf '{"name": "iqe_lane", "not_run": [], "figures": {"ir_drop_pct": 0.514, "ir_drop_mv": 3.6}, "checks": {"ir": {"status": "pass"}}}\n' \
+  > "$bad/ir_lane.json"
+printf '{"name": "iqe_top", "not_run": [], "figures": {"ir_drop_pct": 2.086, "ir_drop_mv": 14.6}, "checks": {"ir": {"status": "pass"}}}\n' \
+  > "$bad/ir_top.json"
 expect_failure ir_drop python3 scripts/ir_drop_sum.py "$bad/ir_lane.json" "$bad/ir_top.json"
 
 # -----------------------------------------------------------------------------
