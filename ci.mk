@@ -7,9 +7,9 @@ PYTHON ?= python3
 # Each step stops the run on its first failure. The sign-off command runs
 # with --only or --early, so its best verdict here is SIGNOFF PARTIAL.
 
-.PHONY: test test-model test-signoff-function test-lane-flow test-lane-equiv test-early test-checks-fail
+.PHONY: test test-model test-signoff-function test-lane-latency test-lane-flow test-lane-equiv test-early test-checks-fail
 
-test: test-model test-signoff-function test-lane-flow test-lane-equiv test-early test-checks-fail
+test: test-model test-signoff-function test-lane-latency test-lane-flow test-lane-equiv test-early test-checks-fail
 	@echo "test: every step passed"
 
 # -----------------------------------------------------------------------------
@@ -27,6 +27,14 @@ SIGNOFF_JOBS     ?= 12
 test-signoff-function:
 	signoff run signoff/iqe_lane.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/iqe_top.toml  --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+
+# -----------------------------------------------------------------------------
+# Lane runs with the posting latency check
+# -----------------------------------------------------------------------------
+# Sign-off builds the bench without the lane's internal names, so the check
+# of the posting latency runs only in the bench's own build.
+test-lane-latency:
+	tb/run_bench.sh lane
 
 # -----------------------------------------------------------------------------
 # Lane flow through placement, with its integrity and floorplan checks

@@ -307,3 +307,102 @@ the second table holds that review's findings.
      - low
      - Text corrected.
      - none
+
+5 Posting latency and the rate measure
+======================================
+
+The following table holds the finding that changed the measure of
+section 9 of the specification after run 010. The change was reviewed as
+that of section 4, and the second table holds that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - A term counts as fed from the cycle a word reaches its stream
+       buffer, so every refill pays the decoder pipeline as lost
+       throughput. A block start always follows a feature load, which
+       leaves the buffers empty, so no pipelined lane can read 800 on a
+       one-term query (795.9, run 008), and the engine lost 307 cycles
+       (6,243.8, lane 6 at 726.7 after the ingress paused it).
+     - high
+     - The posting latency L of 5 cycles is specified apart from the rate
+       (specification, section 9.1), and a term counts as fed in cycle t
+       when it held a posting in cycle t - L. The lane counts payload
+       words apart from segment headers and delays its held state by three
+       registers for each term.
+     - Lane runs with the posting latency check at every block start and
+       refill; postings outside fed cycles; first posting in the first fed
+       cycle; lane and top runs ``workload`` (800.0 and 6,400.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - A refill behind a word that holds no posting (the header of an empty
+       segment, or a payload word after the last posting of a segment,
+       which the format allows) is later than L, and such cycles count as
+       fed without a posting. The figure can only be lower.
+     - low
+     - Stated in sections 9.1 and 9.2. The workloads hold no such word;
+       random runs show 8 to 23 of these cycles a run.
+     - Lane runs ``random``; the latency check sets such words aside and
+       counts them
+   * - W2
+     - If a segment header were counted as a payload word, a term would be
+       fed with no posting in it, and the count could not return to zero.
+     - medium
+     - The link receiver flags header words to the count, and an assertion
+       in the lane fails when the decoder takes a payload word that was
+       never counted.
+     - Every lane run (the assertion); seen to fail with the header flag
+       forced high
+   * - W3
+     - The first posting check of the lane bench allowed five fed cycles
+       without a posting at each block start, which the new measure makes
+       loose: a lane that counted a term fed one cycle early would pass.
+     - medium
+     - The check now wants a posting in the first fed cycle, and a new
+       check fails on any posting delivered outside a fed cycle on a
+       one-term query, so L stated one cycle off fails either way.
+     - Lane bench with ``+posting_latency`` one cycle off (fails as it
+       must), lane runs ``workload`` and ``random``
+   * - W4
+     - The status logic changes the lane's netlist after RTL freeze, so
+       every layout, view and figure of run 010 is stale.
+     - medium
+     - Both levels are laid out again, the views rewritten and the whole
+       sign-off run from a clean checkout.
+     - Release run (run 012)
+   * - W5
+     - A word that reaches an empty stream buffer while a read is pending
+       takes the macro path, two cycles longer, and was the suspected cause
+       of lane 6's lost cycles.
+     - low
+     - None needed. A word that meets a drained term always finds the
+       macro empty and no read pending, so no refill takes the macro path.
+       A bypass behind a pending read was tried, moved no figure and was
+       left out.
+     - Lane runs ``workload`` and ``random`` with the latency check
+   * - W6
+     - A stuck bit of one term's payload word count keeps that term fed
+       after it drains, or before its first header, and survived the lane
+       bench (mutant 0 of the new draw).
+     - medium
+     - Two port checks added to the lane bench: ``sts_fed`` low from the
+       second cycle in which every credit is home and every announced
+       posting delivered, and low while an active term has had no header
+       that announces a posting.
+     - Lane mutants (28 of 30 caught, control mutants all caught)
