@@ -5,9 +5,9 @@
 # Run by sta. TREE_LEVEL names the level, TREE_NETLIST and TREE_SPEF its final
 # netlist and parasitics, TREE_EXTRA_LIBS the views of blocks below it and
 # FLOW_MEMORIES the memories' views. Reports, for every clock at SS, the
-# smallest and largest insertion delay to its sinks and their skew. Exits 1 if
-# a clock has no built tree (insertion under 50 ps), if the skew exceeds 10%
-# of the period, or on anything it can't read.
+# smallest and largest insertion delay to its register clock pins and their
+# skew. Exits 1 if a clock has no built tree (insertion under 50 ps), if the
+# skew exceeds 10% of the period, or on anything it can't read.
 
 proc stop {text} {
     puts "FAIL clock tree: $text"
@@ -63,21 +63,57 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Latency and skew of every clock
 # -----------------------------------------------------------------------------
+# The smallest insertion is the earliest derated arrival at a register clock
+# pin and the largest the latest, as report_clock_latency gives them. Clock
+# pins of memories and of blocks below are left out: the report counts a
+# block's pin at its own arrival without the block's tree, 150 to 230 ps
+# short of its registers, whenever the view's clock tree path is not applied.
+set blocks {}
+if {[info exists ::env(TREE_EXTRA_LIBS)]} {
+    foreach library [get_libs *] {
+        if {[get_property $library filename] in $::env(TREE_EXTRA_LIBS)} {
+            lappend blocks {*}[lmap cell [get_lib_cells [get_name $library]/*] { get_name $cell }]
+        }
+    }
+}
+set registers {}
+set macros {}
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    dict set registers $name {}
+    dict set macros $name {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_property $master is_memory] || [get_name $master] in $blocks} {
+            dict lappend macros $name $pin
+        } else {
+            dict lappend registers $name $pin
+        }
+    }
+}
+
 set failed 0
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set period [get_property $clock period]
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -digits 1
-    set text [sta::redirect_string_end]
-    set rise [lindex [split [string map {"fall -> fall" \x01} $text] \x01] 0]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $rise -> low high]} {
-        stop "no latency of $name in the report"
+    set pins [dict get $registers $name]
+    if {![llength $pins]} {
+        stop "no register is clocked by $name"
     }
-    if {![regexp -line {^\s*(-?[0-9.]+) skew$} $rise -> skew]} {
-        stop "no skew of $name in the report"
+    set low 1e30
+    set high -1e30
+    foreach pin $pins {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            stop "no arrival at [get_full_name $pin]"
+        }
+        set low [expr {min($low, $early)}]
+        set high [expr {max($high, $late)}]
     }
-    puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps" $name $low $high $skew]
+    set skew [expr {$high - $low}]
+    puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps over %d register clock pins" \
+        $name $low $high $skew [llength $pins]]
     if {$high < 50} {
         puts "FAIL $name: no built tree (insertion [format %.1f $high] ps)"
         set failed 1
@@ -94,10 +130,9 @@ puts "clock tree $level: [expr {$failed ? "FAIL" : "PASS"}]"
 # Arrival by register group
 # -----------------------------------------------------------------------------
 # The TREE lines feed the sign-off excerpts and leave the verdict above as it
-# is. The latency report takes its smallest insertion from early and its
-# largest from late arrivals, so every register is also timed with the
-# derates set to one. Clock pins of memories and of blocks below are kept
-# apart, as the report leaves them out.
+# is. The verdict takes its smallest insertion from early and its largest
+# from late arrivals, so every register is also timed with the derates set to
+# one. Clock pins of memories and of blocks below get a line of their own.
 proc clock_gate {pin} {
     while {1} {
         set net [get_nets -quiet -of_objects $pin]
@@ -136,32 +171,8 @@ proc span {name key pins times} {
 }
 
 if {[catch {
-    # Blocks below, from their views
-    set blocks {}
-    if {[info exists ::env(TREE_EXTRA_LIBS)]} {
-        foreach library [get_libs *] {
-            if {[get_property $library filename] in $::env(TREE_EXTRA_LIBS)} {
-                lappend blocks {*}[lmap cell [get_lib_cells [get_name $library]/*] { get_name $cell }]
-            }
-        }
-    }
-
     # Derated arrival
-    set registers {}
-    set macros {}
-    foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        dict set registers $name {}
-        dict set macros $name {}
-        foreach pin [all_registers -clock_pins -clock $clock] {
-            set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-            if {[get_property $master is_memory] || [get_name $master] in $blocks} {
-                dict lappend macros $name $pin
-            } else {
-                dict lappend registers $name $pin
-            }
-        }
-        set pins [dict get $registers $name]
+    dict for {name pins} $registers {
         span $name late $pins [late_arrivals $pins]
         span $name early $pins [lmap pin $pins { get_property $pin arrival_min_rise }]
     }

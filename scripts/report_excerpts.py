@@ -325,7 +325,7 @@ def boundary(checks):
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
-TREE_CHECK = re.compile(r"^(\S+): insertion (-?\d+\.\d+) to (-?\d+\.\d+) ps, skew (-?\d+\.\d+) ps$", re.M)
+TREE_CHECK = re.compile(r"^(\S+): insertion (-?\d+\.\d+) to (-?\d+\.\d+) ps, skew (-?\d+\.\d+) ps over \d+ register clock pins$", re.M)
 TREE_SPAN = re.compile(r"^TREE (\S+) (late|early|nominal|macros|block \S+|tree \S+) (\d+) sinks "
                        r"(-?\d+\.\d+) (-?\d+\.\d+) ps (\S+) (\S+)$")
 PORT_SKEW = re.compile(r"^(-?\d+\.?\d*(?:e-?\d+)?) ns \(at most [\d.e-]+\), .* mean (-?\d+\.?\d*)")
