@@ -16,10 +16,9 @@ lists and feature blocks on a 256-bit AXI4-Stream ingress, returns results
 on a 128-bit AXI4-Stream egress, and is loaded and started through a
 register port on its own clock. Every signal pin lies on the west edge.
 
-The figures in these notes come from run 008 (lane) and run 009 (top), the
-layouts of the current RTL. Static drop, full-load power, DRC and LVS come
-from run 010, the whole sign-off of the same layouts from a clean
-checkout. Figures that rest on the memories'
+The figures in these notes come from run 013, the release run of version
+1.0, unless a figure names another run. Pin positions, the floorplan and the
+grid are those of runs 008 and 009, which the release layouts keep. Figures that rest on the memories'
 typical-only views are marked as estimates.
 
 The following table gives the main figures of one copy.
@@ -32,13 +31,14 @@ lanes               8 of 140.238 x 127.980 um, north row R0,      008, 009
                     south row MX
 memories            64, of which 32 fakeregfile_128x64 and 32
                     fakeram_256x64
-standard cells      328,887 placed (37,327 top, 36,445 a lane)    008, 009
+standard cells      333,626 placed (41,370 top, 36,532 a lane)    013
 clocks              ``clk`` 800 MHz, ``reg_clk`` 100 MHz
 signal pins         637 on the west edge, M4 and M6               009
 signal layers       M1 to M7 (lanes M1 to M6)
 supply              VDD and VSS on the M8 and M9 mesh
-throughput          6,243 M postings/s (limit 6,400, not met)     009
-power, full load    442.6 mW at TT, estimate                      010
+throughput          6,400 M postings/s (limit 6,400), posting     013
+                    latency 5 cycles
+power, full load    443.2 mW at TT, estimate                      013
 ==================  ============================================  ==========
 
 1 Memory remap
@@ -197,14 +197,14 @@ The engine has two clocks, asynchronous to each other. The register bridge
 is the only path between them. In shift, ``scan_en`` is 1 and both clocks
 run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
 hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks
-and their insertion delay inside the engine (run 009).
+and their insertion delay inside the engine (run 013).
 
 ===========  ========  =======  =================  ===========================
 Clock        func      shift    Insertion at SS    Mean arrival at the port
                                                    registers, SS, TT and FF
 ===========  ========  =======  =================  ===========================
-``clk``      1.250 ns  10.0 ns  507.6 to 622.2 ps  585.0, 436.9 and 351.1 ps
-``reg_clk``  10.0 ns   10.0 ns  176.6 to 212.3 ps  195.1, 145.3 and 116.5 ps
+``clk``      1.250 ns  10.0 ns  483.3 to 592.8 ps  557.1, 417.3 and 336.7 ps
+``reg_clk``  10.0 ns   10.0 ns  123.8 to 157.1 ps  141.2, 103.3 and 81.5 ps
 ===========  ========  =======  =================  ===========================
 
 Each lane is clocked through its own root clock gate (an ICG behind
@@ -214,8 +214,8 @@ is in reset, holds link words, expects credits or shows ``sts_busy``, and
 keeps it open 15 cycles after the last of these. A word is sent to a lane
 only once its gate has been open for two cycles. The test enable of every
 clock gate is ``scan_en``, so every gate is open in shift. The top's tree
-balances the gates against the lanes' insertion delay, which is 167.0 to
-218.6 ps at SS inside a lane (run 008).
+balances the gates against the lanes' insertion delay, which is 162.3 to
+214.3 ps at SS inside a lane (run 013).
 
 2.3 Resets
 ----------
@@ -325,7 +325,7 @@ pitch in x and y. Each pad is modelled as feed points 2 um apart over its
 16 um, along every M9 strap of its rail under it and no other.
 ``flow/bump_sources.py`` writes the points from the final DEF into
 ``[power.sources]`` of ``signoff/iqe_top.toml`` (``make iqe_top-bumps``).
-The following table gives the grid that the analysis assumed (run 010).
+The following table gives the grid that the analysis assumed (run 013).
 
 ====  ====  ==============  ==================  ===============  ===========
 Rail  Pads  Rows x columns  First pad centre    Straps under     Feed points
@@ -335,23 +335,25 @@ VDD   60    5 x 12          9.08, 48.365        1                540
 VSS   72    6 x 12          34.08, 23.365       2                1,296
 ====  ====  ==============  ==================  ===============  ===========
 
-The static drops of the two levels add, and the specification's 3% of each
-rail is shared out as 0.75% to the lane and 2.25% to the top. The lane's
+The static drops of the two levels add. The specification's 3% of each
+rail at 0.63 V (18.9 mV) is shared out as 0.70% (4.41 mV) to the lane and
+2.30% (14.49 mV) to the top (engine specification, section 8.9). The lane's
 drop is measured from its M6 pins and the top's from ideal sources at the
 feed points to its own cells and the lane pins. The following table gives
-the engine's part of the drop.
+the engine's part of the drop, as shares of 0.63 V.
 
-=====  ======  ===============  ===============  ==========================  ========
-Level  Budget  VDD              VSS              Worst point                 Run
-=====  ======  ===============  ===============  ==========================  ========
-lane   0.75%   0.51% (3.58 mV)  0.51% (3.54 mV)  stream buffer                010
-                                                 ``gen_term[1]``
-top    2.25%   2.03% (14.2 mV)  1.29% (9.03 mV)  lane 1 (VDD), lane 2 (VSS)  010
-sum    3%      2.54% (17.8 mV)  1.80% (12.6 mV)                              010
-=====  ======  ===============  ===============  ==========================  ========
+=====  ======  ================  ================  ==========================  ====
+Level  Share   VDD               VSS               Worst point                 Run
+=====  ======  ================  ================  ==========================  ====
+lane   0.70%   0.57% (3.58 mV)   0.56% (3.54 mV)   stream buffer               013
+                                                   ``gen_term[1]``
+top    2.30%   2.26% (14.24 mV)  1.43% (9.04 mV)   lane 1 (VDD), lane 2 (VSS)  013
+sum    3%      2.83% (17.82 mV)  2.00% (12.58 mV)                              013
+=====  ======  ================  ================  ==========================  ====
 
-The percentages are shares of the 0.70 V supply that the drop analysis uses,
-at the currents of the TT power analysis. The millivolts are given so that
+The drop analysis itself runs at the 0.70 V of the typical corner, at the
+currents of the TT power analysis, where the same drops read 0.51%, 2.03%
+and 2.55% on VDD. The millivolts are given so that
 the chip can set them against its own budget. Note that the drop above the
 feed points (bumps, package and the chip's grid) is not in these figures.
 
@@ -370,9 +372,9 @@ copy.
 ================================  ===================  ====================  =====
 Figure                            Value                Analysis              Run
 ================================  ===================  ====================  =====
-copy at full load                 442.6 mW, estimate   sign-off              010
-top logic at full load            6.3 mW               sign-off              010
-lane at full load                 54.5 mW, of which    sign-off              010
+copy at full load                 443.2 mW, estimate   sign-off              013
+top logic at full load            6.3 mW               sign-off              013
+lane at full load                 54.6 mW, of which    sign-off              013
                                   46.9 mW memories,
                                   estimate
 standard cells, full load         34.45 mW             idle-power check      009
@@ -433,10 +435,11 @@ integration.
    section 2.6 directly over the engine's M9 straps. The real bump map, the
    package and the drop above the feed points are the chip's.
 2. The chip's grid above M9 and the real bump currents. The analysis put
-   ideal sources at the feed points. One copy draws about 632 mA at full
-   load (442.6 mW at 0.70 V, estimate, run 010), and four copies about
-   2.5 A. The engine takes 2.54% of VDD and 1.80% of VSS below the feed
-   points, and the chip's drop above them adds to that.
+   ideal sources at the feed points. One copy draws about 633 mA at full
+   load (443.2 mW at 0.70 V, estimate, run 013), and four copies about
+   2.5 A. The engine takes 17.82 mV of VDD and 12.58 mV of VSS below the
+   feed points (2.83% and 2.00% of 0.63 V), and the chip's drop above them
+   adds to that.
 3. Placement of the four copies. A copy's 637 pins lie on 38.4 um of its
    west edge, so each copy is best placed with that edge toward the fabric
    that feeds it. Orientation, spacing and routing to the pins are the
@@ -444,8 +447,8 @@ integration.
    for its mesh, so any route over a copy must be planned against them.
 4. The chip-level clock source and its latency. The chip supplies ``clk``
    at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
-   port budgets count from the engine's mean clock arrival (585.0 ps after
-   the ``clk`` pin and 195.1 ps after the ``reg_clk`` pin at SS, run 009).
+   port budgets count from the engine's mean clock arrival (557.1 ps after
+   the ``clk`` pin and 141.2 ps after the ``reg_clk`` pin at SS, run 013).
    The chip's tree must clock the registers at the far end of each port
    that much later than the engine's clock pin, at every corner, or the
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
@@ -456,7 +459,7 @@ integration.
    no hold relation. The timing model writer keeps neither exception, so
    the top's Liberty views give ``rst_n`` and ``reg_rst_n`` ordinary setup
    and hold arcs against ``clk`` and ``reg_clk``. The hold arc asks for
-   about 524 ps after the ``clk`` edge at SS, which no asynchronous reset
+   about 547 ps after the ``clk`` edge at SS, which no asynchronous reset
    can meet, so the chip's constraints must remove it, for a copy
    ``u_iqe`` as follows.
 
@@ -467,20 +470,21 @@ integration.
    The setup arcs then time each reset as a path of one period of the
    capturing clock, with the engine's clock latency counted. A
    ``set_max_delay`` to the pins is no direct bound on the chip's wire,
-   since the timer adds the arc's setup value (-415 ps at SS against
+   since the timer adds the arc's setup value (-448 ps at SS against
    ``clk``) to it. The chip's own wire from its reset generator to the pin
    should stay within what the engine leaves of the 1,250 ps. The table
    below gives the engine's part at each corner, from the pin to the slower
-   first stage (``make reset-budget`` on the hand-off views of run 010).
+   first stage (``make reset-budget`` on the hand-off views of run 013).
    The constraint above was tried on a netlist that holds one copy with
    the SS view, where it removed both hold arcs and left the setup arcs.
 
    =============  ========  ========  ========  =================
    Pin            SS        TT        FF        Left for the chip
    =============  ========  ========  ========  =================
-   ``rst_n``      709.3 ps  525.3 ps  418.2 ps  about 500 ps
-   ``reg_rst_n``  293.5 ps  214.4 ps  169.0 ps  about 920 ps
+   ``rst_n``      640.1 ps  476.2 ps  382.7 ps  about 580 ps
+   ``reg_rst_n``  191.3 ps  138.7 ps  108.4 ps  about 1,020 ps
    =============  ========  ========  ========  =================
+
 7. DFT at the chip level. Four copies bring 276 uncompressed chains of up
    to 2,381 flip-flops. Scan compression, chain stitching across the copies
    (with lockup latches where a chip chain crosses clock domains), the

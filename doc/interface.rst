@@ -70,8 +70,9 @@ A register answer takes two ``clk`` cycles in the core half. Reading
 CONTROL returns zero without ``reg_err``.
 
 FED n counts the cycles in which lane n is fed: a query is loaded in the
-lane and every active term holds undelivered postings in its stream buffer
-or its decoder's window (lane port ``sts_fed``). POSTINGS n adds, in each of
+lane and every active term held a posting in its stream buffer or its
+decoder's window five cycles earlier, the posting latency of the engine
+specification, section 9.1 (lane port ``sts_fed``). POSTINGS n adds, in each of
 these cycles, the number of postings that the lane's decoders deliver to
 the merge tree (lane port ``sts_postings``). Postings delivered outside a
 fed cycle are not counted, and neither counter moves while the lane's clock

@@ -670,8 +670,7 @@ supply mesh, which is fed from bump pads on a 50 um grid for each rail.
 The counts in this section are standard-cell instances, with fill, tap,
 end-cap and decap cells left out and macros counted apart. They are taken by
 ``scripts/cell_counts.py`` from the synthesized and final netlists of the
-layouts that followed the RTL change of commit 35c1761, run 008 for the lane
-and run 009 for the top. The engine is eight lanes and one top.
+release run (run 013). The engine is eight lanes and one top.
 
 The following table gives the size of each level against the specification's
 estimate.
@@ -679,13 +678,13 @@ estimate.
 =======  ==========  ==========  =========  ==========  =========
 Level    Estimate    Synthesis   Over       Final ECO   Over
 =======  ==========  ==========  =========  ==========  =========
-lane     26,000      30,546      +17.5%     36,445      +40.2%
-top      16,000      26,656      +66.6%     37,327      +133.3%
-engine   224,000     271,024     +21.0%     328,887     +46.8%
+lane     26,000      30,603      +17.7%     36,532      +40.5%
+top      16,000      26,672      +66.7%     41,370      +158.6%
+engine   224,000     271,496     +21.2%     333,626     +48.9%
 =======  ==========  ==========  =========  ==========  =========
 
 The estimate of about 224,000 instances is superseded. The planned size of
-the engine is now 271,024 synthesized cells, and 328,887 cells are placed
+the engine is now 271,496 synthesized cells, and 333,626 cells are placed
 after the final ECO. Both synthesized counts lie under the cell ceilings of
 the sign-off limits (52,000 for the lane and 32,000 for the top). The design
 was neither padded nor cut to meet the estimate.
@@ -697,12 +696,12 @@ flip-flop that replaces it after the floorplan.
 =================================  ==========  ==========  ===========
 Figure                             Lane        Top         Engine
 =================================  ==========  ==========  ===========
-cell area at synthesis (um2)       4,575.9     4,362.9     40,970.0
-cell area at scan size (um2)       5,134.4     5,063.9     46,138.9
-cell area after final ECO (um2)    5,550.2     5,989.3     50,391.3
+cell area at synthesis (um2)       4,598.3     4,364.7     41,150.7
+cell area at scan size (um2)       5,160.2     5,065.7     46,347.3
+cell area after final ECO (um2)    5,575.6     6,296.7     50,901.5
 memories                           8           none        64
 memory area (um2)                  3,932.5     none        31,460.4
-fill cells                         263,301     789,677     2,896,085
+fill cells                         262,308     779,736     2,878,200
 tap and end-cap cells              2,372       7,611       26,587
 decap cells                        0           0           0
 =================================  ==========  ==========  ===========
@@ -726,17 +725,17 @@ first unit estimates of the plan, which added up to about 14,000 within the
 =====================  ==============  ==========  ==========
 Unit                   First estimate  Synthesis   Final ECO
 =====================  ==============  ==========  ==========
-ingress                900             1,118       1,118
-spine stations (4)     1,600           8,998       8,959
-lane adapters (8)      5,600           5,435       5,507
-result merge (7)       2,450           6,260       6,262
-egress                 500             905         937
+ingress                900             1,118       1,121
+spine stations (4)     1,600           8,919       8,297
+lane adapters (8)      5,600           5,440       6,091
+result merge (7)       2,450           6,267       6,265
+egress                 500             907         939
 register bridge        300             452         452
-registers              2,500           3,480       3,480
+registers              2,500           3,561       3,561
 root clock gates (8)   8               8           8
-clock-tree buffers     none            0           277
-repair buffers         none            0           10,327
-total                  about 14,000    26,656      37,327
+clock-tree buffers     none            0           199
+repair buffers         none            0           14,437
+total                  about 14,000    26,672      41,370
 =====================  ==============  ==========  ==========
 
 The top holds 9,616 register bits (synthesis log of run 009), far more than
@@ -766,11 +765,14 @@ a register's QN at run 009). Synthesis also inserts 693 clock gates for the
 registers that load under an enable, which the idle-power limit calls for
 since commit 6aabe19.
 
-Layout adds 10,671 cells to the top. Of the 10,327 repair buffers, 4,384
-are hold buffers, 3,404 are slew and load buffers, 2,231 setup rebuffers and
-308 port buffers. The top's registers are clocked between 507.6 and
-622.2 ps (section 8.10), so many short paths between them need delay. The
-clock tree has 277 buffers.
+Layout adds 14,698 cells to the top. Of the 14,437 repair buffers, 6,779
+are hold buffers, 4,551 are slew and load buffers, 2,506 setup rebuffers and
+573 port buffers. The top's registers are clocked over a spread of about
+100 ps (section 8.10), so many short paths between them need delay, and
+since the spine units were fenced at their columns (run 011) the ingress
+registers stand at the west edge, where nothing but hold buffers covers
+their later clock against the ``s_axis`` inputs. The clock tree has 199
+buffers.
 
 The following table gives the cells of each unit of the lane at
 ``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
@@ -779,21 +781,21 @@ about 24,000 within the 26,000 of the specification.
 =====================  ==============  ==========  ==========
 Unit                   First estimate  Synthesis   Final ECO
 =====================  ==============  ==========  ==========
-link receiver          1,200           1,175       1,338
-stream buffers (4)     1,000           2,183       2,338
-decoders (4)           7,200           9,349       9,312
-merge tree (3)         1,350           1,353       1,352
-feature store          600             1,332       1,384
-length norm            700             717         716
-term scorers (4)       6,800           8,613       8,596
+link receiver          1,200           1,177       1,475
+stream buffers (4)     1,000           2,162       2,354
+decoders (4)           7,200           9,286       9,171
+merge tree (3)         1,350           1,350       1,350
+feature store          600             1,332       1,456
+length norm            700             718         715
+term scorers (4)       6,800           8,601       8,590
 score sum              300             280         279
-top-k list             4,700           3,314       3,313
-result sender          300             629         624
-delay lines            none            1,462       1,463
-pin registers          none            139         139
-clock-tree buffers     none            0           147
-repair buffers         none            0           5,444
-total                  about 24,000    30,546      36,445
+top-k list             4,700           3,311       3,308
+result sender          300             632         641
+delay lines            none            1,462       1,462
+pin registers          none            292         127
+clock-tree buffers     none            0           136
+repair buffers         none            0           5,468
+total                  about 24,000    30,603      36,532
 =====================  ==============  ==========  ==========
 
 The decoders and term scorers are above their estimates by their pipeline
@@ -804,8 +806,9 @@ carries the docID and the four tf values beside its read pipeline
 (288 bits). The top-k list is the only unit that follows a parameter, and
 depth 16 was chosen in run 001 to bring the lane nearest its estimate. At
 depth 32 the lane synthesized to 33,126 cells, the top-k list to 6,974 of
-them. Layout adds 5,899 cells. Of them 4,345 are hold buffers, 941 are setup
-rebuffers, 158 are port and slew buffers and 147 are clock-tree buffers. The
+them. Layout adds 5,929 cells. Of them 4,277 are hold buffers, 1,030 are
+setup rebuffers, 153 are port and slew buffers and 136 are clock-tree
+buffers. The
 rest are tie cells and remapped gates, net of the gates that repair removed.
 
 The hold buffers are named ``hold`` and a number. Each is counted once, by
@@ -813,13 +816,13 @@ the first of the following that its fan-out reaches through further buffers
 and inverters: the SI pin of a scan flip-flop or the ``scan_in`` pin of a
 lane (scan hop), a memory pin (memory input), another lane pin (lane input),
 and any other pin or port (functional). The following table counts them in
-the final netlists of runs 008 and 009.
+the final netlists of run 013.
 
 =====  ========  ============  ==========  ==========  =====
 Level  Scan hop  Memory input  Lane input  Functional  Total
 =====  ========  ============  ==========  ==========  =====
-lane   3,287     230           0           828         4,345
-top    2,805     0             1           1,578       4,384
+lane   3,194     274           0           809         4,277
+top    3,907     0             100         2,772       6,779
 =====  ========  ============  ==========  ==========  =====
 
 8.5 Lane outline
@@ -1022,16 +1025,19 @@ The following table gives the drops at sign-off on both bases.
 Level      Share        VDD           VDD at        VSS           VSS at        Run
            at 0.63 V    at 0.70 V     0.63 V        at 0.70 V     0.63 V
 =========  ===========  ============  ============  ============  ============  =====
-lane       0.70%        0.51%         0.57%         0.51%         0.56%         010
+lane       0.70%        0.51%         0.57%         0.51%         0.56%         013
                         (3.58 mV)                   (3.54 mV)
-top        2.30%        2.03%         2.26%         1.29%         1.43%         010
-                        (14.23 mV)                  (9.03 mV)
-sum        3%           2.54%         2.83%         1.80%         2.00%         010
+top        2.30%        2.03%         2.26%         1.29%         1.43%         013
+                        (14.24 mV)                  (9.04 mV)
+sum        3%           2.55%         2.83%         1.80%         2.00%         013
 =========  ===========  ============  ============  ============  ============  =====
 
 The lane's worst point lies at stream buffer ``gen_term[1]``, and the top's
-at lanes 1 (VDD) and 2 (VSS). Runs 004 and 007 read the same figures but
-9.01 mV on the top's VSS.
+at lanes 1 (VDD) and 2 (VSS). Run 010 read the same figures within
+0.01 mV. Two memory clock buffers in neighbouring rows on one rail at the
+row end beside an east stream buffer read 4.54 mV on the lane's VSS in a
+trial layout, so the flow places each memory clock buffer at the M5 strap
+nearest its pin (run 011).
 
 The following table gives the supply grid of both levels.
 
@@ -1047,8 +1053,8 @@ M8     2.0 um    10 um             top    mesh
 M9     2.0 um    10 um             top    mesh under the bump pads
 =====  ========  ================  =====  ======================================
 
-Each lane draws about 78 mA (54.5 mW, of which 46.9 mW in its memories,
-run 010) at its M6 pins. The bump pads stand on a 50 um grid for each rail
+Each lane draws about 78 mA (54.6 mW, of which 46.9 mW in its memories,
+run 013) at its M6 pins. The bump pads stand on a 50 um grid for each rail
 (60 for VDD and 72 for VSS), each fed along the M9 straps of its rail under
 it (540 and 1,296 feed points). With M7 straps every 10.8 um and 1.6 um M8
 and M9 straps every 25 um the top read 6.50% at the lanes (run 006), about a
@@ -1062,18 +1068,21 @@ instead, which brought the drop to 2.03% (run 007).
 Each lane's clock passes its root gate, which is placed in the row beside
 the lane's clock pin, 1.07 to 1.34 um from it (run 009). The top's tree
 balances the gates against the lanes' insertion delay from their views
-(152 to 183 ps at SS in the views of run 008, the minimum and maximum clock
-tree paths at the smallest input slew).
+(149 to 181 ps at SS in the views of run 013, the minimum and maximum clock
+tree paths at the smallest input slew), so the lanes' clock pins are
+clocked 355.8 to 369.8 ps after the top's clock pin, well ahead of the top's
+registers.
 
-The following table gives the insertion delays at SS, from
-``scripts/clock_tree.tcl`` on the final layouts.
+The following table gives the insertion delays to the register clock pins
+at SS, with the derates, from ``scripts/clock_tree.tcl`` on the final
+layouts.
 
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
 ==========  ========  ===================  =========  =====
-lane        clk       167.0 to 218.6 ps    51.5 ps    008
-top         clk       507.6 to 622.2 ps    114.6 ps   009
-top         reg_clk   176.6 to 212.3 ps    35.7 ps    009
+lane        clk       162.3 to 214.3 ps    52.0 ps    013
+top         clk       483.3 to 592.8 ps    109.4 ps   013
+top         reg_clk   123.8 to 157.1 ps    33.3 ps    013
 ==========  ========  ===================  =========  =====
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
@@ -1087,10 +1096,10 @@ The following table gives the hold slack at FF against these margins.
 =====================  ======  ===========  ==========  =====
 Timing                 Margin  Uncertainty  Hold slack  Run
 =====================  ======  ===========  ==========  =====
-lane alone             14 ps   8 ps         +14.2 ps    008
-top alone              8 ps    8 ps         +10.9 ps    009
-flat, func                     8 ps         +10.8 ps    009
-flat, shift                    8 ps         +11.9 ps    009
+lane alone             14 ps   8 ps         +14.2 ps    013
+top alone              8 ps    8 ps         +11.6 ps    013
+flat, func                     8 ps         +10.1 ps    013
+flat, shift                    8 ps         +10.1 ps    013
 =====================  ======  ===========  ==========  =====
 
 8.11 Port budgets
@@ -1099,8 +1108,8 @@ flat, shift                    8 ps         +11.9 ps    009
 Each lane port leaves 40% of the period to the top on each side, counted
 from the lane's mean clock arrival (187.7 ps from its clock pin at SS,
 run 008). The top's ports carry the budgets of the specification, counted
-from the top's mean clock arrival in the port's domain (585.0 ps for ``clk``
-at SS, run 009).
+from the top's mean clock arrival in the port's domain (557.1 ps for ``clk``
+at SS, run 013).
 
 The following table gives the port budgets in func. The inside column is the
 period less the outside budget and the 25 ps setup uncertainty.
@@ -1128,30 +1137,30 @@ lane pin), 725 ps for the lane (pin to its input register) and 25 ps of
 uncertainty. An output of the lane splits the period the other way, with the
 lane's share from its register to the pin.
 
-The following table measures the slowest paths across the boundary by flat
-timing of the layouts of runs 008 and 009 at SS in func (``report_checks``
-through the lane pins). Station c is the station of lane column c. Both
-shares are counted from the lane's mean clock arrival, taken as the arrival
-at the lane's clock pin plus 187.7 ps. The arrival at a lane pin is read at
-the output of the cell that drives it. The shares, the 25 ps of uncertainty
-and the slack add to 1,250 ps once the clock reconvergence pessimism removal
-(CRPR) is taken off the slack.
+The spine units of each column are placed under that column's lane pins
+(section 7.1, run 011), so every column's paths take about the same share.
+The following table gives the top's share of the worst path of each group
+and column on the release layout, from ``scripts/lane_shares.tcl``, which
+times the routed top with the lane's SS view. Both shares are counted from
+the lane's mean clock arrival, taken as the arrival at the lane's clock pin
+plus 187.7 ps, and the worse lane of each column is given. The top's budget
+is 500 ps in every group.
 
-==================================  ========  ========  ========  ========  ========
-Path                                Mean      Top       Lane      Slack     CRPR
-                                    arrival   share     share
-==================================  ========  ========  ========  ========  ========
-station 3 to lane 3 ``lnk_data``    547.1 ps  490.6 ps  181.5 ps  577.4 ps  24.5 ps
-lane 3 ``res_data`` to station 3    594.7 ps  110.9 ps  274.3 ps  876.4 ps  36.6 ps
-lane 3 ``lnk_credit`` to station 3  594.7 ps  314.2 ps  151.9 ps  783.4 ps  24.5 ps
-==================================  ========  ========  ========  ========  ========
+==========================  ========  ========  ========  ========
+Group                       Column 0  Column 1  Column 2  Column 3
+==========================  ========  ========  ========  ========
+link in                     237.0 ps  199.6 ps  176.3 ps  265.2 ps
+credit and ready out        188.3 ps  145.2 ps  195.8 ps  122.9 ps
+result out                  152.7 ps  169.4 ps  156.1 ps  160.2 ps
+result ready in             153.9 ps  152.9 ps  143.6 ps  145.9 ps
+status out                  181.0 ps  152.0 ps  171.5 ps  149.3 ps
+==========================  ========  ========  ========  ========
 
-The link word is launched at 608.0 ps, after the lane's mean arrival, and
-reaches the lane pin at 1,037.7 ps, 490.6 ps after it and within the top's
-500 ps. The lane takes 127.6 ps from the pin to the register's D input and
-23.2 ps of setup, and its register is clocked 30.7 ps before the mean,
-181.5 ps of its 725 ps in all. Every share of the table lies within its
-budget.
+The worst link path runs from station 3 to lane 3 ``lnk_data[61]``, where
+the lane takes 188.3 ps of its 725 ps. Flat timing of the same layout gives
+the link group a worst slack of 804.8 ps at SS, against 577.4 ps in run 010,
+when station 3 stood 490.6 ps of wire and buffers from lane 3's pins. Every
+share lies within its budget.
 
 9 Performance
 =============
