@@ -385,7 +385,7 @@ that of section 4, and the second table holds that review's findings.
      - medium
      - Both levels are laid out again, the views rewritten and the whole
        sign-off run from a clean checkout.
-     - Release run (run 012)
+     - Release runs (runs 012 and 013)
    * - W5
      - A word that reaches an empty stream buffer while a read is pending
        takes the macro path, two cycles longer, and was the suspected cause
