@@ -1267,7 +1267,8 @@ its merge tree can hold a term back in fed cycles. Each decoder holds an
 assertion that it takes a posting in every cycle in which its window holds
 a complete posting and its consumer is ready.
 
-The following table gives the figures of the benches' workload runs.
+The following table gives the figures of the benches' workload runs, in
+run 011 and again in the sign-off bench check of run 013.
 
 ==========================  ============  ===========  ==========
 Figure                      Goal          One-term     Multi-term
