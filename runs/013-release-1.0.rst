@@ -10,7 +10,7 @@ Run 013: Release 1.0 (8c46d60)
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran once from a fresh clone of
 commit 8c46d60 with an empty build folder, on 8 threads, from 23:34 to
-about 02:15 UTC (about 160 minutes). It rebuilt both levels to GDS and the hand-off
+02:10 UTC (155 minutes). It rebuilt both levels to GDS and the hand-off
 folder, ran the sign-off command at both levels with the release bars and
 then every own script. The hand-off files equal those of runs 011 and 012
 byte for byte, but for the date records of the two GDS files.
