@@ -51,7 +51,9 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2 +cases=random_2,directed",
       "+test=edges",
-      "+test=workload"
+      "+test=workload",
+      "+test=aligned +seed=1",
+      "+test=aligned +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

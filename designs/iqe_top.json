@@ -73,7 +73,8 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=short_pulse +seed=1",
-      "+test=workload"
+      "+test=workload",
+      "+test=aligned"
     ]
   },
   "spec": "doc/spec.rst",

@@ -406,3 +406,73 @@ that of section 4, and the second table holds that review's findings.
        posting delivered, and low while an active term has had no header
        that announces a posting.
      - Lane mutants (28 of 30 caught, control mutants all caught)
+
+6 Fed checks on multi-term queries
+==================================
+
+The following table holds the findings on the fed checks of queries with
+more than one term, which the benches met only through the counter bounds
+before. Each fault is caught by the case named in its row, and the
+relations are derived in the specification, section 9.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - Term 2's stream buffer never takes the bypass (lane mutant 1,
+       ``!read_pending`` stuck at 0 in ``bypass``), so every refill of
+       term 2 takes 7 cycles where L is 5, and the lane counts term 2 as
+       fed two cycles before its posting reaches the head. Only the
+       posting latency check caught it, in the bench build with the lane
+       probes, which sign-off does not make, and term 2 is active only in
+       queries of three and four terms, where the port checks gave no
+       bound.
+     - medium
+     - Aligned cases, whose terms carry the same postings sent in turns
+       in term order, and the relation of section 9.5 checked in every fed
+       cycle at the lane's ports: k postings from the third cycle of a fed
+       run, k or k - 2 in its first two cycles, and no more fed cycles
+       than postings of a term.
+     - Lane runs ``aligned`` (fail on the RTL copy without term 2's bypass,
+       built without the probes); top run ``aligned`` (fails on the same
+       copy by FED n above the postings of a term); sign-off mutant check
+   * - X2
+     - Term 3 of lane 1 reads its window condition inverted in
+       ``holding`` (top mutant 32), so the lane is fed while term 3's
+       window is empty and not fed while it holds postings. Only FED 1
+       changes, and the top bench bounded FED n on multi-term queries only
+       by the counter bounds.
+     - medium
+     - Top case ``aligned`` with the counter relations of section 9.5 on
+       every aligned lane after each query, beside lanes that run
+       arbitrary lists.
+     - Top run ``aligned`` (fails on the RTL copy with lane 1's term 3
+       inverted); lane runs ``aligned`` on the same change; sign-off
+       mutant check
+   * - X3
+     - A multi-term lane whose term words arrive further apart than a
+       window lasts is never fed: each term's window runs dry into its
+       output queue while it waits for its partners, and every posting is
+       delivered in unfed cycles. FED n and POSTINGS n then read 0 and any
+       relation between them holds. The first top case, with one word a
+       beat, read 0 on every lane.
+     - low
+     - Stated in section 9.5. The top case sends four words of a term a
+       beat, and both benches fail an aligned query that was never fed.
+     - Top run ``aligned``; lane runs ``aligned``
+   * - X4
+     - The one-term rule that no posting is delivered outside a fed cycle
+       does not hold on multi-term queries, aligned ones included: a term
+       held back by the merge tree empties its window into its queue, and
+       the leaf that restarts first delivers up to two postings of each
+       term before the last term is fed.
+     - low
+     - Stated in section 9.5. The relations count fed cycles alone, and
+       the lane bench prints the postings delivered in unfed cycles.
+     - Lane runs ``aligned``

@@ -1294,3 +1294,90 @@ cycles over the eight lanes at block starts and at refills of drained
 terms (86 of the 938 of lane 6), and the engine read 6,243.8. The count of
 section 9.2 finds no fed cycle without a posting on that run, so all of
 them were fill.
+
+9.5 Aligned terms
+-----------------
+
+A multi-term query is aligned when its active terms carry the same
+postings. In every range each active term has a segment with the same
+docIDs, no segment is empty, and no segment has a payload word after its
+last posting. The relations below also take the segments of a range to be
+equal word for word (tf included) and the terms' words to be sent in turns
+in term order, a few words of term 0, then of term 1, and so on, so that no
+term has been sent more words than a term of lower number. On such a query
+the merge tree never holds a term back for lack of a match, and the rules
+of section 9.3 carry over to every active term as far as the merge nodes'
+output buffers allow.
+
+Each leaf compares two heads with the same docID sequence, so every
+comparison is a match and both heads advance together. The root sees the
+same docIDs from both leaves, takes from both whenever both output buffers
+hold an entry, and its own output is taken every cycle. A head is
+therefore held only by a full output buffer. A leaf's buffer of two entries
+fills only when the leaf pushes while the root cannot take from it, that is
+while the other leaf has nothing to offer because one of its terms has run
+out of postings. Every term runs out at the same posting, the last one of
+the words that the term of highest number has received, so that term always
+stalls first and restarts last. Leaf 1, which holds it with three or four
+terms, therefore never fills its buffer and is never held, while leaf 0 can
+run up to two postings ahead during a stall.
+
+In a fed cycle every active term held a posting L cycles earlier, and L is
+the decoder's latency from the stream buffer input to the head (section
+9.1), so every active head holds a posting. Once a fed run has started, the
+root takes from both leaves in every cycle, and a full buffer of leaf 0 has
+room again by the third cycle of the run. The following table gives the
+postings delivered in a fed cycle, with k active terms.
+
+=====  ==============================================================
+Terms  Postings delivered in a fed cycle
+=====  ==============================================================
+2      exactly 2. Both terms sit in leaf 0, the root passes that leaf
+       through, and its buffer never fills.
+3, 4   exactly k from the third cycle of a fed run. In the first two
+       cycles leaf 0 may still be held, and the cycle then delivers
+       the k - 2 postings of leaf 1.
+=====  ==============================================================
+
+A fed run therefore delivers at most 4 postings fewer than k times its fed
+cycles, and only a run that follows a stall can start with leaf 0 full. A
+stall ends once the last term has its next payload word, so the heads stall
+at most once for each payload word of a term. The term of highest number
+delivers a posting in every fed cycle. With R payload words and N postings
+a term, the counters of a lane that ran one aligned query since their clear
+obey the following.
+
+* Two terms: POSTINGS n = 2 x FED n, and FED n <= N.
+* Three or four terms: (k - 2) x FED n <= POSTINGS n <= k x FED n,
+  k x FED n - POSTINGS n <= 4 R, and FED n <= N.
+
+The rule of section 9.3 that no posting is delivered outside a fed cycle
+does not carry over. A term whose head waits for its partners keeps taking
+postings from its window into the decoder's output queue, so its window
+runs dry, and the lane stops being fed, while those postings are still to
+be delivered. Leaf 0 also delivers up to two postings of each of its terms
+before the last term is fed. When a term's words arrive further apart than
+its window lasts, the lane may never be fed at all while it delivers every
+posting, and both counters then read 0. None of this changes the relations
+above, which count fed cycles alone.
+
+The following legal words break the relations, each by holding a head back
+or by counting a term as fed without a posting at its head:
+
+* docIDs that differ between terms, which the merge nodes skip one term at
+  a time;
+* an empty segment, whose end flag takes a cycle at the head (section 9.3);
+* a payload word after the last posting of a segment, which counts as held
+  (section 9.2);
+* a malformed segment, whose postings the decoder drops;
+* a segment of one payload word, behind which the next header can wait in
+  the header register (section 9.3).
+
+Segments that differ in their words, or words sent out of term order, keep
+the relations of the table for some leaf but not the bounds on R and N,
+because the terms then run out at different postings and either leaf can
+be held.
+
+The lane bench checks the table in every fed cycle of its aligned case,
+and the top bench checks the counter relations on every aligned lane of its
+aligned case, beside lanes that run arbitrary lists.

@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from iqe_model import (  # noqa: E402
-    BLOCK_SIZE, KIND_FEATURE, KIND_QUERY_END, KIND_RESERVED, KIND_DESCRIPTOR, LANES, OP_READ,
+    BLOCK_SIZE, KIND_FEATURE, KIND_QUERY_END, KIND_RESERVED, KIND_DESCRIPTOR, LANES, OP_FED, OP_READ,
     REG_CONTROL, REG_ERROR, REG_FED, REG_ID, REG_NORM, REG_POSTINGS, REG_QUERY,
     REG_STATUS, REG_TERMS, REG_WEIGHT01, REG_WEIGHT23, SEGMENT_POSTINGS_MAX,
     SEGMENT_RESERVED_MASK, SEGMENT_WORDS_MAX, TOPK_DEPTH,
@@ -222,7 +222,7 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_lane_case(directory, name, words, depth, one_term):
+def write_lane_case(directory, name, words, depth, one_term, aligned=False):
     lane = run_lane(words, depth)
     write_lines(os.path.join(directory, name + ".in.hex"),
                 [encode_link_line(*word) for word in words] + [LANE_SENTINEL])
@@ -230,7 +230,7 @@ def write_lane_case(directory, name, words, depth, one_term):
     for entries in lane.results:
         results += [encode_result_line(*word) for word in result_list_words(entries)]
     write_lines(os.path.join(directory, name + ".out.hex"), results + [RESULT_SENTINEL])
-    meta = [len(lane.results), lane.error_count, lane.postings_announced, 1 if one_term else 0]
+    meta = [len(lane.results), lane.error_count, lane.postings_announced, 1 if one_term else 0, 1 if aligned else 0]
     write_lines(os.path.join(directory, name + ".meta.hex"), ["%08X" % value for value in meta] + [META_SENTINEL])
     return dict(name="lane/" + name, words=len(words), queries=len(lane.results),
                 errors=lane.error_count, postings=lane.postings_announced)
@@ -624,6 +624,84 @@ def lane_workload(one_term, depth):
     return words
 
 
+
+# -----------------------------------------------------------------------------
+# Aligned terms
+# -----------------------------------------------------------------------------
+
+# Postings of an aligned segment at the least, which gives it two payload
+# words, so that no header waits behind another in a decoder's header register
+ALIGNED_POSTINGS_MIN = 8
+
+
+def aligned_block(rng, index, term_count, density, wide_tf=0.0, span=(40, 200)):
+    """Block in which every active term holds the same postings, tf included.
+
+    The segments of a range are then equal word for word, so every term runs
+    out of postings at the same posting. No segment is empty and none has a
+    payload word after its last posting."""
+    offsets = [offset for offset in range(BLOCK_SIZE) if rng.random() < density]
+    postings = {offset: (rng.randint(128, 3000) if rng.random() < wide_tf else dense_tf(rng)) for offset in offsets}
+    cuts = [0]
+    position = 0
+    while True:
+        end = position + rng.randint(*span)
+        inside = [offset for offset in offsets if position <= offset < end]
+        if end >= BLOCK_SIZE or len([offset for offset in offsets if offset >= end]) < ALIGNED_POSTINGS_MIN:
+            break
+        segment = Segment(index, position, [(offset, postings[offset]) for offset in inside])
+        if len(inside) >= ALIGNED_POSTINGS_MIN and segment_fits(segment):
+            cuts.append(end)
+            position = end
+    ranges = []
+    bounds = cuts + [BLOCK_SIZE]
+    for number, base in enumerate(cuts):
+        inside = [(offset, postings[offset]) for offset in offsets if base <= offset < bounds[number + 1]]
+        segment = Segment(index, base, inside)
+        assert len(inside) >= ALIGNED_POSTINGS_MIN and segment_fits(segment), "aligned range too short or too long"
+        ranges.append([Segment(index, base, list(inside)) for _ in range(term_count)])
+    return Block(index, random_features(rng), ranges)
+
+
+def aligned_link_words(descriptor, blocks, turn=1):
+    """Link words of an aligned query, turn words of each term in turn."""
+    words = descriptor_link_words(descriptor)
+    for block in blocks:
+        words += feature_link_words(block.index, block.features)
+        for segments in block.ranges:
+            streams = [[link_word(term, 0, word) for word in segment.words()] for term, segment in enumerate(segments)]
+            for position in range(0, len(streams[0]), turn):
+                for stream in streams:
+                    words += stream[position:position + turn]
+    words.append(link_word(KIND_QUERY_END, 0, 0))
+    return words
+
+
+def aligned_payload_words(words):
+    """Payload words of term 0, the refills that one term can take."""
+    count = 0
+    left = 0
+    for kind, _, data in words:
+        if kind != 0:
+            continue
+        if left:
+            count += 1
+            left -= 1
+        else:
+            left = data & 0x3F
+    return count
+
+
+def lane_aligned(depth):
+    rng = random.Random(305)
+    words = []
+    plan = [(2, 2, 0.5, 0.0), (3, 2, 0.7, 0.1), (4, 2, 0.6, 0.0), (4, 1, 0.3, 0.3), (3, 1, 0.9, 0.0), (2, 1, 0.2, 0.2)]
+    for number, (term_count, blocks, density, wide_tf) in enumerate(plan):
+        descriptor = bm25_descriptor(rng, term_count)
+        chosen = [aligned_block(rng, 0x1000 * (number + 1) + block, term_count, density, wide_tf) for block in range(blocks)]
+        words += aligned_link_words(descriptor, chosen)
+    return words
+
 # -----------------------------------------------------------------------------
 # Top cases
 # -----------------------------------------------------------------------------
@@ -1008,6 +1086,40 @@ def top_workload(one_term, depth):
     return model
 
 
+def top_aligned(depth):
+    """Aligned queries of two to four terms, some beside arbitrary lists.
+
+    Every query clears the counters of all lanes, and each aligned lane is
+    then held to the fed relation of the engine specification, section 9.5.
+    An aligned lane gets four words of one term a beat. With one word a beat
+    its share of the ingress is too small: a term's window runs dry before
+    its partners' words arrive, and the lane is never fed."""
+    rng = random.Random(503)
+    model = EngineModel(depth)
+    plan = [(2, 0xFF), (3, 0x55), (3, 0xAA), (4, 0xAA), (4, 0x55)]
+    for number, (term_count, aligned) in enumerate(plan):
+        for lane in range(LANES):
+            model.write(REG_POSTINGS + 4 * lane, 0)
+            model.write(REG_FED + 4 * lane, 0)
+        descriptor = bm25_descriptor(rng, term_count)
+        bodies = {}
+        checks = []
+        for lane in range(LANES):
+            index = (lane << 18) + 0x100 * (number + 1)
+            if aligned >> lane & 1:
+                block = aligned_block(rng, index, term_count, rng.uniform(0.15, 0.4), 0.1)
+                words = aligned_link_words(descriptor, [block], 4)
+                announced = term_count * sum(len(segments[0].postings) for segments in block.ranges)
+                checks.append((lane, aligned_payload_words(words), announced))
+                bodies[lane] = words[3:]
+            else:
+                bodies[lane] = lane_body(shard_query(rng, descriptor, index, 0.15, 0.25))
+        run_query(model, descriptor, 0xFF, 0x3001 + number, bodies, proportional=True)
+        for lane, refills, announced in checks:
+            model.operations.append((OP_FED, lane, 0, 0, term_count | (refills << 16) | (announced << 64)))
+    return model
+
+
 def cut_segment_words(segment, fill, in_tf):
     """Header announcing every posting, payload ending inside a posting.
 
@@ -1108,12 +1220,14 @@ def main():
     summary.append(write_lane_case(lane_directory, "held", lane_held(depth), depth, False))
     summary.append(write_lane_case(lane_directory, "workload_1term", lane_workload(True, depth), depth, True))
     summary.append(write_lane_case(lane_directory, "workload_multi", lane_workload(False, depth), depth, False))
+    summary.append(write_lane_case(lane_directory, "aligned", lane_aligned(depth), depth, False, True))
 
     summary.append(write_top_case(top_directory, "directed", top_directed(depth)))
     summary.append(write_top_case(top_directory, "review", top_review(depth)))
     summary.append(write_top_case(top_directory, "window", top_window(depth)))
     summary.append(write_top_case(top_directory, "workload_1term", top_workload(True, depth)))
     summary.append(write_top_case(top_directory, "workload_multi", top_workload(False, depth)))
+    summary.append(write_top_case(top_directory, "aligned", top_aligned(depth)))
 
     if arguments.summary:
         for item in summary:

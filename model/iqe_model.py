@@ -528,6 +528,7 @@ OP_WRITE = 0
 OP_BEAT = 1
 OP_WAIT = 2
 OP_READ = 3
+OP_FED = 4
 OP_END = 15
 
 
@@ -730,6 +731,8 @@ class TopModel:
                 value = (op << 284) | (lane << 277) | (user << 272) | (control << 268) | data
             elif op in (OP_WRITE, OP_READ):
                 value = (op << 284) | ((control & 0xFFF) << 256) | data
+            elif op == OP_FED:
+                value = (op << 284) | (lane << 277) | data
             else:
                 value = op << 284
             lines.append("%072X" % value)
