@@ -498,7 +498,33 @@ PICTURE_GUI_RUN := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 iqe_top-picture-final: $(BUILD)/iqe_top/final.odb
 	env FLOW_DEF=$(BUILD)/iqe_top/final.def FLOW_MEMORIES=$(MEMORIES) ADDITIONAL_LEFS='$(TOP_LEFS)' \
 	    FLOW_IMAGE=$(BUILD)/iqe_top/reports/final.png FLOW_IMAGE_WIDTH=1600 \
-	    $(PICTURE_GUI_RUN) scripts/picture_top.tcl
+	    $(PICTURE_GUI_RUN) -exit scripts/picture_top.tcl
+
+# The routed lane with its cells coloured by unit, the integration notes'
+# picture, and the cells of each unit. The script fails if a unit matches no
+# cell, so the bad run renames the top-k list in a copy of the DEF.
+LANE_UNITS_LOG := $(BUILD)/iqe_lane/logs/picture_units.log
+LANE_UNITS_BAD := $(BUILD)/iqe_lane/bad
+
+.PHONY: iqe_lane-picture-units iqe_lane-picture-units-bad
+iqe_lane-picture-units: $(BUILD)/iqe_lane/final.odb
+	@mkdir -p $(dir $(LANE_UNITS_LOG)) $(BUILD)/iqe_lane/reports
+	env FLOW_DEF=$(BUILD)/iqe_lane/final.def FLOW_MEMORIES=$(MEMORIES) \
+	    FLOW_IMAGE=$(BUILD)/iqe_lane/reports/final_units.png FLOW_IMAGE_WIDTH=1200 \
+	    $(PICTURE_GUI_RUN) -exit scripts/picture_lane.tcl > $(LANE_UNITS_LOG) 2>&1 || \
+	    { grep -E '^(picture_lane|\[ERROR)' $(LANE_UNITS_LOG); exit 1; }
+	grep '^picture_lane' $(LANE_UNITS_LOG) | tee $(BUILD)/iqe_lane/reports/final_units.txt
+
+iqe_lane-picture-units-bad: $(BUILD)/iqe_lane/final.odb
+	@mkdir -p $(LANE_UNITS_BAD)
+	sed 's/topk\./topq./g' $(BUILD)/iqe_lane/final.def > $(LANE_UNITS_BAD)/final.def
+	@if env FLOW_DEF=$(LANE_UNITS_BAD)/final.def FLOW_MEMORIES=$(MEMORIES) FLOW_IMAGE=$(LANE_UNITS_BAD)/final_units.png \
+	    $(PICTURE_GUI_RUN) -exit scripts/picture_lane.tcl > $(LANE_UNITS_BAD)/picture_units.log 2>&1; then \
+	    echo "iqe_lane-picture-units-bad: the script passed a lane without a top-k list"; exit 1; \
+	fi; \
+	grep '^picture_lane: unit top-k list: no standard cell matches' $(LANE_UNITS_BAD)/picture_units.log || \
+	    { tail -n 5 $(LANE_UNITS_BAD)/picture_units.log; exit 1; }; \
+	echo "iqe_lane-picture-units-bad: the script failed as it must"
 
 FORCE:
 
@@ -696,3 +722,9 @@ check-scripts-fail: $(MEMORIES) $(SEQ_COPIES)
 	$(SUBMAKE) --no-print-directory check-idle-power-bad
 	$(SUBMAKE) --no-print-directory check-clock-tree-bad
 	$(SUBMAKE) --no-print-directory check-handoff-sdc-bad
+
+# The aligned runs of both benches on RTL copies with one fault each, every
+# run failing. Four bench builds, so it runs apart from CI.
+.PHONY: check-aligned-faults
+check-aligned-faults:
+	tb/fault_copies.sh

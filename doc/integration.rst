@@ -67,15 +67,92 @@ fakeram_256x64      feature bank   ``iqe_sram_1p_256x64``  16.72 x 42.0  139   4
 Each memory has its signal pins on one edge on M4, turned toward the lane's
 centre, and the banks stand around the scorer.
 
+1.2 Lane layout by unit
+-----------------------
+
+The figure below shows the routed lane of run 013, the release 1.0 layout,
+with each standard cell coloured by the unit whose instance name it
+carries. The spine edge, which holds every signal pin, is at the bottom, as
+in the north row of the engine. Fill cells and signal and clock wires are
+hidden, and of the supply only the M6 straps are drawn, the lane's top
+supply layer. The macros are named by role, and each signal pin is marked
+below the edge. ``make iqe_lane-picture-units`` draws it with
+``scripts/picture_lane.tcl`` and prints the cell counts below.
+
 .. figure:: img/iqe_lane.png
-   :width: 360
-   :alt: routed lane with its four feature banks along the far edge
+   :width: 100%
+   :alt: routed lane with its standard cells coloured by unit
 
-   The routed lane (run 008). The four feature banks stand along the far
-   edge, two on each flank, the stream buffers at the spine-side corners,
-   and the pins on the spine edge at the bottom.
+   The routed lane of run 013 (release 1.0), cells coloured by unit, with
+   the M6 supply straps and the signal pins.
 
-1.2 Read latency and refill
+Flat synthesis keeps unit names on registers and leaves most gates
+nameless, so a colour marks where a unit's registers and named cells
+stand. The nameless gates, the clock gates, the clock-tree buffers and the
+repair buffers other than hold buffers are drawn grey. The stream buffers
+and the feature store include the tie cells of their macros' pins. The
+total is the final cell count of the lane, and the engine specification,
+section 8.4, splits every cell by unit, nameless gates included. The
+following table gives the colour key and the cells that each query
+matches.
+
+====================  ==========  ===========================================  ======
+Unit                  Colour      Instances                                    Cells
+====================  ==========  ===========================================  ======
+link receiver         green       ``link_rx.*`` and the link pin registers     807
+stream buffers        dark green  ``gen_term[t].buffer.*``                     868
+decoder 0             cyan        ``gen_term[0].decoder.*``                    579
+decoder 1             blue        ``gen_term[1].decoder.*``                    579
+decoder 2             teal        ``gen_term[2].decoder.*``                    579
+decoder 3             violet      ``gen_term[3].decoder.*``                    579
+merge tree            magenta     ``gen_leaf[n].*``, ``root.*``                464
+feature store         orange      ``feature_store.*``                          731
+term scorers          red         ``gen_scorer[t].*``, with the reciprocal     1,119
+                                  tables
+score pipeline        lime        ``length_norm.*``, ``tf_delay.*``,           881
+                                  ``side_delay.*``, ``score_sum.*`` and
+                                  ``score_valid``
+top-k list            pink        ``topk.*``                                   790
+status and control    brown       ``result_tx.*`` and the status, drain,       115
+                                  throughput, reset and ready registers
+hold buffers          yellow      ``hold*``                                    4,277
+none                  grey        nameless gates (22,320), clock gates (379),  24,164
+                                  clock-tree buffers (136), setup, slew and
+                                  port buffers (1,191), remapped gates (138)
+total                                                                          36,532
+====================  ==========  ===========================================  ======
+
+Postings enter at the link pins, which span x = 77 to 100 um of the spine
+edge. The link receiver stands just above the pins, over the west half of
+the link pins and the east end of the result pins. Term words cross about
+55 um west or east from it to the stream buffers, two on each side edge
+with their pin edges facing inward, and the buffers' own cells line those
+edges. Each decoder sits beside its buffer, decoders 0 and 2 in the
+spine-side corners and decoders 1 and 3 above them. The merge tree fills
+the centre between the two decoder columns, 30 to 55 um from the spine
+edge, and every decoder adjoins it.
+
+The feature store's registers run as a column up the centre from the merge
+tree to the banks, which stand in the far corners from 85 um above the
+spine edge, and they also line the banks' pin edges. The pin edge of bank 0
+lies about 100 um from the middle of the merge tree, which is why the bank
+address is registered on the way (section 1.3). The term scorers spread
+over the northern half between the merge tree and banks 0 and 1, with large
+grey clusters of nameless gates among their registers. The link receiver's
+query registers stand apart from it, up among the scorers, and the score
+pipeline runs between the scorers and the top-k list. The top-k list fills
+the east side between banks 2 and 3 and buffer 3, and the result sender's
+registers lie just below it. The result pins lie between x = 48 and 72 um,
+so a result word travels about 100 um from the result sender to its pins,
+the longest way from a unit to its pins in the lane. The clock pin and the
+scan outputs lie among the result pins.
+
+The hold buffers are densest in the decoders and the link receiver, and
+they line the pin edge of every macro, in the channels that the floorplan
+keeps there. The strip between banks 1 and 3 above about 110 um holds
+almost no cells.
+
+1.3 Read latency and refill
 ---------------------------
 
 Feature latency is counted in clock edges from the cycle in which a matched
@@ -108,7 +185,7 @@ write overtakes a pending read. The first block after a descriptor is
 written at once. Words that cannot be written yet wait in the link
 receiver's skid FIFO, and ``lnk_ready`` falls.
 
-1.3 Memory list and check
+1.4 Memory list and check
 -------------------------
 
 ``mem/release.list`` names the 18 shapes of the release with their LEF,

@@ -2,9 +2,10 @@
 # picture_top.tcl
 # Routed top picture with its units coloured
 # =============================================================================
-# Run by openroad -gui with QT_QPA_PLATFORM=offscreen, since highlights need
-# the GUI. FLOW_DEF, FLOW_MEMORIES, ADDITIONAL_LEFS and FLOW_IMAGE as for
-# picture.tcl. Any error ends the session, which would otherwise stay open.
+# Run by openroad -gui -exit with QT_QPA_PLATFORM=offscreen, since highlights
+# need the GUI. FLOW_DEF, FLOW_MEMORIES, ADDITIONAL_LEFS and FLOW_IMAGE as for
+# picture.tcl. Under -gui, exit gives status 0 whatever its argument, so an
+# error is raised again and -exit ends the session with status 1.
 
 if {[catch {
     set platform $::env(FLOW_HOME)/platforms/asap7
@@ -81,6 +82,6 @@ if {[catch {
     save_image -area $area -width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}] $::env(FLOW_IMAGE)
 } message]} {
     puts "picture_top: $message"
-    exit 1
+    error $message
 }
 exit
