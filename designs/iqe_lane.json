@@ -52,8 +52,7 @@
       "+test=reset +seed=2 +cases=random_2,directed",
       "+test=edges",
       "+test=workload",
-      "+test=aligned +seed=1",
-      "+test=aligned +seed=2"
+      "+test=aligned"
     ]
   },
   "spec": "doc/spec.rst",
