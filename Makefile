@@ -415,8 +415,8 @@ check-handoff-sdc-bad: handoff $(SEQ_COPIES)
 	    { echo "check-handoff-sdc-bad: not every corner failed, see $(CHECKS)/handoff_sdc_bad.log"; exit 1; }; \
 	echo "check-handoff-sdc-bad: the check failed as it must"
 
-# The engine's share of the reset wires, which the top's Liberty views leave
-# out, for the integration notes
+# The reset pins' arrival at the first synchronizer stages in the hand-off
+# views, which holds the clock latency of the pins' reference register
 .PHONY: reset-budget
 reset-budget: handoff $(SEQ_COPIES)
 	@mkdir -p $(CHECKS)
@@ -428,6 +428,38 @@ reset-budget: handoff $(SEQ_COPIES)
 	        > $(CHECKS)/reset_budget_$$corner.log 2>&1 || { tail -n 3 $(CHECKS)/reset_budget_$$corner.log; exit 1; }; \
 	    grep -E '^(SS|TT|FF) ' $(CHECKS)/reset_budget_$$corner.log; \
 	done | tee $(CHECKS)/reset_budget.txt
+
+# The reset paths of the flat engine under a chip wrapper, with the chip's
+# constraints of the integration notes and the engine's own, one corner a
+# session. Not part of signoff-scripts.
+.PHONY: check-reset-flat check-reset-flat-bad
+RESET_CORNERS  ?= SS FF
+RESET_FLAT_ENV  = FLOW_MEMORIES=$(MEMORIES) RESET_TIMING_LIBS=$(TIMING_LIBS) \
+                  RESET_TOP_NETLIST=$(TOP_FINAL).v RESET_LANE_NETLIST=$(LANE_FINAL).v \
+                  RESET_TOP_SPEF=$(TOP_FINAL).spef RESET_LANE_SPEF=$(LANE_FINAL).spef
+
+check-reset-flat: $(MEMORIES) $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@for corner in $(RESET_CORNERS); do \
+	    env $(RESET_FLAT_ENV) RESET_CORNER=$$corner RESET_WORK=$(CHECKS)/reset_flat_$$corner \
+	        sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PATH|CHIP|LANE|FAIL|reset)' $(CHECKS)/reset_flat_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# A bound of 100 ps on the reset wires, less than the chip register's
+# clock-to-output and the first stage's setup time, must fail all four pin
+# paths at SS
+check-reset-flat-bad: $(MEMORIES) $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@if env $(RESET_FLAT_ENV) RESET_CORNER=SS RESET_BOUND=100 RESET_WORK=$(CHECKS)/reset_flat_bad \
+	    sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_bad.log 2>&1; then \
+	    echo "check-reset-flat-bad: the check passed a 100 ps bound"; exit 1; \
+	fi; \
+	grep -E '^(PATH SS setup (rst_n|reg_rst_n)->|reset flat)' $(CHECKS)/reset_flat_bad.log; \
+	[ "$$(grep -cE '^PATH SS setup (rst_n|reg_rst_n)->[a-z_]+ +-[0-9.]+ ps' $(CHECKS)/reset_flat_bad.log)" -eq 4 ] || \
+	    { echo "check-reset-flat-bad: not every pin path failed, see $(CHECKS)/reset_flat_bad.log"; exit 1; }; \
+	echo "check-reset-flat-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
 # Excerpts of the sign-off reports for the run records

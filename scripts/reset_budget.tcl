@@ -1,12 +1,14 @@
 # =============================================================================
 # reset_budget.tcl
-# Engine share of the asynchronous reset wires
+# Reset pin arrival at the first synchronizer stages
 # =============================================================================
 # Run by sta, once for each corner, by make reset-budget, which sets
 # CHECK_CORNER, CHECK_NETLIST, CHECK_SPEF, CHECK_SDC, CHECK_TIMING_LIBS,
-# CHECK_EXTRA_LIBS and FLOW_MEMORIES. Prints the longest delay from rst_n and
-# reg_rst_n to each first synchronizer stage, clock latency aside. Exits 1
-# when a pin reaches no first stage or a file can't be read.
+# CHECK_EXTRA_LIBS and FLOW_MEMORIES. Prints the longest arrival from rst_n
+# and reg_rst_n at each first synchronizer stage. The hand-off SDC refers the
+# pins' input delay to a register clock pin, so the arrival holds that
+# register's clock latency; make check-reset-flat gives the wire itself.
+# Exits 1 when a pin reaches no first stage or a file can't be read.
 
 proc stop {text} {
     puts "FAIL $::env(CHECK_CORNER): $text"
