@@ -454,7 +454,8 @@ relations are derived in the specification, section 9.5.
        arbitrary lists.
      - Top run ``aligned`` (fails on the RTL copy with lane 1's term 3
        inverted); lane runs ``aligned`` on the same change; sign-off
-       mutant check
+       mutant check where its draw holds top 32 (CI run of fd303e4;
+       ``tb/README.rst``, section 4.1)
    * - X3
      - A multi-term lane whose term words arrive further apart than a
        window lasts is never fed: each term's window runs dry into its

@@ -8,7 +8,47 @@
 Balikesir-IQE Release Notes
 =============================
 
-1 Version 1.0
+1 Version 1.0.1
+===============
+
+Release 1.0.1 is commit fd303e4. It changes benches, cases, scripts and
+documents only: the RTL, the constraints and the flow are those of release
+1.0, and run 014, one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone of fd303e4 with an empty build folder, rebuilt the same layouts. Both
+levels gave SIGNOFF PASS with the release bars, and every own script passed
+in the same run. Every hand-off file equals that of run 013 byte for byte,
+but for the date records of the two GDS files, so the SHA-256 of section 5
+still hold for all other files.
+
+The following changed against release 1.0.
+
+* Both benches check the fed relation of aligned multi-term queries at the
+  ports (engine specification, section 9.5; new cases ``aligned`` at both
+  levels). Lane mutant 1 and top mutant 32, which survived release 1.0,
+  are caught by run ``test=aligned`` of their level. In run 014 the lane
+  caught 29 of 30 mutants (28 in run 013). The top caught 28 of 30 as in
+  run 013, with other survivors: the check's analysis of top 28, an
+  equivalent mutant, did not finish, so it stood as a survivor, and the
+  draw, which reaches top 32 only when that mutant is set aside, ended at
+  mutant 31. In the CI run of fd303e4 the analysis finished, top 32 was
+  drawn and caught, and the top caught 29 of 30 (``tb/README.rst``,
+  section 4.1).
+  ``make check-aligned-faults`` shows every aligned run failing on RTL
+  copies with term 2's bypass disabled and with term 3's ``holding``
+  inverted.
+* ``make iqe_lane-picture-units`` draws the released lane with its cells
+  coloured by unit (integration notes, section 1.2).
+* ``make check-reset-flat`` times the chip's reset constraints on the
+  engine built flat with its eight lane copies, at SS and FF. The
+  integration notes now give the chip's hold exception with ``-through``,
+  which a flat analysis keeps, and the engine's own part of each reset
+  wire (about 40 ps). The table of release 1.0 counted the clock latency
+  of the hand-off SDC's reference register into that part.
+
+Commits after fd303e4 change documents and run records only
+(``git diff --stat fd303e4 HEAD``).
+
+2 Version 1.0
 =============
 
 Release 1.0 is commit 8c46d60. Run 013 built it from a fresh clone with an
@@ -37,10 +77,11 @@ pins without their trees. Commit 861332b records the new figures and
 commit 8c46d60 mends the script, and neither changes the design or its
 layout.
 
-2 Verdicts
+3 Verdicts
 ==========
 
-The following table gives the verdicts of run 013.
+The following table gives the verdicts of run 014, which equal those of
+run 013.
 
 ==========  ==============  ===========================================
 Level       Verdict         Checks
@@ -52,47 +93,53 @@ iqe_top     SIGNOFF PASS    31 passed; not applicable: frozen, antenna,
 scripts     all passed      ``make signoff-scripts``, 11 scripts
 ==========  ==============  ===========================================
 
-3 Figures
+4 Figures
 =========
 
-The following table gives the main figures of run 013.
+The following table gives the main figures of run 014. Every figure of
+the table came out as in run 013, but for the lane's mutants, which rose
+with the aligned cases.
 
 ===========================================  ================  ========  =====
 Figure                                       Value             Limit     Run
 ===========================================  ================  ========  =====
-lane setup slack, func SS                    +88.8 ps          0         013
-lane hold slack, FF                          +14.2 ps          0         013
-top setup slack, func SS                     +127.8 ps         0         013
-top hold slack, FF                           +11.6 ps          0         013
-flat timing hold, FF, func and shift         +10.1 ps          0         013
-static drop, lane, of 0.63 V                 0.57% (3.58 mV)   0.70%     013
-static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.30%     013
-static drop, both levels, of 0.63 V          2.83% (17.82 mV)  3%        013
-power with the lanes counted (TT)            443.2 mW                    013
-idle standard-cell power                     10.1% of full     15%       013
-SLVT share                                   0%                35%       013
-lane die area                                17,947.7 um2      17,950    013
-top die area                                 176,129.4 um2     176,130   013
-lane throughput, lower of 1 and 4 terms      800 M/s           800       013
-engine throughput, lower of 1 and 4 terms    6,400 M/s         6,400     013
-posting latency L                            5 cycles                    013
-feature latency                              4 cycles          4         013
-standard cells, engine, after layout         333,626                     013
-hold buffers, lane / top                     4,277 / 6,779               013
-lane mutants caught                          28 of 30 (93.3%)  85%       013
-top mutants caught                           28 of 30 (93.3%)  85%       013
+lane setup slack, func SS                    +88.8 ps          0         014
+lane hold slack, FF                          +14.2 ps          0         014
+top setup slack, func SS                     +127.8 ps         0         014
+top hold slack, FF                           +11.6 ps          0         014
+flat timing hold, FF, func and shift         +10.1 ps          0         014
+static drop, lane, of 0.63 V                 0.57% (3.58 mV)   0.70%     014
+static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.30%     014
+static drop, both levels, of 0.63 V          2.83% (17.82 mV)  3%        014
+power with the lanes counted (TT)            443.2 mW                    014
+idle standard-cell power                     10.1% of full     15%       014
+SLVT share                                   0%                35%       014
+lane die area                                17,947.7 um2      17,950    014
+top die area                                 176,129.4 um2     176,130   014
+lane throughput, lower of 1 and 4 terms      800 M/s           800       014
+engine throughput, lower of 1 and 4 terms    6,400 M/s         6,400     014
+posting latency L                            5 cycles                    014
+feature latency                              4 cycles          4         014
+standard cells, engine, after layout         333,626                     014
+hold buffers, lane / top                     4,277 / 6,779               014
+lane mutants caught                          29 of 30 (96.7%)  85%       014
+top mutants caught                           28 of 30 (93.3%)  85%       014
 ===========================================  ================  ========  =====
 
-4 Hand-off views
+5 Hand-off views
 ================
 
 ``make handoff`` builds the views into ``build/handoff/`` with
 ``MANIFEST.tsv``. The following table gives the SHA-256 of each file as run
 013 built it at commit 8c46d60. The GDS files differ from one build to the
 next in the date fields of their library and structure records alone, and
-every other file is the same byte for byte (compared with runs 011 and
-012). The LEF, Liberty and SDC files are also committed in ``views/`` and
-held to the built ones by sign-off.
+every other file is the same byte for byte (compared with runs 011, 012 and
+014). With those date fields set to zero, the GDS files of run 014 and of
+a rebuild of commit 8c46d60 have the same SHA-256 (lane
+ad2ca862fc298989180662d3f91d9166b0d38eb8d492a7ceac1776a00898f5ce, top
+ea1f87566b9239a90a1ca1ae3da6177dcf4270a3bab7e4d0f3c72c779e1ae788;
+``runs/014-release-1.0.1.rst``). The LEF, Liberty and SDC files are also
+committed in ``views/`` and held to the built ones by sign-off.
 
 ==============================  ============  ================================================================
 File                                   Bytes  SHA-256
@@ -133,7 +180,7 @@ mem/release.tcl                        2,343  0ce9447c4a04fed8f308ebe9233deb7400
 mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955efc3957f7b1ee39cf891f8477e2490
 ==============================  ============  ================================================================
 
-5 Open and unchecked
+6 Open and unchecked
 ====================
 
 * Hold buffers: the top carries 6,779, against 4,384 in run 010. Most
@@ -141,8 +188,10 @@ mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955
   edge, where only buffers cover their later clock against the ``s_axis``
   inputs (run 011). Clocking the input stage from an earlier tap of the
   tree was not tried. The lane carries 4,277, 3,194 of them on scan hops.
-* Mutants: top 32 survives the top bench (a miss listed in
-  ``tb/README.rst``), with top 30, top 101, lane 1 and lane 13.
+* Mutants: top 28, top 30, top 101 (control draw) and lane 13 survived
+  run 014, each with its reason in ``tb/README.rst``. Top 28 is
+  equivalent by reasoning; the mutant check sets it aside only when its
+  analysis finishes, and top 32 is drawn only in its place.
 * The posting latency check runs only in the bench's own build
   (``make test``), since sign-off builds the bench without the lane's
   internal names and also runs it on netlists.
@@ -150,5 +199,6 @@ mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955
   10%, so timing, power and drop through them are estimates.
 * DRC ran on a sample of windows (39 of the lane's 195 and 360 of the top's
   1,800), and LVS traced metal to the cells' pins without a device deck.
-* The reset constraints that the chip must add were tried on a netlist of
-  one copy only (integration notes, section 4).
+* The chip's reset constraints were timed on the flat engine at SS and FF
+  in func mode only; shift mode and TT were not run (integration notes,
+  section 4).

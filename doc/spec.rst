@@ -1373,11 +1373,14 @@ or by counting a term as fed without a posting at its head:
 * a segment of one payload word, behind which the next header can wait in
   the header register (section 9.3).
 
-Segments that differ in their words, or words sent out of term order, keep
-the relations of the table for some leaf but not the bounds on R and N,
-because the terms then run out at different postings and either leaf can
-be held.
+With segments that differ in their words, or words sent out of term order,
+the terms run out at different postings and either leaf can be held. The
+table then holds with k - 1 or k - 2 in the first two cycles of a run, and
+the bounds in R and N no longer follow.
 
 The lane bench checks the table in every fed cycle of its aligned case,
 and the top bench checks the counter relations on every aligned lane of its
-aligned case, beside lanes that run arbitrary lists.
+aligned case, beside lanes that run arbitrary lists. In the sign-off bench
+check of run 014, every two-term lane of the top bench read POSTINGS n = 2
+x FED n exactly, and the three- and four-term lanes lay 48 to 116 postings
+below k x FED n, against allowances 4 R of 168 to 432.
