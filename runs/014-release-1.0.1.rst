@@ -99,7 +99,7 @@ unchanged; it is kept as ``runs/014-excerpts.rst``.
 4 Top mutant check alone
 ========================
 
-The top's mutant check ran twice more, alone on the quiet machine, on the
+The top's mutant check ran three times more, alone on the machine, on the
 build of run 014 (``signoff run signoff/iqe_top.toml --only mutants`` with
 its own output folder), to see whether top 32 is caught where it is drawn.
 
@@ -111,15 +111,18 @@ Jobs (``-j``)        Time           Set aside       Result
 6                    1,039 s        20, 23, 28      29 of 30; 30 survives;
                                                     32 caught by
                                                     ``test=aligned``
+12                   1,002 s        20, 23          28 of 30; 28 and 30
+                                                    survive; 32 not drawn
 ===================  =============  ==============  ======================
 
-In both, the control draw caught 19 of 20 (101 survives; 98 and 103 proved
+In each, the control draw caught 19 of 20 (101 survives; 98 and 103 proved
 equivalent). The difference lies in the analysis of top 28 alone: with 6
 jobs its solver proved the property that sets the mutant aside in 33 s,
 and with 8 jobs the same solver run, slower from its first steps, was
 stopped at the check's limit of 108 s before it had done so, so the mutant
-stayed a survivor. The release run uses the sign-off command's own job count, and
-CI passes 6. Top mutant 32 is caught by run ``test=aligned`` wherever the
+stayed a survivor; with 12 jobs it did not finish either. The release run
+uses the sign-off command's own job count, and ``.ci/run`` passes 12
+unless SIGNOFF_JOBS is given (6 in section 6). Top mutant 32 is caught by run ``test=aligned`` wherever the
 draw holds it, as the check with 6 jobs shows: ``iqe_vbyte_decoder.sv``
 line 277, lane 1, term 3, the window condition inverted in ``holding``.
 
