@@ -13,6 +13,7 @@ SYNTH_EFFORT ?= medium
 # Place and route
 PNR          = laypnr
 PNR_RUN      = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS    = tools/pnr_hooks.tcl
 
 # Simulation: the command, its options for netlists (kit cell models without
 # their timing), the option that names the bench's top and the one that dumps
