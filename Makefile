@@ -94,6 +94,7 @@ define layout
 	$(call stage,$(BUILD)/$(1)/$(2).odb,flow/$(3) $(FLOW_COMMON) $(4) $(5) constraints/$(1).sdc $(MEMORIES),$(call stage_settings,$(1),flow/$(3) flow/common.tcl $(filter %.tcl,$(5))),\
 	  env $(call level_env,$(1)) FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_NETLIST=$(4) FLOW_OUT=$(BUILD)/$(1)/$(2) \
 	      FLOW_SDC=constraints/$(1).sdc FLOW_MEMORIES=$(MEMORIES) FLOW_REPORTS=$(BUILD)/$(1)/reports NUM_CORES=$(THREADS) \
+	      FLOW_HOOKS=$(PNR_HOOKS) \
 	      ADDITIONAL_LEFS='$(6)' ADDITIONAL_LIBS='$(7)' \
 	      $(PNR_RUN) -log $(BUILD)/$(1)/logs/$(2).log flow/$(3) > /dev/null)
 endef
@@ -124,11 +125,11 @@ $(BUILD)/iqe_lane/place.odb: $(BUILD)/iqe_lane/scan.odb FORCE
 	$(call layout,iqe_lane,place,place.tcl,$<,flow/scan_stitch.tcl)
 
 $(BUILD)/iqe_lane/cts.odb: $(BUILD)/iqe_lane/place.odb FORCE
-	$(call layout,iqe_lane,cts,cts.tcl,$<,flow/corners.tcl)
+	$(call layout,iqe_lane,cts,cts.tcl,$<,flow/corners.tcl flow/scan_restitch.tcl flow/input_clock.tcl $(PNR_HOOKS))
 $(BUILD)/iqe_lane/route.odb: $(BUILD)/iqe_lane/cts.odb FORCE
 	$(call layout,iqe_lane,route,route.tcl,$<,flow/corners.tcl)
 $(BUILD)/iqe_lane/eco.odb: $(BUILD)/iqe_lane/route.odb FORCE
-	$(call layout,iqe_lane,eco,eco.tcl,$<,flow/corners.tcl)
+	$(call layout,iqe_lane,eco,eco.tcl,$<,flow/corners.tcl $(PNR_HOOKS))
 $(BUILD)/iqe_lane/final.odb: $(BUILD)/iqe_lane/eco.odb FORCE
 	$(call layout,iqe_lane,final,finish.tcl,$<,flow/corners.tcl)
 
@@ -144,13 +145,13 @@ $(BUILD)/iqe_top/place.odb: $(BUILD)/iqe_top/gates.odb FORCE
 	$(call layout,iqe_top,place,place.tcl,$<,flow/scan_stitch.tcl $(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 
 $(BUILD)/iqe_top/cts.odb: $(BUILD)/iqe_top/place.odb FORCE
-	$(call layout,iqe_top,cts,cts.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,cts,cts.tcl,$<,flow/corners.tcl flow/scan_restitch.tcl flow/input_clock.tcl $(PNR_HOOKS) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/rules.odb: $(BUILD)/iqe_top/cts.odb FORCE
 	$(call layout,iqe_top,rules,clock_rules.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/route.odb: $(BUILD)/iqe_top/rules.odb FORCE
 	$(call layout,iqe_top,route,route.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/eco.odb: $(BUILD)/iqe_top/route.odb FORCE
-	$(call layout,iqe_top,eco,eco.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,eco,eco.tcl,$<,flow/corners.tcl $(PNR_HOOKS) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/eco.odb FORCE
 	$(call layout,iqe_top,final,finish.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 

@@ -4,6 +4,7 @@
 # =============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [flow_setting FLOW_HOOKS]
 
 load_corners 0
 set block [ord::get_db_block]
@@ -170,6 +171,21 @@ read_sdc [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Input stage on an earlier branch
+# -----------------------------------------------------------------------------
+# The budgets are read again, since the stage moves the mean arrival.
+if {[flow_setting EARLY_CLOCK_PORTS none] ne "none"} {
+    source [file join [file dirname [info script]] input_clock.tcl]
+    read_sdc [flow_setting FLOW_SDC]
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains along the tree
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -178,7 +194,7 @@ repair_timing -setup
 
 # Delay cells for hold, most of all on scan hops and memory inputs
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN] {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

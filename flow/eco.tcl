@@ -4,6 +4,7 @@
 # =============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [flow_setting FLOW_HOOKS]
 
 load_corners 1 [file rootname [flow_setting FLOW_IN]].spef
 set reports [flow_setting FLOW_REPORTS]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin [flow_setting ECO_SETUP_MARGIN]
-repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN] {*}$hold_repair_options
 
 set locked {}
 set changed 0

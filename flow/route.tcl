@@ -22,11 +22,14 @@ set_global_routing_layer_adjustment $bottom-$top [flow_setting ROUTING_LAYER_ADJ
 # Global route and repair
 # -----------------------------------------------------------------------------
 # The router stops on overflow, so no congested route reaches detailed routing
+# Hold is left to the repair on extracted parasitics. The estimate from the
+# global routes put the top's clock tree 40 to 95 ps late and spread its
+# leaves, and the hold buffers that it called for on the spine were not
+# needed once the wires were extracted (run 015).
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [flow_setting HOLD_SLACK_MARGIN]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
