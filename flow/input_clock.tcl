@@ -213,7 +213,13 @@ while {$stages < 4 && !$short} {
     detailed_placement
     estimate_parasitics -placement
     set hold [input_hold]
-    if {$hold >= $goal} {
+    set early 1
+    foreach corner $corners {
+        if {[stage_latest $corner] > [dict get $target $corner]} {
+            set early 0
+        }
+    }
+    if {$hold >= $goal && $early} {
         incr stages
         puts [format "input_clock: %d buffers in front, input hold slack %.1f ps" $stages $hold]
         continue
@@ -244,5 +250,5 @@ foreach corner $corners {
         $corner [dict size $stage] [expr {$sum / [dict size $stage]}] [stage_latest $corner] [dict get $target $corner]]
 }
 if {$short} {
-    puts "input_clock: the root is reached short of the target"
+    error "input_clock: the root is reached short of the target"
 }

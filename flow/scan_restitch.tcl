@@ -153,13 +153,16 @@ proc chain_head {port} {
     error "scan_restitch: scan_in\[$port\] reaches no scan flop"
 }
 
-# The input of the first buffer on the way back from scan_out
+# The input of the first buffer on the way back from scan_out. The walk
+# stops at a net with other loads, whose buffer serves the logic too.
 proc chain_tail {port} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$port\]"] getNet]
     set input ""
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$input ne "" && $loads > 1} break
         set input [[$driver getInst] findITerm A]
         set net [$input getNet]
     }
@@ -231,6 +234,7 @@ foreach spec [flow_setting SCAN_CHAINS] {
     set ::walk_x [$start xMin]
     set ::walk_y [$start yMin]
     set order [walk $domain]
+    set mean [expr {[dict get $::subtree_sum $domain] / [dict get $::subtree_count $domain]}]
     if {[llength $order] != $total} {
         error "scan_restitch: the walk of $domain holds [llength $order] of $total flops"
     }
@@ -239,9 +243,27 @@ foreach spec [flow_setting SCAN_CHAINS] {
         set from  [expr {$k * $total / $count}]
         set to    [expr {($k + 1) * $total / $count - 1}]
         set chain [lrange $order $from $to]
-        if {[first_stage_name [[lindex $chain end] getName]]} {
-            set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+
+        # Both ends are port registers, which sign-off holds near the mean
+        # arrival, and the walk would put the chain's latest flop first and
+        # its earliest last. The flops nearest the mean take the ends, and
+        # the end is never a synchronizer's first stage.
+        set ranked [lsort -real -index 1 [lmap inst $chain {
+            list $inst [expr {abs([dict get $::arrival $inst] - $mean)}]
+        }]]
+        set head [lindex $ranked 0 0]
+        set tail ""
+        foreach entry [lrange $ranked 1 end] {
+            if {![first_stage_name [[lindex $entry 0] getName]]} {
+                set tail [lindex $entry 0]
+                break
+            }
         }
+        if {$tail eq ""} {
+            error "scan_restitch: chain $k of $domain has no flop to end on"
+        }
+        set chain [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $chain $head] $tail]
+        set chain [list $head {*}$chain $tail]
         set port [expr {$first + $k}]
         set net [lindex $heads $k]
         set previous ""

@@ -66,7 +66,7 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 # Flat timing, one corner a session, reads every lane endpoint's hold within
-# 0.04 ps of the lane alone (specification, 8.11), so the lane keeps 2 ps
+# 0.04 ps of the lane alone (specification, 8.10), so both levels keep 2 ps
 # for rounding and extraction. Clock slew is held at the slow corner, where
 # it is largest.
 iqe_lane.HOLD_SLACK_MARGIN     = 2
@@ -75,10 +75,10 @@ iqe_lane.CTS_MAX_SLEW          = 60
 iqe_top.HOLD_SLACK_MARGIN      = 2
 iqe_top.CTS_MAX_SKEW           = 30
 iqe_top.CTS_MAX_SLEW           = 60
-# The ingress input stage is clocked this far ahead of the mean register
-# arrival that the s_axis input delays count from (specification, 8.10).
+# The ingress input stage is clocked no later than the mean register
+# arrival that the s_axis input delays count from (specification, 8.12).
 iqe_top.EARLY_CLOCK_PORTS      = s_axis_*
-iqe_top.EARLY_CLOCK_LEAD       = 15
+iqe_top.EARLY_CLOCK_LEAD       = 0
 iqe_top.EARLY_CLOCK_FANOUT     = 24
 iqe_top.EARLY_CLOCK_SHORTFALL  = 4
 
