@@ -611,21 +611,34 @@ signoff-scripts:
 # Flat timing, both modes at both corners
 # -----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# Each corner is timed in a session of its own, and the four sessions run
+# side by side.
+FLAT_RUNS := $(foreach m,func shift,$(foreach c,slow fast,$(m)_$(c)))
+
 check-flat-timing: $(MEMORIES) $(SEQ_COPIES)
 	@mkdir -p $(CHECKS)
-	for mode in func shift; do \
-	    env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$$mode FLAT_TIMING_LIBS=$(TIMING_LIBS) \
+	for run in $(FLAT_RUNS); do \
+	    ( env FLOW_MEMORIES=$(MEMORIES) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_TIMING_LIBS=$(TIMING_LIBS) \
 	        FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_LANE_NETLIST=$(LANE_FINAL).v \
 	        FLAT_TOP_SPEF=$(TOP_FINAL).spef \
 	        FLAT_LANE_SPEF=$(LANE_FINAL).spef \
-	        sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS)/flat_timing_$$mode.log; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
+	        sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$run.log 2>&1; \
+	      echo $$? > $(CHECKS)/flat_timing_$$run.status ) & \
+	done; wait; \
+	failed=0; \
+	for run in $(FLAT_RUNS); do \
+	    grep -E '^(PASS|FAIL|flat timing)' $(CHECKS)/flat_timing_$$run.log; \
+	    [ "$$(cat $(CHECKS)/flat_timing_$$run.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Insertion delay and skew of each level's clock tree
 # -----------------------------------------------------------------------------
+# The ingress input stage is clocked ahead of the rest on purpose, as listed
+# under timing.offset in the top's sign-off configuration.
+TOP_CLOCKED_APART := u_ingress.u_input.*
+
 .PHONY: check-clock-tree check-clock-tree-bad
 
 check-clock-tree: $(MEMORIES)
@@ -634,6 +647,7 @@ check-clock-tree: $(MEMORIES)
 	    sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|clk|clock tree)' $(CHECKS)/clock_tree_lane.log; [ $$status -eq 0 ]
 	env TREE_LEVEL=iqe_top TREE_NETLIST=$(TOP_FINAL).v TREE_SPEF=$(TOP_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
+	    TREE_APART='$(TOP_CLOCKED_APART)' \
 	    TREE_EXTRA_LIBS='$(TOP_LIBS)' sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|clk|reg_clk|clock tree)' $(CHECKS)/clock_tree_top.log; [ $$status -eq 0 ]
 
@@ -676,6 +690,38 @@ check-xstate:
 # -----------------------------------------------------------------------------
 check-slvt:
 	python3 scripts/slvt_share.py $(LANE_FINAL).v $(TOP_FINAL).v
+
+# -----------------------------------------------------------------------------
+# Leakage and scan shift power
+# -----------------------------------------------------------------------------
+# Every net toggles with this probability in a shift cycle.
+SHIFT_ACTIVITY := 0.5
+
+.PHONY: power-figures
+
+power-figures: $(MEMORIES) $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	for corner in TT SS; do \
+	    env FLOW_MEMORIES=$(MEMORIES) POWER_CORNER=$$corner SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) \
+	        POWER_TIMING_LIBS=$(TIMING_LIBS) POWER_TOP_NETLIST=$(TOP_FINAL).v POWER_LANE_NETLIST=$(LANE_FINAL).v \
+	        POWER_TOP_SPEF=$(TOP_FINAL).spef POWER_LANE_SPEF=$(LANE_FINAL).spef \
+	        sta -no_init -exit scripts/power_figures.tcl > $(CHECKS)/power_figures_$$corner.log 2>&1 || exit 1; \
+	    grep -E '^(power|FAIL)' $(CHECKS)/power_figures_$$corner.log; \
+	done
+
+# -----------------------------------------------------------------------------
+# Scan chain length and hop buffers
+# -----------------------------------------------------------------------------
+.PHONY: scan-length
+
+scan-length:
+	@mkdir -p $(CHECKS)
+	for level in $(LEVELS); do \
+	    env FLOW_IN=$(BUILD)/$$level/final.odb $(subst -threads $(THREADS),-threads 1,$(PNR_RUN)) \
+	        scripts/scan_length.tcl > $(CHECKS)/scan_length_$$level.log 2>&1 || exit 1; \
+	    grep -E '^(total|FAIL)' $(CHECKS)/scan_length_$$level.log; \
+	    ! grep -q '^FAIL' $(CHECKS)/scan_length_$$level.log || exit 1; \
+	done
 
 check-floorplan: $(MEMORIES)
 	@mkdir -p $(CHECKS)

@@ -6,8 +6,11 @@
 # netlist and parasitics, TREE_EXTRA_LIBS the views of blocks below it and
 # FLOW_MEMORIES the memories' views. Reports, for every clock at SS, the
 # smallest and largest insertion delay to its register clock pins and their
-# skew. Exits 1 if a clock has no built tree (insertion under 50 ps), if the
-# skew exceeds 10% of the period, or on anything it can't read.
+# skew. Registers named by a pattern of TREE_APART are clocked apart on
+# purpose: they are reported as a group and left out of the skew. Exits 1 if
+# a clock has no built tree (insertion under 50 ps), if the skew exceeds 10%
+# of the period, if a pattern of TREE_APART names no register, or on
+# anything it can't read.
 
 proc stop {text} {
     puts "FAIL clock tree: $text"
@@ -76,30 +79,46 @@ if {[info exists ::env(TREE_EXTRA_LIBS)]} {
         }
     }
 }
+set apart_patterns {}
+if {[info exists ::env(TREE_APART)]} {
+    set apart_patterns $::env(TREE_APART)
+}
 set registers {}
 set macros {}
+set apart {}
+set matched {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     dict set registers $name {}
     dict set macros $name {}
+    dict set apart $name {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-        set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        set group registers
+        foreach pattern $apart_patterns {
+            if {[string match $pattern [get_full_name $cell]]} {
+                set group apart
+                dict set matched $pattern 1
+            }
+        }
         if {[get_property $master is_memory] || [get_name $master] in $blocks} {
             dict lappend macros $name $pin
+        } elseif {$group eq "apart"} {
+            dict lappend apart $name $pin
         } else {
             dict lappend registers $name $pin
         }
     }
 }
-
-set failed 0
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    set period [get_property $clock period]
-    set pins [dict get $registers $name]
-    if {![llength $pins]} {
-        stop "no register is clocked by $name"
+foreach pattern $apart_patterns {
+    if {![dict exists $matched $pattern]} {
+        stop "TREE_APART pattern $pattern names no register"
     }
+}
+
+# Insertion range of a list of clock pins
+proc insertion {pins} {
     set low 1e30
     set high -1e30
     foreach pin $pins {
@@ -111,9 +130,26 @@ foreach clock [get_clocks *] {
         set low [expr {min($low, $early)}]
         set high [expr {max($high, $late)}]
     }
+    return [list $low $high]
+}
+
+set failed 0
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set pins [dict get $registers $name]
+    if {![llength $pins]} {
+        stop "no register is clocked by $name"
+    }
+    lassign [insertion $pins] low high
     set skew [expr {$high - $low}]
     puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps over %d register clock pins" \
         $name $low $high $skew [llength $pins]]
+    if {[llength [dict get $apart $name]]} {
+        lassign [insertion [dict get $apart $name]] apart_low apart_high
+        puts [format "%s: insertion %.1f to %.1f ps at %d register clock pins clocked apart" \
+            $name $apart_low $apart_high [llength [dict get $apart $name]]]
+    }
     if {$high < 50} {
         puts "FAIL $name: no built tree (insertion [format %.1f $high] ps)"
         set failed 1

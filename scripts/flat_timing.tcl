@@ -2,7 +2,8 @@
 # flat_timing.tcl
 # Flat timing of the top with every lane copy
 # =============================================================================
-# Run by sta, once for each mode (FLAT_MODE func or shift). FLAT_TOP_NETLIST
+# Run by sta, once for each mode (FLAT_MODE func or shift) and corner
+# (FLAT_CORNER slow or fast). FLAT_TOP_NETLIST
 # and FLAT_LANE_NETLIST are the final netlists, FLAT_TOP_SPEF and
 # FLAT_LANE_SPEF their parasitics, each lane copy annotated from the lane's.
 # FLOW_MEMORIES lists the memories' views and FLAT_TIMING_LIBS the folder of
@@ -18,7 +19,7 @@ proc input {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
-    if {$name ni {FLAT_MODE} && ![file readable $::env($name)]} {
+    if {$name ni {FLAT_MODE FLAT_CORNER} && ![file readable $::env($name)]} {
         stop "$::env($name) can't be read"
     }
     return $::env($name)
@@ -28,17 +29,24 @@ set mode [input FLAT_MODE]
 if {$mode ni {func shift}} {
     stop "unknown mode $mode"
 }
+set corner [input FLAT_CORNER]
+if {![dict exists {slow SS fast FF} $corner]} {
+    stop "unknown corner $corner"
+}
 set sdc [file join [file dirname [info script]] .. constraints iqe_top.$mode.sdc]
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # -----------------------------------------------------------------------------
 # Corners and libraries
 # -----------------------------------------------------------------------------
-# The memories have one view, which serves both corners. The kit's
+# One corner a session: with both loaded, the lane copies' parasitics reached
+# the slow corner alone, and the fast one timed their nets bare, 5 to 6 ps
+# worse in hold inside the lanes (run 015). The memories have one view,
+# which serves both corners. The kit's
 # sequential views are read from run-time copies whose clock gate passes its
 # clock with the enable held, as in shift, where the stock views leave every
 # register behind a gate without a clock.
-define_corners slow fast
+define_corners $corner
 set timing_libs [input FLAT_TIMING_LIBS]
 set memory_libs {}
 set handle [open [input FLOW_MEMORIES]]
@@ -47,7 +55,7 @@ foreach line [split [read $handle] \n] {
     lappend memory_libs [lindex $line 2]
 }
 close $handle
-foreach {corner pvt} {slow SS fast FF} {
+foreach {corner pvt} [list $corner [dict get {slow SS fast FF} $corner]] {
     foreach vt {LVT SLVT} {
         foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
                            AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
@@ -84,9 +92,8 @@ if {[llength $lanes] != 8} {
     stop "[llength $lanes] lane copies in the top, 8 planned"
 }
 
-# The kit has one set of RC rules, so each file is read once for both
-# corners. A lane file read with -corner and -path together leaves the lane's
-# nets bare and lands on top nets of the same names.
+# A lane file read with -corner and -path together leaves the lane's nets
+# bare and lands on top nets of the same names, so the corner is the only one.
 if {[catch {read_spef [input FLAT_TOP_SPEF]} message]} {
     stop "top parasitics: $message"
 }
@@ -147,7 +154,7 @@ puts "drivers without parasitics: $unannotated loaded, $unloaded without a load"
 # Slack
 # -----------------------------------------------------------------------------
 set failed 0
-foreach corner {slow fast} {
+foreach corner [list $corner] {
     foreach {check kind} {max setup min hold} {
         set slack [worst_slack -corner $corner -$check]
         if {![string is double -strict $slack] || $slack > 1e29} {
@@ -181,7 +188,7 @@ if {[llength $registers] == 0 || $clocked < [llength $registers]} {
 } else {
     puts "PASS $mode clock reaches all $clocked register clock pins"
 }
-puts "flat timing $mode: [expr {$failed ? "FAIL" : "PASS"}]"
+puts "flat timing $mode $corner: [expr {$failed ? "FAIL" : "PASS"}]"
 
 # -----------------------------------------------------------------------------
 # Paths across the lane boundary
@@ -227,7 +234,8 @@ if {[catch {
     dict for {key pins} $members {
         lassign $key group direction
         set side [expr {$direction eq "input" ? "in" : "out"}]
-        foreach {check kind corner} {max setup slow min hold fast} {
+        foreach {check kind path_corner} {max setup slow min hold fast} {
+            if {$path_corner ne $corner} continue
             set ends [find_timing_paths -through $pins -path_delay $check -corner $corner \
                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
             set prefix "BOUNDARY $mode $group $side $kind $corner [llength $pins] pins"

@@ -267,10 +267,13 @@ def boundary(checks):
             "and reports the worst path through the lane pins of each group in each direction, over all "
             "copies (in: top to lane, out: lane to top). Slack in ps, setup at SS, hold at FF.", ""]
     for mode in MODES:
-        log = checks / f"flat_timing_{mode}.log"
-        text = read_text(log)
-        if f"flat timing {mode}: " not in text:
-            raise Failure(f"{log}: no verdict line")
+        logs = [checks / f"flat_timing_{mode}_{corner}.log" for corner in CORNERS]
+        texts = [read_text(log) for log in logs]
+        for log, corner, text in zip(logs, CORNERS, texts):
+            if f"flat timing {mode} {corner}: " not in text:
+                raise Failure(f"{log}: no verdict line")
+        log = checks / f"flat_timing_{mode}_*.log"
+        text = "\n".join(texts)
         failed = re.search(r"^BOUNDARY report failed: (.*)$", text, re.M)
         if failed:
             raise Failure(f"{log}: the boundary report failed: {failed.group(1)}")
@@ -497,6 +500,7 @@ class Netlist:
         self.loads = {}
         self.ranges = {}
         self.outputs = set()
+        self.inputs = set()
         self.alias = {}
         self.parse(list(tokens(read_text(path))))
 
@@ -579,12 +583,13 @@ class Netlist:
                     name = take("name")
                     if span:
                         self.ranges[name] = span
-                    if keyword == "output":
+                    if keyword in ("input", "output"):
+                        ports = self.outputs if keyword == "output" else self.inputs
                         if span:
                             step = -1 if span[0] > span[1] else 1
-                            self.outputs.update(f"{name}[{index}]" for index in range(span[0], span[1] + step, step))
+                            ports.update(f"{name}[{index}]" for index in range(span[0], span[1] + step, step))
                         else:
-                            self.outputs.add(name)
+                            ports.add(name)
                     if peek() == ("mark", ","):
                         take()
                         continue
@@ -620,6 +625,7 @@ class Netlist:
             self.cells[instance] = cell
             self.connections[instance] = pins
         self.outputs = {self.root(bit) for bit in self.outputs}
+        self.inputs = {self.root(bit) for bit in self.inputs}
         for instance, pins in self.connections.items():
             for pin, connected in pins.items():
                 for bit in connected:
@@ -627,17 +633,50 @@ class Netlist:
                         self.loads.setdefault(self.root(bit), []).append((instance, pin))
 
 
+SEQUENTIAL_CELL = re.compile(r"^(SDF|DFF|ICG)")
+CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+INPUT_STAGE_PORTS = {"iqe_top": "s_axis_"}
+
+
+def input_cone(netlist, prefix):
+    """Cells between the input ports named prefix* and the registers, clock
+    gates and lanes that capture them."""
+    cone = set()
+    waiting = [bit for bit in netlist.inputs if bit.startswith(prefix)]
+    if not waiting:
+        netlist.fail(f"no input port {prefix}*")
+    seen = set()
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[load]
+            if pin in CELL_OUTPUTS or cell in PARTITIONS or SEQUENTIAL_CELL.match(cell):
+                continue
+            cone.add(load)
+            for out_pin, nets in netlist.connections[load].items():
+                if out_pin in CELL_OUTPUTS:
+                    waiting += [netlist.root(bit) for bit in nets if bit is not None]
+    return cone
+
+
 def hold_buffers(build, memories):
     out = section("Hold buffers")
     out += ["The hold repair names its buffers hold followed by a number. Each buffer is counted once, by "
             "the first of these that its fan-out reaches through further buffers and inverters: the SI pin "
             "of a scan flop or the scan_in pin of a lane (scan hop), a memory pin (memory input), another "
-            "pin of a lane (lane input), and any other pin or port (functional).", ""]
+            "pin of a lane (lane input), and any other pin or port (functional). The top's functional "
+            "buffers are split into those between the s_axis input ports and the registers and clock "
+            "gates that capture them (ingress input stage) and the rest.", ""]
     kinds = ("scan hop", "memory input", "lane input", "functional")
     rows = []
     for level in LEVELS:
         netlist = Netlist(build / level / "final.v")
         counts = dict.fromkeys(kinds, 0)
+        stage_cone = input_cone(netlist, INPUT_STAGE_PORTS[level]) if level in INPUT_STAGE_PORTS else None
+        input_stage = 0
         found = 0
         for instance, cell in netlist.cells.items():
             if not HOLD_BUFFER.match(instance):
@@ -677,13 +716,19 @@ def hold_buffers(build, memories):
                         netlist.fail(f"cell {load_cell} of {load} is neither a standard cell, a memory nor a lane")
             if not reached:
                 netlist.fail(f"hold buffer {instance} drives nothing")
-            counts[next(kind for kind in kinds if kind in reached)] += 1
+            kind = next(kind for kind in kinds if kind in reached)
+            counts[kind] += 1
+            if kind == "functional" and stage_cone is not None and instance in stage_cone:
+                input_stage += 1
         if not found:
             netlist.fail("no hold buffers (hold*) in the netlist")
-        rows.append([level] + [str(counts[kind]) for kind in kinds] + [str(found)])
+        stage_text = str(input_stage) if stage_cone is not None else "none"
+        other_text = str(counts["functional"] - input_stage)
+        rows.append([level] + [str(counts[kind]) for kind in kinds[:3]] + [stage_text, other_text, str(found)])
     out += ["The following table counts the hold buffers of each level's final netlist ("
             + ", ".join(f"``{build / level / 'final.v'}``" for level in LEVELS) + ").", ""]
-    out += table(["Level", "Scan hop", "Memory input", "Lane input", "Functional", "Total"], rows)
+    out += table(["Level", "Scan hop", "Memory input", "Lane input", "Functional, ingress input stage",
+                  "Functional, other", "Total"], rows)
     return out
 
 
