@@ -80,21 +80,32 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Figures
 # -----------------------------------------------------------------------------
-# The last column of the Total row of report_power is the total, the one
-# before it leakage, in W.
-proc power_row {} {
+# Rows of report_power by group, in W: internal, switching, leakage, total.
+# The memories are the Macro row, so the standard cells are the rest.
+proc power_rows {} {
     with_output_to_variable text {report_power -digits 6}
+    set rows {}
     foreach line [split $text \n] {
-        if {[regexp {^Total\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)} $line -> internal switching leakage total]} {
-            return [list $leakage $total]
+        if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)} $line -> group internal switching leakage total]} {
+            dict set rows $group [list $internal $switching $leakage $total]
         }
     }
-    stop "no Total row in the power report"
+    foreach group {Macro Pad Total} {
+        if {![dict exists $rows $group]} {
+            stop "no $group row in the power report"
+        }
+    }
+    return $rows
 }
 
 set_power_activity -global -activity $activity -duty 0.5
-lassign [power_row] leakage total
-puts [format "power %s leakage %.4f mW" $corner [expr {$leakage * 1e3}]]
-puts [format "power %s shift %.4f mW at activity %s" $corner [expr {$total * 1e3}] $activity]
+set rows [power_rows]
+set leakage [lindex [dict get $rows Total] 2]
+set cell_leakage [expr {$leakage - [lindex [dict get $rows Macro] 2] - [lindex [dict get $rows Pad] 2]}]
+set total [lindex [dict get $rows Total] 3]
+set cell_total [expr {$total - [lindex [dict get $rows Macro] 3] - [lindex [dict get $rows Pad] 3]}]
+puts [format "power %s leakage %.4f mW, standard cells %.4f mW" $corner [expr {$leakage * 1e3}] [expr {$cell_leakage * 1e3}]]
+puts [format "power %s shift %.4f mW, standard cells %.4f mW, at activity %s" $corner \
+    [expr {$total * 1e3}] [expr {$cell_total * 1e3}] $activity]
 
 puts "power figures: PASS"

@@ -732,6 +732,39 @@ def hold_buffers(build, memories):
     return out
 
 
+REPAIR_KINDS = (
+    ("setup rebuffer", re.compile(r"^rebuffer\d+$")),
+    ("slew and load", re.compile(r"^(load_slew|max_cap|max_length|fanout|split|wire)\d+$")),
+    ("port", re.compile(r"^(input|output)\d+$")),
+    ("scan out", re.compile(r"^scan_out_\d+_buffer$")),
+)
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload\d)")
+
+
+def repair_buffers(build):
+    out = section("Repair and clock buffers")
+    out += ["The repair names its other buffers by their purpose, and the clock tree names its buffers "
+            "clkbuf (the input stage's among them) or clkload. The following table counts them in each "
+            "level's final netlist.", ""]
+    rows = []
+    for level in LEVELS:
+        netlist = Netlist(build / level / "final.v")
+        counts = dict.fromkeys([kind for kind, _ in REPAIR_KINDS] + ["clock tree"], 0)
+        for instance in netlist.cells:
+            if CLOCK_BUFFER.match(instance):
+                counts["clock tree"] += 1
+                continue
+            for kind, pattern in REPAIR_KINDS:
+                if pattern.match(instance):
+                    counts[kind] += 1
+                    break
+        if not counts["clock tree"]:
+            netlist.fail("no clock-tree buffers (clkbuf_*) in the netlist")
+        rows.append([level] + [str(counts[kind]) for kind in counts])
+    out += table(["Level"] + [kind.capitalize() for kind, _ in REPAIR_KINDS] + ["Clock tree"], rows)
+    return out
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -799,6 +832,7 @@ def main():
         lines += boundary(checks)
         lines += clock_trees(checks, reports)
         lines += hold_buffers(build, memories)
+        lines += repair_buffers(build)
     except Failure as failure:
         print(f"report_excerpts: FAIL {failure}", file=sys.stderr)
         return 1
