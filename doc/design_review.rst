@@ -477,3 +477,132 @@ relations are derived in the specification, section 9.5.
      - Stated in section 9.5. The relations count fed cycles alone, and
        the lane bench prints the postings delivered in unfed cycles.
      - Lane runs ``aligned``
+
+7 Scan stitch order and input stage clock
+=========================================
+
+The restitch of the scan chains after the clock tree, the earlier clock of
+the ingress input stage and the hold margins of release 1.1 were reviewed
+from the specification and the change alone (commits 675cacb and 47d2598),
+by reading and without tools. The following table holds the findings, each
+with the fix that followed and the run that covers it. Run 015 is the
+development run of the change and run 016 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Y1
+     - The 2 ps hold margins rest on flat timing reading lane hold within
+       0.04 ps of the lane alone, while section 8.10 still gave 4 to 6 ps
+       worse, and the settings cited the wrong section. A scan hop
+       between subtrees with 3.6 ps alone would read below 0 in flat
+       timing, as would memory inputs.
+     - high
+     - The 4 to 6 ps came from the flat script, which loaded both corners
+       in one session, so the lane copies' parasitics reached the slow
+       corner alone. Flat timing now runs one corner a session (commit
+       5bfde60). Section 8.10 gives the endpoint comparison and the
+       margins, and the settings cite it.
+     - Run 015: every lane endpoint at FF within 0.04 ps of the lane
+       alone, classes in section 8.10; flat timing of runs 015 and 016,
+       both modes, both corners
+   * - Y2
+     - The walk back from ``scan_out`` passed every buffer, so a
+       placement repair buffer that also fed logic could be moved to the
+       new last flop, which changes the function.
+     - high
+     - The walk stops at a net with other loads (commit 0626cd7).
+     - Equivalence of the final netlists in run 016; scan shift through
+       every chain
+   * - Y3
+     - The walk puts each chain's latest flop first and its earliest
+       last. Chain ends are port registers, which sign-off holds within
+       62.5 ps of the mean at the top, and the top's registers spread over
+       about 100 ps.
+     - high
+     - The flops of a chain nearest the domain's mean arrival take both
+       ends, the end never on a synchronizer's first stage (commit
+       0626cd7).
+     - Sign-off ``clocks`` port skew in run 016
+   * - Y4
+     - The target of the input stage is computed before the stage moves,
+       and the stage moves the mean that the input delays count from. The
+       chip's constraints could then carry a stale latency.
+     - medium
+     - The constraints are read again after the stage moves, the hand-off
+       constraints are written from the final layout per corner, and
+       ``make check-handoff-sdc`` holds their worst slacks to sign-off's
+       within 1 ps. The stage is held no later than the mean at both
+       corners rather than 15 ps before it (commit 0626cd7).
+     - ``check-handoff-sdc`` in run 016
+   * - Y5
+     - A clock gate moves with the stage registers behind it and takes
+       every other register behind it along. A register behind a gate and
+       a buffer stops the stage with an error.
+     - medium
+     - None needed on this netlist: all 533 registers behind the stage's
+       buffers are ``u_ingress.u_input`` registers (run 015), and the
+       enables' gating checks are timed by sign-off. A netlist with a
+       buffered gated register would stop the run, not pass it.
+     - Run 015 list of moved registers; sign-off ``slack`` (gating) in
+       run 016
+   * - Y6
+     - Paths captured by the early stage lose setup, its loads lose hold,
+       and the scan hop that leaves the stage's branch may need several
+       delay cells.
+     - medium
+     - Timed in both modes at every corner by sign-off and flat timing.
+       The station side of the stage carries most of the top's remaining
+       functional hold buffers (section 8.12).
+     - Sign-off ``slack`` and flat timing in run 016
+   * - Y7
+     - The stage script went on when the tree's root was reached short of
+       the target, and the loop of buffers in front did not check the
+       lead again.
+     - medium
+     - Both fixed: the run stops at the root, and a buffer in front is
+       kept only while the stage stays no later than the mean (commit
+       0626cd7).
+     - Run 015 log of the clock-tree stage
+   * - Y8
+     - The change adds buffers to the tree and a load on a trunk net, with
+       no check of skew and slew afterwards.
+     - medium
+     - Sign-off checks clock slew at every register, and
+       ``scripts/clock_tree.tcl`` gives insertion and skew with the
+       stage reported apart. Unloaded buffers are removed.
+     - ``check-clock-tree`` and sign-off ``clocks`` in run 016
+   * - Y9
+     - The new chain order changes each flop's place and so the polarity
+       of its data through the inverting QN outputs. Patterns made from an
+       old order would be wrong.
+     - medium
+     - ``scripts/scan_shift.py`` traces every chain from the final
+       netlist, with its polarity, so the order is read, not assumed.
+     - ``check-scan`` in runs 015 and 016
+   * - Y10
+     - The synchronizer rule is enforced at the chain's end only.
+     - low
+     - The rule is for chain ends only (a first stage at a chain's head
+       is allowed). The new end selection skips first stages.
+     - Sign-off ``crossings`` in run 016
+   * - Y11
+     - The stage's branch is chosen on placement estimates, the kind of
+       estimate that was found unreliable at global route.
+     - low
+     - The estimate of the tree after it is built (M5 clock wires) was
+       not the faulty one. The final layout is timed by sign-off, and the
+       hold repair on extracted parasitics mends any shortfall.
+     - Sign-off ``slack`` in run 016
+   * - Y12
+     - Section 8.12 pointed to a section 9.6 for the shift setup slack,
+       which does not exist.
+     - low
+     - Section 8.12 gives the shift setup slack itself.
+     - Run 016 figures

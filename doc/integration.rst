@@ -17,7 +17,12 @@ on a 128-bit AXI4-Stream egress, and is loaded and started through a
 register port on its own clock. Every signal pin lies on the west edge.
 
 The figures in these notes come from run 013, the release run of version
-1.0, unless a figure names another run. Pin positions, the floorplan and the
+1.0, unless a figure names another run. Release 1.1 (run 016) kept the RTL,
+constraints, pins, floorplan and grid, and changed the clock trees, the scan
+chain order and the hold buffers. Its figures replace run 013's where they
+name run 016. Clock latencies, the power and the reset timing of run 013
+given below were not measured again on the release 1.1 layouts, and the
+hand-off views and constraints of release 1.1 carry its own latencies. Pin positions, the floorplan and the
 grid are those of runs 008 and 009, which the release layouts keep. Figures that rest on the memories'
 typical-only views are marked as estimates.
 
@@ -70,7 +75,7 @@ centre, and the banks stand around the scorer.
 1.2 Lane layout by unit
 -----------------------
 
-The figure below shows the routed lane of run 013, the release 1.0 layout,
+The figure below shows the routed lane of run 016, the release 1.1 layout,
 with each standard cell coloured by the unit whose instance name it
 carries. The spine edge, which holds every signal pin, is at the bottom, as
 in the north row of the engine. Fill cells and signal and clock wires are
@@ -83,7 +88,7 @@ below the edge. ``make iqe_lane-picture-units`` draws it with
    :width: 100%
    :alt: routed lane with its standard cells coloured by unit
 
-   The routed lane of run 013 (release 1.0), cells coloured by unit, with
+   The routed lane of run 016 (release 1.1), cells coloured by unit, with
    the M6 supply straps and the signal pins.
 
 Flat synthesis keeps unit names on registers and leaves most gates
@@ -115,11 +120,11 @@ score pipeline        lime        ``length_norm.*``, ``tf_delay.*``,           8
 top-k list            pink        ``topk.*``                                   790
 status and control    brown       ``result_tx.*`` and the status, drain,       115
                                   throughput, reset and ready registers
-hold buffers          yellow      ``hold*``                                    4,277
-none                  grey        nameless gates (22,320), clock gates (379),  24,164
+hold buffers          yellow      ``hold*``                                    284
+none                  grey        nameless gates (22,344), clock gates (379),  24,198
                                   clock-tree buffers (136), setup, slew and
-                                  port buffers (1,191), remapped gates (138)
-total                                                                          36,532
+                                  port buffers (1,260), remapped gates (79)
+total                                                                          32,573
 ====================  ==========  ===========================================  ======
 
 Postings enter at the link pins, which span x = 77 to 100 um of the spine
@@ -147,9 +152,10 @@ so a result word travels about 100 um from the result sender to its pins,
 the longest way from a unit to its pins in the lane. The clock pin and the
 scan outputs lie among the result pins.
 
-The hold buffers are densest in the decoders and the link receiver, and
-they line the pin edge of every macro, in the channels that the floorplan
-keeps there. The strip between banks 1 and 3 above about 110 um holds
+Since release 1.1 the hold buffers stand almost only along the pin edge of
+every macro, in the channels that the floorplan keeps there, where the
+memories' 50 ps hold time calls for them. The scan chains follow the clock
+tree and need 3 of them (specification, section 8.12). The strip between banks 1 and 3 above about 110 um holds
 almost no cells.
 
 1.3 Read latency and refill
@@ -274,14 +280,18 @@ The engine has two clocks, asynchronous to each other. The register bridge
 is the only path between them. In shift, ``scan_en`` is 1 and both clocks
 run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
 hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks
-and their insertion delay inside the engine (run 013).
+and their insertion delay inside the engine (run 016). The ingress input
+stage, which captures ``s_axis``, is clocked 291.1 to 395.0 ps at SS, ahead
+of the other registers, so that its input paths need few delay cells
+(engine specification, section 8.12). It is left out of the port registers'
+mean below.
 
 ===========  ========  =======  =================  ===========================
 Clock        func      shift    Insertion at SS    Mean arrival at the port
                                                    registers, SS, TT and FF
 ===========  ========  =======  =================  ===========================
-``clk``      1.250 ns  10.0 ns  483.3 to 592.8 ps  557.1, 417.3 and 336.7 ps
-``reg_clk``  10.0 ns   10.0 ns  123.8 to 157.1 ps  141.2, 103.3 and 81.5 ps
+``clk``      1.250 ns  10.0 ns  422.2 to 521.0 ps  479.2, 367.4 and 302.7 ps
+``reg_clk``  10.0 ns   10.0 ns  106.0 to 137.6 ps  123.9, 89.8 and 70.3 ps
 ===========  ========  =======  =================  ===========================
 
 Each lane is clocked through its own root clock gate (an ICG behind
@@ -524,8 +534,8 @@ integration.
    for its mesh, so any route over a copy must be planned against them.
 4. The chip-level clock source and its latency. The chip supplies ``clk``
    at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
-   port budgets count from the engine's mean clock arrival (557.1 ps after
-   the ``clk`` pin and 141.2 ps after the ``reg_clk`` pin at SS, run 013).
+   port budgets count from the engine's mean clock arrival (479.2 ps after
+   the ``clk`` pin and 123.9 ps after the ``reg_clk`` pin at SS, run 016).
    The chip's tree must clock the registers at the far end of each port
    that much later than the engine's clock pin, at every corner, or the
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
