@@ -8,7 +8,42 @@
 Balikesir-IQE Release Notes
 =============================
 
-1 Version 1.0.1
+1 Version 1.1
+=============
+
+Release 1.1 is commit 42eba6a. It recovers most of the hold buffers of
+release 1.0.1 without relaxing any target: the RTL, the constraints, the
+outline and the floorplan are those of release 1.0.1, and the locked
+benches and cases are unchanged. Run 016, one ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of 42eba6a with an empty build
+folder, gave SIGNOFF PASS at both levels with the release bars, and every
+own script passed in the same run.
+
+The following changed against release 1.0.1.
+
+* The scan chains are stitched again after clock-tree synthesis, by a walk
+  of the built tree that keeps consecutive flops on one leaf and visits
+  sibling leaves latest first, with the flops nearest the mean arrival at
+  both ends of each chain (engine specification, section 8.12).
+* The registers and clock gates of the ingress input stage hang on an
+  earlier branch of the top's tree, through buffers of their own, no later
+  than the mean arrival that the ``s_axis`` input delays count from. The
+  stage is listed as clocked apart in the top's sign-off configuration.
+* Hold is repaired to a 2 ps margin at both levels (was 14 ps in the lane,
+  8 ps at the top), only at endpoints below it, and no longer on
+  global-route estimates. Flat timing now times one corner a session, which
+  showed that the 4 to 6 ps it read worse inside the lanes came from its
+  own loading of the lane parasitics (specification, section 8.10).
+* Hold buffers fell from 4,277 to 284 in each lane and from 6,779 to 1,278
+  at the top, standard cells from 333,626 to 296,537 in the engine, and
+  standard-cell area from 5,575.6 to 5,352.1 um2 in each lane and from
+  6,296.7 to 5,970.1 um2 at the top. The specification, section 8.4, gives
+  the whole before-and-after table.
+
+Commits after 42eba6a change documents and run records only
+(``git diff --stat 42eba6a HEAD``).
+
+2 Version 1.0.1
 ===============
 
 Release 1.0.1 is commit fd303e4. It changes benches, cases, scripts and
@@ -48,7 +83,7 @@ The following changed against release 1.0.
 Commits after fd303e4 change documents and run records only
 (``git diff --stat fd303e4 HEAD``).
 
-2 Version 1.0
+3 Version 1.0
 =============
 
 Release 1.0 is commit 8c46d60. Run 013 built it from a fresh clone with an
@@ -77,11 +112,11 @@ pins without their trees. Commit 861332b records the new figures and
 commit 8c46d60 mends the script, and neither changes the design or its
 layout.
 
-3 Verdicts
+4 Verdicts
 ==========
 
-The following table gives the verdicts of run 014, which equal those of
-run 013.
+The following table gives the verdicts of run 016, which equal those of
+runs 013 and 014.
 
 ==========  ==============  ===========================================
 Level       Verdict         Checks
@@ -93,112 +128,120 @@ iqe_top     SIGNOFF PASS    31 passed; not applicable: frozen, antenna,
 scripts     all passed      ``make signoff-scripts``, 11 scripts
 ==========  ==============  ===========================================
 
-4 Figures
+5 Figures
 =========
 
-The following table gives the main figures of run 014. Every figure of
-the table came out as in run 013, but for the lane's mutants, which rose
-with the aligned cases.
+The following table gives the main figures of run 016 against run 014.
 
-===========================================  ================  ========  =====
-Figure                                       Value             Limit     Run
-===========================================  ================  ========  =====
-lane setup slack, func SS                    +88.8 ps          0         014
-lane hold slack, FF                          +14.2 ps          0         014
-top setup slack, func SS                     +127.8 ps         0         014
-top hold slack, FF                           +11.6 ps          0         014
-flat timing hold, FF, func and shift         +10.1 ps          0         014
-static drop, lane, of 0.63 V                 0.57% (3.58 mV)   0.70%     014
-static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.30%     014
-static drop, both levels, of 0.63 V          2.83% (17.82 mV)  3%        014
-power with the lanes counted (TT)            443.2 mW                    014
-idle standard-cell power                     10.1% of full     15%       014
-SLVT share                                   0%                35%       014
-lane die area                                17,947.7 um2      17,950    014
-top die area                                 176,129.4 um2     176,130   014
-lane throughput, lower of 1 and 4 terms      800 M/s           800       014
-engine throughput, lower of 1 and 4 terms    6,400 M/s         6,400     014
-posting latency L                            5 cycles                    014
-feature latency                              4 cycles          4         014
-standard cells, engine, after layout         333,626                     014
-hold buffers, lane / top                     4,277 / 6,779               014
-lane mutants caught                          29 of 30 (96.7%)  85%       014
-top mutants caught                           28 of 30 (93.3%)  85%       014
-===========================================  ================  ========  =====
+===========================================  ================  ================  ========
+Figure                                       Run 014           Run 016           Limit
+===========================================  ================  ================  ========
+lane setup slack, func SS                    +88.8 ps          +93.1 ps          0
+lane hold slack, FF                          +14.2 ps          +2.3 ps           0
+top setup slack, func SS                     +127.8 ps         +129.8 ps         0
+top hold slack, FF                           +11.6 ps          +1.3 ps           0
+flat timing hold, FF, func and shift         +10.1 ps          +2.4 ps           0
+static drop, lane, of 0.63 V                 0.57% (3.58 mV)   0.57% (3.58 mV)   0.70%
+static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.26% (14.24 mV)  2.30%
+static drop, both levels, of 0.63 V          2.83% (17.82 mV)  2.83% (17.82 mV)  3%
+power with the lanes counted (TT)            443.2 mW          443.1 mW
+idle standard-cell power                     10.1% of full     10.3% of full     15%
+SLVT share                                   0%                0%                35%
+lane die area                                17,947.7 um2      17,947.7 um2      17,950
+top die area                                 176,129.4 um2     176,129.4 um2     176,130
+lane throughput, lower of 1 and 4 terms      800 M/s           800 M/s           800
+engine throughput, lower of 1 and 4 terms    6,400 M/s         6,400 M/s         6,400
+posting latency L                            5 cycles          5 cycles
+feature latency                              4 cycles          4 cycles          4
+standard cells, engine, after layout         333,626           296,537
+hold buffers, lane / top                     4,277 / 6,779     284 / 1,278
+lane mutants caught                          29 of 30 (96.7%)  29 of 30 (96.7%)  85%
+top mutants caught                           28 of 30 (93.3%)  28 of 30 (93.3%)  85%
+===========================================  ================  ================  ========
 
-5 Hand-off views
+6 Hand-off views
 ================
 
 ``make handoff`` builds the views into ``build/handoff/`` with
 ``MANIFEST.tsv``. The following table gives the SHA-256 of each file as run
-013 built it at commit 8c46d60. The GDS files differ from one build to the
+016 built it at commit 42eba6a. The GDS files differ from one build to the
 next in the date fields of their library and structure records alone, and
-every other file is the same byte for byte (compared with runs 011, 012 and
-014). With those date fields set to zero, the GDS files of run 014 and of
-a rebuild of commit 8c46d60 have the same SHA-256 (lane
-ad2ca862fc298989180662d3f91d9166b0d38eb8d492a7ceac1776a00898f5ce, top
-ea1f87566b9239a90a1ca1ae3da6177dcf4270a3bab7e4d0f3c72c779e1ae788;
-``runs/014-release-1.0.1.rst``). The LEF, Liberty and SDC files are also
-committed in ``views/`` and held to the built ones by sign-off.
+every other file is the same byte for byte from build to build (runs 011 to
+014). The LEF, Liberty and SDC files are also committed in ``views/`` and
+held to the built ones by sign-off. The files of releases 1.0 and 1.0.1 are
+those of run 013, whose table stands in the release notes of commit
+e737502.
 
 ==============================  ============  ================================================================
 File                                   Bytes  SHA-256
 ==============================  ============  ================================================================
-iqe_lane/iqe_lane.func.FF.sdc         67,534  6d380a8845f7d9fb737af05776fdd14ae3e89f9abb3a64c01e439c98f6c58d82
-iqe_lane/iqe_lane.func.SS.sdc         63,390  86d497da26f4ce121b5e3c2cad58a69f42c7764ecb39d7e692b0f2b7ba28e481
-iqe_lane/iqe_lane.func.TT.sdc         68,718  c4fafad76ba8bd3bed5d508d7c160db77c5f44beef4aa65ee554f396d80706be
-iqe_lane/iqe_lane.gds             59,605,764  9b32271eafa0b40e1695fad5e49bfe1ff5e63caf28c0f474392124ae9a78d784
+iqe_lane/iqe_lane.func.FF.sdc         64,574  873c3df70a9d792d33a2c6b562ca5e1ea7ee1b36bb31c1fb6ac5ccfc18df6fd9
+iqe_lane/iqe_lane.func.SS.sdc         64,574  3172fc656840392df8adb928454f98b040db89c6948a231f513354f2e29c25f5
+iqe_lane/iqe_lane.func.TT.sdc         63,390  c2992fb9650504132d8058570868e546f25e120c2f469b90f78b2d32ab3de6ee
+iqe_lane/iqe_lane.gds             58,974,574  64790af2cf8310bd7efbf12a34c3cd421b50aa4cf4d93028688075527bd51d2b
 iqe_lane/iqe_lane.lef                 25,116  387faafb5f9b36d6612ec5cb9377daac946c4486e23428d300f5193d6f1a2214
-iqe_lane/iqe_lane.shift.FF.sdc        68,017  89f89815c802c28c93979731975d9dffe9f248c4226563589fa62714f27df749
-iqe_lane/iqe_lane.shift.SS.sdc        63,845  ca53d1282f682a48f16e595ce9942948969a7ec6502c49e33fc6f3b49a83bdd4
-iqe_lane/iqe_lane.shift.TT.sdc        69,209  4844ea11fedf54e113f70edd3c4e2a18fdc9fac71d697c1a3e1b6245d4478e69
-iqe_lane/iqe_lane.v                4,444,202  ff55fdb9618a4687bdeac2de16c61e8922a2a2552327ab7b270df874b8794727
-iqe_lane/iqe_lane_FF.lib             414,836  2db5cafa7ebf5065277964cfd689712fe30b69e7701e21070ab4dbdf08e926ae
-iqe_lane/iqe_lane_FF.spef         57,779,185  f89e0df92474c8970fed30e1da485d286e2ac7c9422eea0c2e1b62bcac81f6c2
-iqe_lane/iqe_lane_SS.lib             395,186  d867186060a4af8ae8bd06fc19cb9c0ea884b3527c5a8550884eb054dde42e2f
-iqe_lane/iqe_lane_SS.spef         57,779,185  f89e0df92474c8970fed30e1da485d286e2ac7c9422eea0c2e1b62bcac81f6c2
-iqe_lane/iqe_lane_TT.lib             410,865  0fe212338ade79b5466c7b312977fc960991305db42c2de2337416eef0aa9467
-iqe_lane/iqe_lane_TT.spef         57,779,185  f89e0df92474c8970fed30e1da485d286e2ac7c9422eea0c2e1b62bcac81f6c2
-iqe_top/iqe_top.func.FF.sdc          290,853  563f32641d6de96432821fb856d2c387b96145b567d315a8a7bf11d5d3cc4349
-iqe_top/iqe_top.func.SS.sdc          293,880  6bfad3a53cbb7fc228568b6afff3d758f6097ea35c0129a56c2b598a1f207ec8
-iqe_top/iqe_top.func.TT.sdc          286,173  9f5d0a3e9afea83d38b2d1a899bb8dd2fcc4b561bc5429f4a4c977bc970f0646
-iqe_top/iqe_top.gds              165,812,128  b1f286bb24d56867d735af8c1b8f2e2c934fa75d26a452db8fb57cf7da8b2fb0
-iqe_top/iqe_top.lef                  107,811  1834ad19315019cf56be88216384c5a7b21db113310eb0332866c5d42f5450fb
-iqe_top/iqe_top.shift.FF.sdc         290,993  55b8c14dfb36531d5f0813dab6c84d5f7029213610615c826eb883ec526443bf
-iqe_top/iqe_top.shift.SS.sdc         294,020  d728956ccba105bd9ca04f1cc184e307c4d2cfa971306f35f4ddf9075dedb00a
-iqe_top/iqe_top.shift.TT.sdc         286,313  71042efaea11c3289bde4cd06630559a99f859df08e949913788eed367706beb
-iqe_top/iqe_top.v                  4,723,727  0474736784e873f04391b2d5e08694b3f4910832625b89131b705a4e0413facc
-iqe_top/iqe_top_FF.lib             1,729,370  b98a243ad510021dabccc7da7785618bbb00fa648d0b0233e84a99fd35d18a04
-iqe_top/iqe_top_FF.spef           77,351,169  f6b6d57c209fc3c8b2f9a5b0eef1e52d09eeaf75a2a23d00c88fe7a046b5c82c
-iqe_top/iqe_top_SS.lib             1,724,764  929dac4eb1eaf6a992ead455ae6054a83962c17f99462d9394c01c28b214d3ed
-iqe_top/iqe_top_SS.spef           77,351,169  f6b6d57c209fc3c8b2f9a5b0eef1e52d09eeaf75a2a23d00c88fe7a046b5c82c
-iqe_top/iqe_top_TT.lib             1,715,508  a6acf19050093dfcf65564454d4d04f18bd8ccae845559552b5752c8da52528c
-iqe_top/iqe_top_TT.spef           77,351,169  f6b6d57c209fc3c8b2f9a5b0eef1e52d09eeaf75a2a23d00c88fe7a046b5c82c
+iqe_lane/iqe_lane.shift.FF.sdc        65,037  818b01ccb27969b975198daf6a234f33c9cf3a82ab9e277b8a962e7c9f009ce9
+iqe_lane/iqe_lane.shift.SS.sdc        65,037  19dccb1a38fdead797b22d11be535083e348d54e8bccfab9ab4c218fb3948612
+iqe_lane/iqe_lane.shift.TT.sdc        63,845  3511e85c1d703a9e9bb02affdfe0ea4e61d84158d019c8d029765cdb8d0af609
+iqe_lane/iqe_lane.v                4,139,535  07942a0d6db69c65414dfbdf8a1edf547ac2e3a64d1d2e36208057221172f17b
+iqe_lane/iqe_lane_FF.lib             419,588  e9c98cc84ebceab5c0434e1ec3de6b6d142a909370640351ecf152353e745b4a
+iqe_lane/iqe_lane_FF.spef         56,954,399  499dddc95f2c418016c332dcf5131e884896a8f7b55dadfa878293d49050bb50
+iqe_lane/iqe_lane_SS.lib             405,856  9f45e61812a7506138b188b07c87229ba1d2949fe7d52178c643614c05fa1916
+iqe_lane/iqe_lane_SS.spef         56,954,399  499dddc95f2c418016c332dcf5131e884896a8f7b55dadfa878293d49050bb50
+iqe_lane/iqe_lane_TT.lib             417,824  ef7401a99f069c372c04ddf0309c7ec51ade3ed824028205128478079d25fe2f
+iqe_lane/iqe_lane_TT.spef         56,954,399  499dddc95f2c418016c332dcf5131e884896a8f7b55dadfa878293d49050bb50
+iqe_top/iqe_top.func.FF.sdc          291,018  5dd2d23affc2438c100dc933c642bc5844d41525502b92be9b6b603ddbb92abd
+iqe_top/iqe_top.func.SS.sdc          299,826  7d8ef754a99d9b7e475c82987905f0ed85f9a76616f5fc3aecee369686a62bf7
+iqe_top/iqe_top.func.TT.sdc          298,725  15560166da728bb6087e932852f5dba52116c770ad188f5d7cbb48c783d71ac5
+iqe_top/iqe_top.gds              163,824,686  c6f907e2001fcea5a7938fb5c4f95d154d9f063299984248e7bc413ab045ce36
+iqe_top/iqe_top.lef                  107,814  236a72b4467fa68c1b3c71403783f62d64d6fb7877c3cb62fc2bc45e8d7bc68a
+iqe_top/iqe_top.shift.FF.sdc         291,158  22916f259fdd593b5b7e7e316998ffe8d4c727b069a607f8af02e23a6f258c97
+iqe_top/iqe_top.shift.SS.sdc         299,966  6051a0745506d4165bf75892bbdb1fbfc5dfa8682c0338e92556e569d702aacf
+iqe_top/iqe_top.shift.TT.sdc         298,865  8af628da1107a2d8541f624ab697f0e0f7cf31cc7573a5889ce4de97d165f6e2
+iqe_top/iqe_top.v                  4,282,209  3f595f094d1c73ba5d61b78ec72fda2bb2bb07c53f9a0113e14be194a1442dbe
+iqe_top/iqe_top_FF.lib             1,722,141  5a55fefb6b9b53a45e44d5470b69978ae6e66da47622e2b949ee0134c59816fd
+iqe_top/iqe_top_FF.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
+iqe_top/iqe_top_SS.lib             1,707,919  b4f51dee8c3a6e3cf0fe99f6c894a7e5279a19576be869d2943103da15f70c25
+iqe_top/iqe_top_SS.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
+iqe_top/iqe_top_TT.lib             1,764,992  856be3a9c76a4447ab3a2a62a17caaecba1f8ba5fa39d1a4ad8eae52a315fd7b
+iqe_top/iqe_top_TT.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
 mem/memories.list                      3,396  17bd29d8fd8aab0f7f888640385fccb56cfbbc17009ff283bdc1b71640758090
 mem/release.list                       3,817  7c96fadf556e29e1d1820a4464c7590cc1a39d4306f5d920ac21700bdb8f1ee9
 mem/release.tcl                        2,343  0ce9447c4a04fed8f308ebe9233deb74007878984d5b25be484b6ba1132d022e
 mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955efc3957f7b1ee39cf891f8477e2490
 ==============================  ============  ================================================================
 
-6 Open and unchecked
+7 Open and unchecked
 ====================
 
-* Hold buffers: the top carries 6,779, against 4,384 in run 010. Most
-  stand in front of the ingress registers, which the fences put at the west
-  edge, where only buffers cover their later clock against the ``s_axis``
-  inputs (run 011). Clocking the input stage from an earlier tap of the
-  tree was not tried. The lane carries 4,277, 3,194 of them on scan hops.
+* Hold buffers: the top keeps 1,134 functional hold buffers beside the 120
+  in front of the ingress input stage, most of them in front of the spine
+  stations' bus stage, which captures the input stage. The stage's input
+  paths and its loads cannot both meet hold under OCV with the stations
+  clocked near the mean. The bar of 97 buffers in front of the input stage,
+  10% of run 014's count by the same script, is missed after three
+  placements of its clock (run 015); the bar of 147, 10% of an earlier
+  estimate, is met.
+* Idle standard-cell power rose from 3.492 to 3.566 mW (10.3% of full
+  load) and the standard cells' power at full load from 34.690 to 34.750
+  mW, against the target of no rise; the sign-off total fell from 443.2 to
+  443.1 mW. The cause was not analysed (engine specification, section 8.4).
+* Scan chains are 42% longer in the lane and 20% at the top, counted from
+  flop to flop (engine specification, section 8.12).
 * Mutants: top 28, top 30, top 101 (control draw) and lane 13 survived
-  run 014, each with its reason in ``tb/README.rst``. Top 28 is
-  equivalent by reasoning; the mutant check sets it aside only when its
-  analysis finishes, and top 32 is drawn only in its place.
+  run 016, as in run 014, each with its reason in ``tb/README.rst``. Top
+  28 is equivalent by reasoning; the mutant check sets it aside only when
+  its analysis finishes, and top 32 is drawn only in its place. The CI
+  run of 42eba6a set it aside and caught top 32 (29 of 30).
 * The posting latency check runs only in the bench's own build
   (``make test``), since sign-off builds the bench without the lane's
   internal names and also runs it on netlists.
 * Memories: the fakeram and fakeregfile views are typical only, derated
   10%, so timing, power and drop through them are estimates.
-* DRC ran on a sample of windows (39 of the lane's 195 and 360 of the top's
-  1,800), and LVS traced metal to the cells' pins without a device deck.
-* The chip's reset constraints were timed on the flat engine at SS and FF
-  in func mode only; shift mode and TT were not run (integration notes,
-  section 4).
+* DRC ran on a sample of windows, and LVS traced metal to the cells' pins
+  without a device deck.
+* The chip's reset constraints were timed on the flat engine of release
+  1.0.1 at SS and FF in func mode only, and not again on the layouts of
+  release 1.1 (integration notes, section 4).
+* The top's largest clock slew at a register is 59.45 ps at TT against the
+  limit of 60 ps.

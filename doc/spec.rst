@@ -723,7 +723,7 @@ first unit estimates of the plan, which added up to about 14,000 within the
 16,000 of the specification.
 
 =====================  ==============  ==========  ==========
-Unit                   First estimate  Synthesis   Final ECO
+Unit                   First estimate  Synthesis   Final
 =====================  ==============  ==========  ==========
 ingress                900             1,118       1,121
 spine stations (4)     1,600           8,919       8,297
@@ -765,37 +765,37 @@ a register's QN at run 009). Synthesis also inserts 693 clock gates for the
 registers that load under an enable, which the idle-power limit calls for
 since commit 6aabe19.
 
-Layout adds 14,698 cells to the top. Of the 14,437 repair buffers, 6,779
-are hold buffers, 4,551 are slew and load buffers, 2,506 setup rebuffers and
-573 port buffers. The top's registers are clocked over a spread of about
-100 ps (section 8.10), so many short paths between them need delay, and
-since the spine units were fenced at their columns (run 011) the ingress
-registers stand at the west edge, where nothing but hold buffers covers
-their later clock against the ``s_axis`` inputs. The clock tree has 199
-buffers.
+Layout adds 9,260 cells to the top (run 016). Of the 8,986 repair buffers,
+1,278 are hold buffers, 4,538 are slew and load buffers, 2,594 setup
+rebuffers and 573 port buffers. The top's registers are clocked over a
+spread of about 100 ps (section 8.10), so many short paths between them
+need delay. Most of the remaining hold buffers stand in front of the spine
+stations' bus stage, which captures the ingress input stage after that
+stage was clocked ahead of the mean (section 8.12). The clock tree has 208
+buffers, 8 of them for the input stage.
 
 The following table gives the cells of each unit of the lane at
 ``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
 about 24,000 within the 26,000 of the specification.
 
 =====================  ==============  ==========  ==========
-Unit                   First estimate  Synthesis   Final ECO
+Unit                   First estimate  Synthesis   Final
 =====================  ==============  ==========  ==========
-link receiver          1,200           1,177       1,475
-stream buffers (4)     1,000           2,162       2,354
-decoders (4)           7,200           9,286       9,171
+link receiver          1,200           1,177       1,507
+stream buffers (4)     1,000           2,162       2,349
+decoders (4)           7,200           9,286       9,144
 merge tree (3)         1,350           1,350       1,350
 feature store          600             1,332       1,456
-length norm            700             718         715
-term scorers (4)       6,800           8,601       8,590
+length norm            700             718         714
+term scorers (4)       6,800           8,601       8,574
 score sum              300             280         279
-top-k list             4,700           3,311       3,308
-result sender          300             632         641
+top-k list             4,700           3,311       3,299
+result sender          300             632         630
 delay lines            none            1,462       1,462
-pin registers          none            292         127
+pin registers          none            292         129
 clock-tree buffers     none            0           136
-repair buffers         none            0           5,468
-total                  about 24,000    30,603      36,532
+repair buffers         none            0           1,544
+total                  about 24,000    30,603      32,573
 =====================  ==============  ==========  ==========
 
 The decoders and term scorers are above their estimates by their pipeline
@@ -806,24 +806,76 @@ carries the docID and the four tf values beside its read pipeline
 (288 bits). The top-k list is the only unit that follows a parameter, and
 depth 16 was chosen in run 001 to bring the lane nearest its estimate. At
 depth 32 the lane synthesized to 33,126 cells, the top-k list to 6,974 of
-them. Layout adds 5,929 cells. Of them 4,277 are hold buffers, 1,030 are
-setup rebuffers, 153 are port and slew buffers and 136 are clock-tree
-buffers. The
-rest are tie cells and remapped gates, net of the gates that repair removed.
+them. Layout adds 1,970 cells in run 016. Of them 284 are hold buffers,
+1,101 are setup rebuffers, 159 are port, slew and scan-out buffers and 136
+are clock-tree buffers. The rest are tie cells and remapped gates, net of
+the gates that repair removed. The final column is from
+``scripts/cell_counts.py`` on the final netlist of run 016.
 
 The hold buffers are named ``hold`` and a number. Each is counted once, by
 the first of the following that its fan-out reaches through further buffers
 and inverters: the SI pin of a scan flip-flop or the ``scan_in`` pin of a
 lane (scan hop), a memory pin (memory input), another lane pin (lane input),
-and any other pin or port (functional). The following table counts them in
-the final netlists of run 013.
+and any other pin or port (functional). At the top the functional ones are
+split into those between the ``s_axis`` ports and the registers and clock
+gates that capture them (ingress input stage) and the rest.
 
-=====  ========  ============  ==========  ==========  =====
-Level  Scan hop  Memory input  Lane input  Functional  Total
-=====  ========  ============  ==========  ==========  =====
-lane   3,194     274           0           809         4,277
-top    3,907     0             100         2,772       6,779
-=====  ========  ============  ==========  ==========  =====
+Release 1.1 removed most of them. The scan chains are stitched again along
+the built clock tree, and the ingress input stage is clocked from an earlier
+branch (section 8.12). The hold repair pads only endpoints below its margin,
+and it no longer runs on global-route estimates, which put the top's tree 40
+to 95 ps late and called for hold buffers that extracted timing did not
+need. The margin is 2 ps at both levels (section 8.10). The following table
+compares the release runs of release 1.0.1 (run 014) and release 1.1 (run
+016) at both levels. Hold and repair buffers are from
+``scripts/report_excerpts.py``, cells and area from ``scripts/cell_counts.py``,
+insertion from ``scripts/clock_tree.tcl`` at SS, leakage and shift power from
+``scripts/power_figures.tcl`` (every net toggling with probability 0.5 in a
+10 ns shift cycle), full-load power from sign-off's ``power`` check at TT
+and idle power from ``scripts/idle_power.tcl``. Leakage and shift power are
+of the standard cells of the whole engine, since the memories' typical-only
+views give their leakage at every corner.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              Lane 014    Lane 016    Top 014     Top 016
+==================================  ==========  ==========  ==========  ==========
+hold buffers, scan hop              3,194       3           3,907       21
+hold buffers, memory input          274         180         0           0
+hold buffers, lane input            0           0           100         3
+hold buffers, ingress input stage   none        none        978         120
+hold buffers, other functional      809         101         1,794       1,134
+hold buffers, total                 4,277       284         6,779       1,278
+setup rebuffers                     1,030       1,101       2,506       2,594
+slew and load buffers               4           9           4,576       4,538
+port buffers                        149         149         573         573
+scan-out buffers                    8           1           3           3
+standard cells                      36,532      32,573      41,370      35,953
+standard-cell area (um2)            5,575.6     5,352.1     6,296.7     5,970.1
+clock-tree buffers                  136         136         199         208
+clock insertion at SS (ps)          162 to 214  163 to 216  483 to 593  422 to 521
+==================================  ==========  ==========  ==========  ==========
+
+The top's insertion of run 016 leaves out the 533 registers of the input
+stage, which are clocked 291 to 395 ps at SS. The following table gives the
+power of the engine, with its eight lanes.
+
+=======================================  =======  =======
+Figure                                   Run 014  Run 016
+=======================================  =======  =======
+standard-cell leakage at TT (mW)         0.348    0.342
+standard-cell leakage at SS (mW)         3.237    3.176
+total power at full load, sign-off (mW)  443.2    443.1
+standard-cell power at full load (mW)    34.690   34.750
+standard-cell power when idle (mW)       3.492    3.566
+idle power, share of full load           10.1%    10.3%
+standard-cell shift power at TT (mW)     35.64    35.30
+=======================================  =======  =======
+
+Idle power rose by 0.074 mW (2.1%) and the standard cells' power at full
+load by 0.060 mW, while the total at full load fell by 0.1 mW. The cause
+was not analysed. The input stage's eight clock buffers run ungated on a
+trunk net, and the longer scan hops load register outputs, and either would
+add to the power of the clock and of the registers.
 
 8.5 Lane outline
 ----------------
@@ -1075,31 +1127,44 @@ registers.
 
 The following table gives the insertion delays to the register clock pins
 at SS, with the derates, from ``scripts/clock_tree.tcl`` on the final
-layouts.
+layouts. The top's row leaves out the ingress input stage, which is clocked
+apart (section 8.12) at 291.1 to 395.0 ps.
 
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
 ==========  ========  ===================  =========  =====
-lane        clk       162.3 to 214.3 ps    52.0 ps    013
-top         clk       483.3 to 592.8 ps    109.4 ps   013
-top         reg_clk   123.8 to 157.1 ps    33.3 ps    013
+lane        clk       163.3 to 215.7 ps    52.4 ps    016
+top         clk       422.2 to 521.0 ps    98.8 ps    016
+top         reg_clk   106.0 to 137.6 ps    31.5 ps    016
 ==========  ========  ===================  =========  =====
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
-with a margin on top of it (``HOLD_SLACK_MARGIN``). The lane keeps 14 ps and
-the top 8 ps, because flat timing reads a lane's hold 4 to 6 ps worse than
-the lane alone. A lane path therefore leaves repair at least 22 ps above its
-hold requirement, and a top path 16 ps.
+with a margin on top of it (``HOLD_SLACK_MARGIN``) of 2 ps at both levels,
+for rounding and for the small difference between the flow's extraction and
+sign-off's. Until release 1.0.1 the lane kept 14 ps and the top 8 ps,
+because flat timing read a lane's hold 4 to 6 ps worse than the lane alone.
+That difference came from the flat-timing script, which loaded both corners
+in one session: the lane copies' parasitics then reached the slow corner
+alone, and the fast corner timed the lanes' nets without wire capacitance
+(0.000 fF on a leaf clock net that carries 3.505 fF). With one corner a
+session, every lane endpoint reads within 0.04 ps of the lane alone at FF in
+every one of the eight copies, scan hops, memory inputs and internal paths
+alike (run 015, 16,285 register endpoints a copy). Paths from the lane's
+link, result-ready and reset inputs read 19.5 ps or more better in the
+engine than against the lane's own input delays, and the top's paths from
+the lanes' outputs keep 27.4 ps or more. No class of endpoint needs more
+than the 2 ps.
 
-The following table gives the hold slack at FF against these margins.
+The following table gives the hold slack at FF against these margins, from
+sign-off (alone) and ``scripts/flat_timing.tcl`` (flat).
 
 =====================  ======  ===========  ==========  =====
 Timing                 Margin  Uncertainty  Hold slack  Run
 =====================  ======  ===========  ==========  =====
-lane alone             14 ps   8 ps         +14.2 ps    013
-top alone              8 ps    8 ps         +11.6 ps    013
-flat, func                     8 ps         +10.1 ps    013
-flat, shift                    8 ps         +10.1 ps    013
+lane alone             2 ps    8 ps         +2.3 ps     016
+top alone              2 ps    8 ps         +1.3 ps     016
+flat, func                     8 ps         +2.4 ps     016
+flat, shift                    8 ps         +2.4 ps     016
 =====================  ======  ===========  ==========  =====
 
 8.11 Port budgets
@@ -1108,8 +1173,8 @@ flat, shift                    8 ps         +10.1 ps    013
 Each lane port leaves 40% of the period to the top on each side, counted
 from the lane's mean clock arrival (187.7 ps from its clock pin at SS,
 run 008). The top's ports carry the budgets of the specification, counted
-from the top's mean clock arrival in the port's domain (557.1 ps for ``clk``
-at SS, run 013).
+from the top's mean clock arrival in the port's domain (479.2 ps for ``clk``
+at SS over the port registers other than the ingress input stage, run 016).
 
 The following table gives the port budgets in func. The inside column is the
 period less the outside budget and the 25 ps setup uncertainty.
@@ -1161,6 +1226,102 @@ the lane takes 188.3 ps of its 725 ps. Flat timing of the same layout gives
 the link group a worst slack of 804.8 ps at SS, against 577.4 ps in run 010,
 when station 3 stood 490.6 ps of wire and buffers from lane 3's pins. Every
 share lies within its budget.
+
+8.12 Scan chains and the input stage clock
+------------------------------------------
+
+The chains are stitched twice. After the first global placement each
+domain's flip-flops are cut into strips by location and chained through
+them, which serves timing-driven placement. Once the clock tree is built the
+chains are stitched again, in the order of a walk of the tree from its root
+(``flow/scan_restitch.tcl``). At every node of the tree the walk visits the
+children from the latest mean clock arrival to the earliest, and the
+flip-flops on one leaf net follow each other by nearest neighbour. A leaf
+net is the net on the clock pins, behind a leaf buffer or a clock gate. The
+walk is cut into the chains of the settings, equal in length to one
+flip-flop, each between its own ``scan_in`` and ``scan_out`` ports. Both
+ends of a chain are port registers, which sign-off holds within 5% of the
+period of the port registers' mean arrival, so the two flops of each chain
+nearest the domain's mean arrival are moved to its ends, and the end is
+never a synchronizer's first stage. The scan-out buffers stay where
+placement put them, beside their ports, except where repair found the port
+buffer enough (7 of the lane's 8, 2 of the top's 5).
+
+A scan hop needs no delay when its hold slack at FF is positive with the
+repair margin. The hop launches on the early clock of one flip-flop and
+captures on the late clock of the next, and the common part of the two clock
+paths is credited back (clock reconvergence pessimism removal). The
+following table gives the terms for ``SDFHx1``, the smallest scan flip-flop,
+at FF from the lane's final layout of run 014.
+
+==============================  ============  =================================
+Term                            Value         Basis
+==============================  ============  =================================
+clock to QN, early              33.6 ps       2.4 fF load, 0.95 derate
+SI hold time                    7.0 ps        library
+hold uncertainty                8.0 ps        constraints
+repair margin                   2.0 ps        section 8.10
+leaf stage, early and late      about 2.5 ps  5% of 20 to 26 ps on each side
+==============================  ============  =================================
+
+Two flip-flops on one leaf net share their clock path up to that net, so
+only the wire of the leaf net differs (under 1 ps), and the hop keeps about
+15 ps of slack. Two sibling leaves share the path up to their parent. The
+derates on the two leaf stages take about 2.5 ps, and because the walk
+visits the later sibling first, the capture clock arrives no later than the
+launch clock, so the hop keeps about 12 ps. A hop between subtrees that
+meet higher in the tree runs from the earliest leaf of one subtree to the
+latest of the next. It can capture later than it launches, and the derates
+cover two or more stages, so such a hop needs delay once the two effects
+exceed about 12 ps. These are the only scan hops that keep hold buffers.
+
+The placement order kept hops short but ignored the tree. Its hops between
+leaves captured up to 45 ps later than they launched, and three quarters of
+the lane's hold buffers stood on scan hops. The walk lengthens the chains,
+since sibling leaves need not lie side by side. The following table gives
+the chains of both levels from ``scripts/scan_length.tcl``, which sums the
+Manhattan distance from each flip-flop to the next and counts the buffers
+and delay cells on each hop.
+
+=====  =====  ==================  ==================  ===============
+Level  Hops   Length, run 014     Length, run 016     Hop cells
+=====  =====  ==================  ==================  ===============
+lane   7,701  12,015 um           17,013 um           3,235 to 14
+top    9,611  19,717 um           23,656 um           4,206 to 143
+=====  =====  ==================  ==================  ===============
+
+The chains are 42% longer in the lane and 20% at the top, about 0.65 um
+more for each hop. Shift runs at 10 ns, so the longer hops cost no setup
+that matters: the worst setup slack in shift at SS is 5,661.7 ps in
+the lane and 679.2 ps (584.3 ps in run 014) at the top (sign-off, run 016).
+
+The ingress input stage captures ``s_axis`` against input delays counted
+from the mean register arrival of ``clk``, with a minimum of 0. Its hold
+check launches on the early arrival of the reference register and captures
+on the late arrival of the stage, and the two paths share only the first
+three buffers of the tree. In run 014 the stage was clocked about 45 ps
+after the mean, and 978 hold buffers stood in front of it. The clock-tree
+stage now takes every register and clock gate that captures ``s_axis`` off
+its leaf (``flow/input_clock.tcl``). A gated register moves with its gate.
+The stage hangs on one net of the tree through buffers of its own, one for
+every 24 sinks, so its internal paths keep a common clock. The net climbs
+the tree from the lowest net that all sinks share, until the stage is
+clocked no later than the mean at both corners and its input paths come
+within 4 ps of the repair margin. A level of the tree is 15 to 50 ps, so a
+buffer is then added in front of each group buffer, about 15 ps at FF each,
+while the stage stays no later than the mean and the input paths within
+those 4 ps. In run 016 the stage hangs four levels above the lowest net its 533
+registers and 36 clock gates share, with one buffer in
+front, and is clocked 291 to 395 ps at SS against 479.2 ps, the mean arrival of the other 155 port registers, and
+about 548 ps, the mean of all registers at the clock-tree stage. It is
+listed as clocked apart in the top's sign-off configuration, so that the
+port registers' window applies to the rest. Each ps further ahead costs
+hold on the stage's outputs, which reach 531 station registers, twice
+as many endpoints as the stage has inputs. The stage's loads sit in the
+spine stations, whose clock is near the mean, so both sides of the stage
+cannot meet hold at once under OCV, and the stage is set where the input
+side is a few ps short.
+
 
 9 Performance
 =============

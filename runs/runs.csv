@@ -13,3 +13,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 012,2026-12-21,both,make signoff --release from a clean checkout (stopped in the own scripts),88.8 / 127.8,0,14.2 / 11.6,0,0,5576 / 6297,a5e5d1c,lane SIGNOFF PASS (30 checks); top SIGNOFF FAIL on record only (figures of run 010 still recorded); own clock-tree check FAIL at the top (latency report counted lane clock pins: 262.4 ps); flat timing scan four-state SLVT floorplan drop feature latency withdrawn passed
 013,2026-12-21,both,make signoff --release from a clean checkout,88.8 / 127.8,0,14.2 / 11.6,0,0,5576 / 6297,8c46d60,release 1.0: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); every own script passed; lane 800 and engine 6400 M postings/s with posting latency 5 cycles; hand-off files equal to runs 011 and 012 but GDS dates
 014,2026-12-22,both,make signoff --release from a clean checkout,88.8 / 127.8,0,14.2 / 11.6,0,0,5576 / 6297,fd303e4,release 1.0.1: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); every own script passed; layouts and hand-off files equal to run 013 but GDS dates; aligned checks catch lane mutant 1 (lane 29 of 30) and top mutant 32 where drawn; top 28 of 30 (28 and 30 survive)
+015,2026-12-22,both,final and views in the working tree (hold buffer recovery),87.7 / 120.2,0,2.3 / 2.4,0,0,5352 / 5970,42eba6a,scan chains restitched along the built tree; ingress input stage on an earlier branch (three placements tried); hold repaired to 2 ps only below the margin and not at global route; flat timing one corner a session; hold buffers lane 4277 -> 284 and top 6779 -> 1278
+016,2026-12-22,both,make signoff --release from a clean checkout,93.1 / 129.8,0,2.3 / 1.3,0,0,5352 / 5970,42eba6a,release 1.1: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); every own script passed; layouts equal to run 015; hold buffers 284 / 1278; top 28 of 30 mutants (28 and 30 survive) and lane 29 of 30
