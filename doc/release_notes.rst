@@ -225,7 +225,9 @@ mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955
 * Idle standard-cell power rose from 3.492 to 3.566 mW (10.3% of full
   load) and the standard cells' power at full load from 34.690 to 34.750
   mW, against the target of no rise; the sign-off total fell from 443.2 to
-  443.1 mW. The cause was not analysed (engine specification, section 8.4).
+  443.1 mW. The rise is in the clock network, whose tree at the top has
+  nine more buffers, eight of them the input stage's (engine
+  specification, section 8.4).
 * Scan chains are 42% longer in the lane and 20% at the top, counted from
   flop to flop (engine specification, section 8.12).
 * Mutants: top 28, top 30, top 101 (control draw) and lane 13 survived

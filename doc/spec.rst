@@ -872,10 +872,11 @@ standard-cell shift power at TT (mW)     35.64    35.30
 =======================================  =======  =======
 
 Idle power rose by 0.074 mW (2.1%) and the standard cells' power at full
-load by 0.060 mW, while the total at full load fell by 0.1 mW. The cause
-was not analysed. The input stage's eight clock buffers run ungated on a
-trunk net, and the longer scan hops load register outputs, and either would
-add to the power of the clock and of the registers.
+load by 0.060 mW, while the total at full load fell by 0.1 mW. The groups
+of ``scripts/idle_power.tcl`` put the whole rise in the clock network: idle
+clock power rose from 2.349 to 2.452 mW, while the registers' and the
+gates' power fell. The top's tree has nine more buffers, eight of them the
+input stage's, which run ungated on trunk nets.
 
 8.5 Lane outline
 ----------------
