@@ -127,7 +127,7 @@ $(BUILD)/iqe_lane/place.odb: $(BUILD)/iqe_lane/scan.odb FORCE
 $(BUILD)/iqe_lane/cts.odb: $(BUILD)/iqe_lane/place.odb FORCE
 	$(call layout,iqe_lane,cts,cts.tcl,$<,flow/corners.tcl flow/scan_restitch.tcl flow/input_clock.tcl $(PNR_HOOKS))
 $(BUILD)/iqe_lane/route.odb: $(BUILD)/iqe_lane/cts.odb FORCE
-	$(call layout,iqe_lane,route,route.tcl,$<,flow/corners.tcl)
+	$(call layout,iqe_lane,route,route.tcl,$<,flow/corners.tcl $(PNR_HOOKS))
 $(BUILD)/iqe_lane/eco.odb: $(BUILD)/iqe_lane/route.odb FORCE
 	$(call layout,iqe_lane,eco,eco.tcl,$<,flow/corners.tcl $(PNR_HOOKS))
 $(BUILD)/iqe_lane/final.odb: $(BUILD)/iqe_lane/eco.odb FORCE
@@ -149,7 +149,7 @@ $(BUILD)/iqe_top/cts.odb: $(BUILD)/iqe_top/place.odb FORCE
 $(BUILD)/iqe_top/rules.odb: $(BUILD)/iqe_top/cts.odb FORCE
 	$(call layout,iqe_top,rules,clock_rules.tcl,$<,$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/route.odb: $(BUILD)/iqe_top/rules.odb FORCE
-	$(call layout,iqe_top,route,route.tcl,$<,flow/corners.tcl $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
+	$(call layout,iqe_top,route,route.tcl,$<,flow/corners.tcl $(PNR_HOOKS) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/eco.odb: $(BUILD)/iqe_top/route.odb FORCE
 	$(call layout,iqe_top,eco,eco.tcl,$<,flow/corners.tcl $(PNR_HOOKS) $(TOP_LIBS) $(TOP_FAST_LIBS),$(TOP_LEFS),$(TOP_LIBS))
 $(BUILD)/iqe_top/final.odb: $(BUILD)/iqe_top/eco.odb FORCE
@@ -430,38 +430,6 @@ reset-budget: handoff $(SEQ_COPIES)
 	    grep -E '^(SS|TT|FF) ' $(CHECKS)/reset_budget_$$corner.log; \
 	done | tee $(CHECKS)/reset_budget.txt
 
-# The reset paths of the flat engine under a chip wrapper, with the chip's
-# constraints of the integration notes and the engine's own, one corner a
-# session. Not part of signoff-scripts.
-.PHONY: check-reset-flat check-reset-flat-bad
-RESET_CORNERS  ?= SS FF
-RESET_FLAT_ENV  = FLOW_MEMORIES=$(MEMORIES) RESET_TIMING_LIBS=$(TIMING_LIBS) \
-                  RESET_TOP_NETLIST=$(TOP_FINAL).v RESET_LANE_NETLIST=$(LANE_FINAL).v \
-                  RESET_TOP_SPEF=$(TOP_FINAL).spef RESET_LANE_SPEF=$(LANE_FINAL).spef
-
-check-reset-flat: $(MEMORIES) $(SEQ_COPIES)
-	@mkdir -p $(CHECKS)
-	@for corner in $(RESET_CORNERS); do \
-	    env $(RESET_FLAT_ENV) RESET_CORNER=$$corner RESET_WORK=$(CHECKS)/reset_flat_$$corner \
-	        sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_$$corner.log 2>&1; \
-	    status=$$?; grep -E '^(PATH|CHIP|LANE|FAIL|reset)' $(CHECKS)/reset_flat_$$corner.log; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
-
-# A bound of 100 ps on the reset wires, less than the chip register's
-# clock-to-output and the first stage's setup time, must fail all four pin
-# paths at SS
-check-reset-flat-bad: $(MEMORIES) $(SEQ_COPIES)
-	@mkdir -p $(CHECKS)
-	@if env $(RESET_FLAT_ENV) RESET_CORNER=SS RESET_BOUND=100 RESET_WORK=$(CHECKS)/reset_flat_bad \
-	    sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_bad.log 2>&1; then \
-	    echo "check-reset-flat-bad: the check passed a 100 ps bound"; exit 1; \
-	fi; \
-	grep -E '^(PATH SS setup (rst_n|reg_rst_n)->|reset flat)' $(CHECKS)/reset_flat_bad.log; \
-	[ "$$(grep -cE '^PATH SS setup (rst_n|reg_rst_n)->[a-z_]+ +-[0-9.]+ ps' $(CHECKS)/reset_flat_bad.log)" -eq 4 ] || \
-	    { echo "check-reset-flat-bad: not every pin path failed, see $(CHECKS)/reset_flat_bad.log"; exit 1; }; \
-	echo "check-reset-flat-bad: the check failed as it must"
-
 # -----------------------------------------------------------------------------
 # Excerpts of the sign-off reports for the run records
 # -----------------------------------------------------------------------------
@@ -579,8 +547,9 @@ TOP_FINAL    := $(BUILD)/iqe_top/final
 MACRO_MODELS := mem/models/fakeram_256x64.v mem/models/fakeregfile_128x64.v
 KIT_SEQ      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_ENV     = SIM_RUN='$(SIM_RUN)' SIM_GATES='$(SIM_GATES)' SIM_TOP='$(SIM_TOP)' FLOW_MEMORIES=$(MEMORIES)
-SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-scan check-xstate check-slvt check-floorplan \
-                  check-idle-power check-feature-latency check-ir-drop check-withdrawn check-handoff-sdc
+SIGNOFF_CHECKS := check-flat-timing check-reset-flat check-clock-tree check-scan check-xstate check-slvt \
+                  check-floorplan check-idle-power check-feature-latency check-ir-drop check-withdrawn \
+                  check-handoff-sdc
 
 # The scripts run through SUBMAKE, not the make variable itself, so that a dry
 # run (make -n) never starts a sign-off run.
@@ -633,25 +602,84 @@ check-flat-timing: $(MEMORIES) $(SEQ_COPIES)
 	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
-# Insertion delay and skew of each level's clock tree
+# Reset paths of the flat engine
+# -----------------------------------------------------------------------------
+# The engine built flat under a chip wrapper, with the chip's constraints of
+# the integration notes and the engine's own, one mode and corner a session.
+# The five sessions run side by side, about 4 GB each.
+.PHONY: check-reset-flat check-reset-flat-bad
+RESET_RUNS     ?= func_SS func_TT func_FF shift_SS shift_FF
+RESET_FLAT_ENV  = FLOW_MEMORIES=$(MEMORIES) RESET_TIMING_LIBS=$(TIMING_LIBS) \
+                  RESET_TOP_NETLIST=$(TOP_FINAL).v RESET_LANE_NETLIST=$(LANE_FINAL).v \
+                  RESET_TOP_SPEF=$(TOP_FINAL).spef RESET_LANE_SPEF=$(LANE_FINAL).spef
+
+check-reset-flat: $(MEMORIES) $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@for run in $(RESET_RUNS); do \
+	    ( env $(RESET_FLAT_ENV) RESET_MODE=$${run%_*} RESET_CORNER=$${run#*_} RESET_WORK=$(CHECKS)/reset_flat_$$run \
+	        sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_$$run.log 2>&1; \
+	      echo $$? > $(CHECKS)/reset_flat_$$run.status ) & \
+	done; wait; \
+	failed=0; \
+	for run in $(RESET_RUNS); do \
+	    grep -E '^(PATH|CHIP|LANE|FAIL|reset)' $(CHECKS)/reset_flat_$$run.log; \
+	    [ "$$(cat $(CHECKS)/reset_flat_$$run.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A bound of 100 ps on the reset wires, less than the chip register's
+# clock-to-output and the first stage's setup time, must fail all four pin
+# paths in func at SS
+check-reset-flat-bad: $(MEMORIES) $(SEQ_COPIES)
+	@mkdir -p $(CHECKS)
+	@if env $(RESET_FLAT_ENV) RESET_MODE=func RESET_CORNER=SS RESET_BOUND=100 RESET_WORK=$(CHECKS)/reset_flat_bad \
+	    sta -no_init -exit -threads 1 scripts/reset_flat.tcl > $(CHECKS)/reset_flat_bad.log 2>&1; then \
+	    echo "check-reset-flat-bad: the check passed a 100 ps bound"; exit 1; \
+	fi; \
+	grep -E '^(PATH func SS setup (rst_n|reg_rst_n)->|reset flat)' $(CHECKS)/reset_flat_bad.log; \
+	[ "$$(grep -cE '^PATH func SS setup (rst_n|reg_rst_n)->[a-z_]+ +-[0-9.]+ ps' $(CHECKS)/reset_flat_bad.log)" -eq 4 ] || \
+	    { echo "check-reset-flat-bad: not every pin path failed, see $(CHECKS)/reset_flat_bad.log"; exit 1; }; \
+	echo "check-reset-flat-bad: the check failed as it must"
+
+# -----------------------------------------------------------------------------
+# Insertion delay, skew and slew of each level's clock tree
 # -----------------------------------------------------------------------------
 # The ingress input stage is clocked ahead of the rest on purpose, as listed
 # under timing.offset in the top's sign-off configuration.
 TOP_CLOCKED_APART := u_ingress.u_input.*
 
+# Each corner is timed in a session of its own, with the lane's view of that
+# corner at the top, and the three corners run side by side. The SS logs keep
+# their names, because the report excerpts read them.
+TREE_CORNERS      := SS TT FF
+TREE_LANE_VIEW_SS := $(TOP_LIBS)
+TREE_LANE_VIEW_TT := $(LANE_TYPICAL)
+TREE_LANE_VIEW_FF := $(TOP_FAST_LIBS)
+tree_run           = $(CHECKS)/clock_tree_$(1)$(if $(filter-out SS,$(2)),_$(2))
+TREE_RUNS          = $(foreach c,$(TREE_CORNERS),$(call tree_run,lane,$(c)) $(call tree_run,top,$(c)))
+
 .PHONY: check-clock-tree check-clock-tree-bad
 
 check-clock-tree: $(MEMORIES)
-	@mkdir -p $(CHECKS)
-	env TREE_LEVEL=iqe_lane TREE_NETLIST=$(LANE_FINAL).v TREE_SPEF=$(LANE_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
-	    sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|clk|clock tree)' $(CHECKS)/clock_tree_lane.log; [ $$status -eq 0 ]
-	env TREE_LEVEL=iqe_top TREE_NETLIST=$(TOP_FINAL).v TREE_SPEF=$(TOP_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
-	    TREE_APART='$(TOP_CLOCKED_APART)' \
-	    TREE_EXTRA_LIBS='$(TOP_LIBS)' sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|clk|reg_clk|clock tree)' $(CHECKS)/clock_tree_top.log; [ $$status -eq 0 ]
+	@mkdir -p $(CHECKS); rm -f $(addsuffix .status,$(TREE_RUNS))
+	$(foreach c,$(TREE_CORNERS),\
+	( env TREE_LEVEL=iqe_lane TREE_CORNER=$(c) TREE_NETLIST=$(LANE_FINAL).v TREE_SPEF=$(LANE_FINAL).spef \
+	      FLOW_MEMORIES=$(MEMORIES) sta -no_init -exit scripts/clock_tree.tcl > $(call tree_run,lane,$(c)).log 2>&1; \
+	  echo $$? > $(call tree_run,lane,$(c)).status; \
+	  env TREE_LEVEL=iqe_top TREE_CORNER=$(c) TREE_NETLIST=$(TOP_FINAL).v TREE_SPEF=$(TOP_FINAL).spef \
+	      FLOW_MEMORIES=$(MEMORIES) TREE_APART='$(TOP_CLOCKED_APART)' TREE_EXTRA_LIBS='$(TREE_LANE_VIEW_$(c))' \
+	      sta -no_init -exit scripts/clock_tree.tcl > $(call tree_run,top,$(c)).log 2>&1; \
+	  echo $$? > $(call tree_run,top,$(c)).status ) & ) \
+	wait; \
+	failed=0; \
+	for run in $(TREE_RUNS); do \
+	    grep -E '^(PASS|FAIL|clk|reg_clk|slew|clock tree)' $$run.log; \
+	    [ "$$(cat $$run.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
-# The synthesized lane, which has no tree, must fail the check
+# The synthesized lane, which has no tree, must fail the check at SS, and
+# the lane at TT must fail a slew limit of 30 ps
 check-clock-tree-bad: $(MEMORIES)
 	@mkdir -p $(CHECKS)
 	@if env TREE_LEVEL=iqe_lane TREE_NETLIST=$(BUILD)/iqe_lane/synth.v TREE_SPEF=$(LANE_FINAL).spef FLOW_MEMORIES=$(MEMORIES) \
@@ -659,6 +687,13 @@ check-clock-tree-bad: $(MEMORIES)
 	    echo "check-clock-tree-bad: the check passed a netlist without a tree"; exit 1; \
 	fi; \
 	grep -q '^FAIL clk' $(CHECKS)/clock_tree_bad.log || { echo "check-clock-tree-bad: no figure, see $(CHECKS)/clock_tree_bad.log"; exit 1; }; \
+	if env TREE_LEVEL=iqe_lane TREE_CORNER=TT TREE_SLEW_LIMIT=30 TREE_NETLIST=$(LANE_FINAL).v TREE_SPEF=$(LANE_FINAL).spef \
+	    FLOW_MEMORIES=$(MEMORIES) sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_bad_slew.log 2>&1; then \
+	    echo "check-clock-tree-bad: the check passed a slew above its limit"; exit 1; \
+	fi; \
+	grep -E '^(slew|FAIL)' $(CHECKS)/clock_tree_bad_slew.log; \
+	grep -q '^FAIL slew TT register' $(CHECKS)/clock_tree_bad_slew.log || \
+	    { echo "check-clock-tree-bad: no slew figure, see $(CHECKS)/clock_tree_bad_slew.log"; exit 1; }; \
 	echo "check-clock-tree-bad: the check failed as it must"
 
 # -----------------------------------------------------------------------------
@@ -723,6 +758,21 @@ scan-length:
 	    ! grep -q '^FAIL' $(CHECKS)/scan_length_$$level.log || exit 1; \
 	done
 
+# -----------------------------------------------------------------------------
+# Slew and load buffers of the top by net class
+# -----------------------------------------------------------------------------
+.PHONY: buffer-classes
+
+buffer-classes:
+	@mkdir -p $(CHECKS)
+	env FLOW_MEMORIES=$(MEMORIES) ADDITIONAL_LEFS='$(TOP_LEFS)' BUFFER_DEF=$(TOP_FINAL).def BUFFER_NETLIST=$(TOP_FINAL).v \
+	    $(subst -threads $(THREADS),-threads 1,$(PNR_RUN)) scripts/buffer_classes.tcl > $(CHECKS)/buffer_classes.log 2>&1; \
+	    status=$$?; awk '/^buffer classes:/ { shown = 1 } shown || /^FAIL/' $(CHECKS)/buffer_classes.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS buffer classes' $(CHECKS)/buffer_classes.log; then \
+	        grep -q '^FAIL' $(CHECKS)/buffer_classes.log || echo "FAIL buffer classes: no verdict, see $(CHECKS)/buffer_classes.log"; \
+	        exit 1; \
+	    fi
+
 check-floorplan: $(MEMORIES)
 	@mkdir -p $(CHECKS)
 	env FLOW_MEMORIES=$(MEMORIES) FIGURE_LEVEL=iqe_lane FIGURE_DEF=$(BUILD)/iqe_lane/scan.def \
@@ -763,17 +813,21 @@ check-idle-power: $(MEMORIES)
 	    scripts/bench_check.sh $(POWER)/idle.log iqe_power_idle_tb $(POWER_SOURCES) tb/iqe_power_idle_tb.sv
 	env $(POWER_ENV) POWER_FULL_SAIF=$(POWER)/full.saif POWER_IDLE_SAIF=$(POWER)/idle.saif POWER_IDLE_SCOPE=iqe_power_idle_tb/dut \
 	    sta -no_init -exit scripts/idle_power.tcl > $(POWER)/power.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|full load|idle)' $(POWER)/power.log; exit $$status
+	    status=$$?; grep -E '^(PASS|FAIL|full load|idle|clock power)' $(POWER)/power.log; exit $$status
 
-# The full-load activity given as the idle one must fail the check
+# The full-load activity given as the idle one must fail the check, and so
+# must the clock parts' sum without the gates
 check-idle-power-bad: $(MEMORIES)
 	@if env $(POWER_ENV) POWER_FULL_SAIF=$(POWER)/full.saif POWER_IDLE_SAIF=$(POWER)/full.saif POWER_IDLE_SCOPE=iqe_top_tb/dut \
-	    sta -no_init -exit scripts/idle_power.tcl > $(POWER)/bad.log 2>&1; then \
+	    POWER_CLOCK_LEAVE_OUT=gates sta -no_init -exit scripts/idle_power.tcl > $(POWER)/bad.log 2>&1; then \
 	    echo "check-idle-power-bad: the check passed the full load as idle"; exit 1; \
 	fi; \
 	grep -E '^(FAIL|full load|idle)' $(POWER)/bad.log; \
 	if ! grep -q '^FAIL idle power [0-9.]*% of full load' $(POWER)/bad.log; then \
 	    echo "check-idle-power-bad: the check did not reach its figure, see $(POWER)/bad.log"; exit 1; \
+	fi; \
+	if ! grep -q '^FAIL clock power parts' $(POWER)/bad.log; then \
+	    echo "check-idle-power-bad: the clock parts' sum did not fail, see $(POWER)/bad.log"; exit 1; \
 	fi; \
 	echo "check-idle-power-bad: the check failed as it must"
 
@@ -801,6 +855,7 @@ check-scripts-fail: $(MEMORIES) $(SEQ_COPIES)
 	$(SUBMAKE) --no-print-directory check-idle-power-bad
 	$(SUBMAKE) --no-print-directory check-clock-tree-bad
 	$(SUBMAKE) --no-print-directory check-handoff-sdc-bad
+	$(SUBMAKE) --no-print-directory check-reset-flat-bad
 
 # The aligned runs of both benches on RTL copies with one fault each, every
 # run failing. Four bench builds, so it runs apart from CI.

@@ -185,6 +185,38 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Clock pins of registers, gates and macros, found from the clock ports
+# through buffers, inverters and clock gates
+proc clock_sink_pins {} {
+    set pins {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                continue
+            }
+            lappend pins $iterm
+            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$iterm getInst] findITerm GCLK]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 # A synchronizer's first stage, by the name pattern of its register
 proc first_stage_name {name} {
     set pattern [flow_setting SCAN_SYNC_FIRST none]

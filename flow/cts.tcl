@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [flow_setting FLOW_HOOKS]
 
 load_corners 0
+repair_to_limits
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -158,6 +159,76 @@ dict for {inst iterms} $memory_pins {
     }
     puts [format "cts: %s clocked from %s, %.1f um from the leaf" [$inst getName] \
         [[$feed getNet] getName] [microns $best_distance]]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Root gates of the blocks
+# -----------------------------------------------------------------------------
+# A clock gate whose output reaches a block's clock pin (each lane's root
+# gate) is fed by a buffer of its own beside it. The tree reached the far
+# ones over up to 150 um of trunk, which left up to 77 ps of slew at TT on
+# their clock pins (run 016).
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                dict set root_gates [[$driver getInst] getName] [[$driver getInst] findITerm CLK]
+                break
+            }
+            if {![regexp {^(BUF|INV)} $master]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+}
+set index 0
+dict for {name iterm} $root_gates {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [sta::db_to_sta_pin $iterm] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_root_$index -net_name clknet_root_$index
+    incr index
+}
+puts "cts: $index root gates of blocks fed by a buffer beside them"
+
+# -----------------------------------------------------------------------------
+# Clock slew at gates and macros
+# -----------------------------------------------------------------------------
+# The tree aims at CTS_MAX_SLEW on register clock pins alone. At 8,824 clock
+# pins of run 016 the TT slew lay between FF and FF + 0.35 times the step
+# from FF to SS, so a clock gate or macro clock pin over CLOCK_PIN_SLEW at TT
+# by that estimate has its driving buffer sized up.
+set sizes [lmap size {BUFx4 BUFx8 BUFx12 BUFx16f} { string cat $size _ASAP7_75t_$vt }]
+set limit [flow_setting CLOCK_PIN_SLEW]
+for {set round 0} {$round < 3} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set slow {}
+    foreach iterm [clock_sink_pins] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![string match ICG* [$master getName]]} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        set fast [get_property $pin slew_min]
+        if {$fast + 0.35 * ([get_property $pin slew_max] - $fast) > $limit} {
+            dict lappend slow [[net_driver [$iterm getNet]] getInst] $iterm
+        }
+    }
+    set sized 0
+    dict for {driver iterms} $slow {
+        set size [lsearch $sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr sized
+    }
+    puts "cts: [dict size $slow] drivers of gate or macro clock pins over the slew, $sized sized up"
+    if {!$sized} break
 }
 detailed_placement
 

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [flow_setting FLOW_HOOKS]
 
 load_corners 1 [file rootname [flow_setting FLOW_IN]].spef
+repair_to_limits
 set reports [flow_setting FLOW_REPORTS]
 set out     [flow_setting FLOW_OUT]
 set block   [ord::get_db_block]

@@ -42,6 +42,26 @@ if {![dict size $stage]} {
     error "input_clock: no register captures [flow_setting EARLY_CLOCK_PORTS]"
 }
 
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# The buffer of each input port feeds both registers of its bit in the
+# stage's skid buffer. As a delay cell it gives both of them the hold that a
+# minimum input delay of 0 asks under OCV, and the stage can then be clocked
+# later, nearer the station registers that capture it.
+set swapped 0
+foreach port [get_ports [flow_setting EARLY_CLOCK_PORTS]] {
+    if {[get_property $port direction] ne "input"} continue
+    foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster [flow_setting EARLY_CLOCK_PORT_CELL]_ASAP7_75t_$vt]
+            incr swapped
+        }
+    }
+}
+puts "input_clock: $swapped port buffers made [flow_setting EARLY_CLOCK_PORT_CELL]"
+
 # A gated register moves with its clock gate, which is the sink then
 set sinks {}
 dict for {name inst} $stage {
@@ -165,10 +185,59 @@ for {set group 0} {$group < $groups} {incr group} {
         -buffer_name clkbuf_input_$group -net_name clknet_input_$group
     lappend buffers [[net_driver [[lindex $members 0] getNet]] getInst]
 }
-puts "input_clock: [llength $iterms] sinks in $groups groups"
 remove_unloaded_cells
 detailed_placement
 estimate_parasitics -placement
+
+# A group whose sinks see more slew than the tree's target is split in two
+# by location, each half behind a buffer of its own.
+set limit [flow_setting CTS_MAX_SLEW]
+set split 1
+while {$split} {
+    set split 0
+    foreach buffer $buffers {
+        set loads {}
+        set worst 0.0
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+        }
+        if {$worst <= $limit || [llength $loads] < 2} continue
+        set loads [lsort -command {apply {{a b} {
+            lassign [[$a getInst] getLocation] ax ay
+            lassign [[$b getInst] getLocation] bx by
+            expr {$ax != $bx ? $ax - $bx : $ay - $by}
+        }}} $loads]
+        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $moved {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+            $iterm disconnect
+            $iterm connect $tap_net
+            lappend pins [iterm_pin $iterm]
+        }
+        set x [expr {$x / [llength $moved]}]
+        set y [expr {$y / [llength $moved]}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins $pins \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_input_$groups -net_name clknet_input_$groups
+        lappend buffers [[net_driver [[lindex $moved 0] getNet]] getInst]
+        incr groups
+        puts [format "input_clock: a group at %.1f ps split" $worst]
+        set split 1
+        break
+    }
+    if {$split} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+puts "input_clock: [llength $iterms] sinks in $groups groups"
 
 set goal [expr {[flow_setting HOLD_SLACK_MARGIN] - [flow_setting EARLY_CLOCK_SHORTFALL]}]
 set level [expr {[llength $common] - 1}]
@@ -196,11 +265,22 @@ while 1 {
 
 # A level of the tree is 15 to 50 ps, so the climb can overshoot by far, and
 # every ps of it is taken from the hold of the station registers behind the
-# stage. A buffer in front of each group's buffer gives back about 10 ps at
-# FF, and is kept while the input paths stay within the shortfall.
-set stages 0
-while {$stages < 4 && !$short} {
-    set added {}
+# stage. A buffer in front of a group's buffer gives back about 14 ps at FF
+# to that group alone. Each group takes such buffers one at a time while the
+# input paths stay within the shortfall and the stage stays early.
+proc stage_early {} {
+    foreach corner $::corners {
+        if {[stage_latest $corner] > [dict get $::target $corner]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set taken 0
+set trimming [expr {!$short}]
+while {$trimming} {
+    set trimming 0
     foreach buffer $buffers {
         set input [$buffer findITerm A]
         set tap [$input getNet]
@@ -208,35 +288,53 @@ while {$stages < 4 && !$short} {
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [iterm_pin $input] \
             -location [list [microns $x] [microns $y]] \
             -buffer_name clkbuf_input_delay -net_name clknet_input_delay
-        lappend added [list $input $tap [[net_driver [$input getNet]] getInst]]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set hold [input_hold]
-    set early 1
-    foreach corner $corners {
-        if {[stage_latest $corner] > [dict get $target $corner]} {
-            set early 0
+        set inst [[net_driver [$input getNet]] getInst]
+        estimate_parasitics -placement
+        set hold [input_hold]
+        if {$hold >= $goal && [stage_early]} {
+            incr taken
+            set trimming 1
+            continue
         }
-    }
-    if {$hold >= $goal && $early} {
-        incr stages
-        puts [format "input_clock: %d buffers in front, input hold slack %.1f ps" $stages $hold]
-        continue
-    }
-    foreach entry $added {
-        lassign $entry input tap inst
         set net [$input getNet]
         $input disconnect
         $input connect $tap
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        estimate_parasitics -placement
     }
-    detailed_placement
-    estimate_parasitics -placement
-    puts [format "input_clock: a buffer more in front left input hold slack at %.1f ps, taken back" $hold]
-    break
 }
+
+# A smaller group buffer is a few ps slower, which trims finer still
+set sizes [lmap size {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4} { string cat $size _ASAP7_75t_$vt }]
+set smaller 0
+foreach buffer $buffers {
+    while {!$short} {
+        set size [lsearch $sizes [[$buffer getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} break
+        set master [$buffer getMaster]
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        estimate_parasitics -placement
+        set worst 0.0
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+            }
+        }
+        if {[input_hold] >= $goal && [stage_early] && $worst <= $limit} {
+            incr smaller
+            continue
+        }
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "input_clock: $smaller steps to smaller group buffers"
+puts [format "input_clock: %d buffers in front of %d groups, input hold slack %.1f ps" \
+    $taken [llength $buffers] [input_hold]]
 
 # -----------------------------------------------------------------------------
 # Result

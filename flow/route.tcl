@@ -4,8 +4,10 @@
 # =============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [flow_setting FLOW_HOOKS]
 
 load_corners 1
+repair_to_limits
 set reports [flow_setting FLOW_REPORTS]
 set out     [flow_setting FLOW_OUT]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -40,14 +42,16 @@ stage_summary global_route
 write_db  ${out}_global.odb
 write_def ${out}_global.def
 
-# Timing that misses by more than the floor is mended before detailed routing
+# Setup that misses by more than the floor is mended before detailed routing.
+# Hold is only reported here: the estimates put the clock tree late, and hold
+# is repaired on the extracted parasitics.
 lassign [corner_slack slow max] setup_wns setup_tns
 lassign [corner_slack fast min] hold_wns hold_tns
 puts [format "route: at global route setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     $setup_wns $setup_tns $hold_wns]
 set floor [flow_setting ROUTE_SLACK_FLOOR]
-if {$setup_wns < $floor || $hold_wns < $floor} {
-    error "route: slack at global route is below $floor ps"
+if {$setup_wns < $floor} {
+    error "route: setup slack at global route is below $floor ps"
 }
 
 # -----------------------------------------------------------------------------

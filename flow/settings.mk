@@ -11,7 +11,9 @@
 iqe_lane.ASAP7_USE_VT          = LVT
 iqe_lane.DONT_USE_CELLS        = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
 iqe_top.ASAP7_USE_VT           = LVT
-iqe_top.DONT_USE_CELLS         = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+# The DC clock gates load the clock with 6.17 fF against 2.27 fF of the
+# others, and in idle the top's trunk still drives every gate's clock pin.
+iqe_top.DONT_USE_CELLS         = *DFFHQx4* *DFFLQx4* *DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -67,20 +69,24 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 # -----------------------------------------------------------------------------
 # Flat timing, one corner a session, reads every lane endpoint's hold within
 # 0.04 ps of the lane alone (specification, 8.10), so both levels keep 2 ps
-# for rounding and extraction. Clock slew is held at the slow corner, where
-# it is largest.
+# for rounding and extraction. The tree is built at SS, where 60 ps at the
+# register pins lands under 46 ps at TT, and the repair on the routed
+# database holds every clock pin to 48 ps at TT (specification, 8.10).
 iqe_lane.HOLD_SLACK_MARGIN     = 2
 iqe_lane.CTS_MAX_SKEW          = 30
 iqe_lane.CTS_MAX_SLEW          = 60
 iqe_top.HOLD_SLACK_MARGIN      = 2
 iqe_top.CTS_MAX_SKEW           = 30
 iqe_top.CTS_MAX_SLEW           = 60
+iqe_lane.CLOCK_PIN_SLEW        = 48
+iqe_top.CLOCK_PIN_SLEW         = 48
 # The ingress input stage is clocked no later than the mean register
 # arrival that the s_axis input delays count from (specification, 8.12).
 iqe_top.EARLY_CLOCK_PORTS      = s_axis_*
 iqe_top.EARLY_CLOCK_LEAD       = 0
 iqe_top.EARLY_CLOCK_FANOUT     = 24
 iqe_top.EARLY_CLOCK_SHORTFALL  = 4
+iqe_top.EARLY_CLOCK_PORT_CELL  = HB3xp67
 
 # -----------------------------------------------------------------------------
 # Repair on the routed database

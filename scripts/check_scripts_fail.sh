@@ -104,7 +104,7 @@ PYTHON
 fi
 
 # Idle power: the make target check-idle-power-bad gives the full load's
-# activity as the idle one.
+# activity as the idle one and sums the clock parts without the gates.
 
 # -----------------------------------------------------------------------------
 # Feature latency: the feature store behind one more register stage

@@ -3,14 +3,16 @@
 # Insertion delay and skew of a level's clock tree
 # =============================================================================
 # Run by sta. TREE_LEVEL names the level, TREE_NETLIST and TREE_SPEF its final
-# netlist and parasitics, TREE_EXTRA_LIBS the views of blocks below it and
-# FLOW_MEMORIES the memories' views. Reports, for every clock at SS, the
-# smallest and largest insertion delay to its register clock pins and their
-# skew. Registers named by a pattern of TREE_APART are clocked apart on
-# purpose: they are reported as a group and left out of the skew. Exits 1 if
-# a clock has no built tree (insertion under 50 ps), if the skew exceeds 10%
-# of the period, if a pattern of TREE_APART names no register, or on
-# anything it can't read.
+# netlist and parasitics, TREE_EXTRA_LIBS the views of blocks below it at
+# TREE_CORNER (SS, TT or FF, SS if unset) and FLOW_MEMORIES the memories'
+# views. Reports the largest clock slew at register, clock gate and macro
+# clock pins at that corner, and at SS, for every clock, the smallest and
+# largest insertion delay to its register clock pins and their skew.
+# Registers named by a pattern of TREE_APART are clocked apart on purpose:
+# they are reported as a group and left out of the skew. Exits 1 if a clock
+# slew at TT exceeds TREE_SLEW_LIMIT (50 ps if unset), if a clock has no
+# built tree (insertion under 50 ps), if the skew exceeds 10% of the period,
+# if a pattern of TREE_APART names no register, or on anything it can't read.
 
 proc stop {text} {
     puts "FAIL clock tree: $text"
@@ -26,13 +28,23 @@ proc input {name} {
 
 set level [input TREE_LEVEL]
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner SS
+if {[info exists ::env(TREE_CORNER)] && $::env(TREE_CORNER) ne ""} {
+    set corner $::env(TREE_CORNER)
+}
+if {$corner ni {SS TT FF}} {
+    stop "TREE_CORNER $corner is none of SS, TT and FF"
+}
 
 # -----------------------------------------------------------------------------
 # Libraries, netlist, parasitics, constraints
 # -----------------------------------------------------------------------------
+# One corner per session, because the views of several corners in one
+# session mix their delays.
 foreach vt {LVT SLVT} {
-    foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                       AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+    foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                       AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${corner}_nldm_220123.lib] {
         read_liberty $platform/asap7sc7p5t_$group
     }
 }
@@ -64,13 +76,8 @@ read_sdc [file join [file dirname [info script]] .. constraints $level.func.sdc]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
-# Latency and skew of every clock
+# Clock slew at registers, gates and macros
 # -----------------------------------------------------------------------------
-# The smallest insertion is the earliest derated arrival at a register clock
-# pin and the largest the latest, as report_clock_latency gives them. Clock
-# pins of memories and of blocks below are left out: the report counts a
-# block's pin at its own arrival without the block's tree, 150 to 230 ps
-# short of its registers, whenever the view's clock tree path is not applied.
 set blocks {}
 if {[info exists ::env(TREE_EXTRA_LIBS)]} {
     foreach library [get_libs *] {
@@ -79,6 +86,113 @@ if {[info exists ::env(TREE_EXTRA_LIBS)]} {
         }
     }
 }
+
+# Each clock is followed from its source through buffers and inverters. A
+# cell that passes the clock on through any other arc is a clock gate, and
+# the walk goes on behind it. Memories and blocks below end the walk as
+# macros, and the clock pins that all_registers gives as registers.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_pins $pin 1
+}
+
+# Leaf pins that a driver's net loads, across the hierarchy
+proc loads {driver} {
+    set pins {}
+    set iterator [$driver connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {$pin ne $driver && [$pin is_leaf] && [$pin is_load]} {
+            lappend pins $pin
+        }
+    }
+    $iterator finish
+    return $pins
+}
+
+set sinks [dict create register {} gate {} macro {}]
+set waiting [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]]
+set walked {}
+while {[llength $waiting]} {
+    set waiting [lassign $waiting driver]
+    if {[dict exists $walked $driver]} continue
+    dict set walked $driver 1
+    foreach pin [loads $driver] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -quiet -of_objects $cell]
+        if {$master eq ""} continue
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            lappend waiting {*}$outputs
+        } elseif {[get_property $master is_memory] || [get_name $master] in $blocks} {
+            dict lappend sinks macro $pin
+        } elseif {[dict exists $register_pins $pin]} {
+            dict lappend sinks register $pin
+        } else {
+            set clock_outputs {}
+            foreach output $outputs {
+                if {[sta::is_clock $output]} {
+                    lappend clock_outputs $output
+                }
+            }
+            if {[llength $clock_outputs]} {
+                dict lappend sinks gate $pin
+                lappend waiting {*}$clock_outputs
+            }
+        }
+    }
+}
+
+# The slew of a pin is the larger of its rise and fall. The limit holds at
+# TT, and the other corners are reported only.
+set slew_limit 50.0
+if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
+    set slew_limit $::env(TREE_SLEW_LIMIT)
+}
+if {![string is double -strict $slew_limit]} {
+    stop "TREE_SLEW_LIMIT $slew_limit is no number"
+}
+set slew_failed 0
+foreach kind {register gate macro} {
+    set pins [dict get $sinks $kind]
+    if {![llength $pins]} {
+        stop "no $kind clock pin on the clock network"
+    }
+    set worst -1.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            stop "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "slew %s %-8s %5.1f ps at %s (%d pins)" $corner $kind $worst $worst_pin [llength $pins]]
+    if {$corner eq "TT" && $worst > $slew_limit} {
+        puts [format "FAIL slew TT %s %.1f ps above %.1f ps" $kind $worst $slew_limit]
+        set slew_failed 1
+    }
+}
+if {$corner eq "TT" && !$slew_failed} {
+    puts [format "PASS slew TT at most %.1f ps" $slew_limit]
+}
+
+# Insertion and skew are judged at SS alone
+if {$corner ne "SS"} {
+    puts "clock tree $level $corner: [expr {$slew_failed ? "FAIL" : "PASS"}]"
+    exit $slew_failed
+}
+
+# -----------------------------------------------------------------------------
+# Latency and skew of every clock
+# -----------------------------------------------------------------------------
+# The smallest insertion is the earliest derated arrival at a register clock
+# pin and the largest the latest, as report_clock_latency gives them. Clock
+# pins of memories and of blocks below are left out: the report counts a
+# block's pin at its own arrival without the block's tree, 150 to 230 ps
+# short of its registers, whenever the view's clock tree path is not applied.
 set apart_patterns {}
 if {[info exists ::env(TREE_APART)]} {
     set apart_patterns $::env(TREE_APART)

@@ -5,6 +5,7 @@
 # Run by sta. POWER_TOP_NETLIST and POWER_LANE_NETLIST are the simulated
 # netlists, POWER_TOP_SPEF and POWER_LANE_SPEF their parasitics. POWER_FULL_SAIF and POWER_IDLE_SAIF hold the activity of the
 # two windows, with the design under POWER_FULL_SCOPE and POWER_IDLE_SCOPE.
+# The idle clock network power is also split by part of the clock tree.
 
 set limit_pct 15.0
 
@@ -228,15 +229,165 @@ proc window_power {label saif scope} {
     set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
     puts [format "%-9s %8.3f mW standard cells, %8.3f mW macros, %5.1f%% of pins annotated" $label \
               [expr {$cells * 1e3}] [expr {[dict get $groups Macro] * 1e3}] [expr {100.0 * $annotated / $pins}]]
-    return $cells
+    return [list $cells [dict get $groups Clock]]
 }
 
-set full [window_power "full load" [input POWER_FULL_SAIF] [input POWER_FULL_SCOPE]]
-set idle [window_power "idle" [input POWER_IDLE_SAIF] [input POWER_IDLE_SCOPE]]
+lassign [window_power "full load" [input POWER_FULL_SAIF] [input POWER_FULL_SCOPE]] full
+lassign [window_power "idle" [input POWER_IDLE_SAIF] [input POWER_IDLE_SCOPE]] idle idle_clock
+
+# -----------------------------------------------------------------------------
+# Idle clock network power by part
+# -----------------------------------------------------------------------------
+# The power report counts a cell in the clock network when every output of
+# it carries a clock, and charges each net's switching to its driver. The
+# walk below follows each clock from its port through buffers, inverters
+# and clock gates (any other cell that passes the clock on) and sorts the
+# top's own cells into parts:
+#   trunk           buffers and inverters ahead of every gate, driving no sink
+#   input stage     buffers named clkbuf_input*, the ingress input stage's branch
+#   gates           the clock gates, their internal and leakage power
+#   gated leaves    buffers and inverters behind a gate, and every net a gate drives
+#   ungated leaves  buffers and inverters ahead of every gate that drive a sink
+# A sink is any load that is neither a buffer, an inverter nor a gate of the
+# top: a register clock pin or a lane copy's cell. Every clock cell inside a
+# lane copy is counted in the lanes.
+set parts {trunk "input stage" gates "gated leaves" "ungated leaves"}
+set scene [sta::cmd_scene]
+set lane_copies {}
+foreach lane $lanes {
+    dict set lane_copies $lane 1
+}
+
+proc loads {driver} {
+    set pins {}
+    set iterator [$driver connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {$pin ne $driver && [$pin is_leaf] && [$pin is_load]} {
+            lappend pins $pin
+        }
+    }
+    $iterator finish
+    return $pins
+}
+
+# Outputs that a buffer, inverter or gate passes the clock to, or none
+proc clock_outputs {cell} {
+    set master [$cell liberty_cell]
+    if {$master eq "NULL"} {
+        return {}
+    }
+    set outputs {}
+    set iterator [$cell pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[$pin is_driver] && ([$master is_buffer] || [$master is_inverter] || [sta::is_clock $pin])} {
+            lappend outputs $pin
+        }
+    }
+    $iterator finish
+    return $outputs
+}
+
+proc add_power {key internal switching leakage cells nets} {
+    foreach name {internal switching leakage cells nets} {
+        dict set ::split_power $key $name [expr {[dict get $::split_power $key $name] + [set $name]}]
+    }
+}
+
+set split_power {}
+foreach clock [all_clocks] {
+    foreach part $parts {
+        dict set split_power "[get_name $clock] $part" \
+            [dict create part $part internal 0.0 switching 0.0 leakage 0.0 cells 0 nets 0]
+    }
+}
+dict set split_power lanes [dict create part lanes internal 0.0 switching 0.0 leakage 0.0 cells 0 nets 0]
+set counted {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set waiting {}
+    foreach source [get_property $clock sources] {
+        foreach pin [loads $source] {
+            lappend waiting [list [$pin instance] 0]
+        }
+    }
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting item]
+        lassign $item cell gated
+        if {[dict exists $counted $cell]} continue
+        set outputs [clock_outputs $cell]
+        if {![llength $outputs]} continue
+        dict set counted $cell 1
+        set master [$cell liberty_cell]
+        set gate [expr {![$master is_buffer] && ![$master is_inverter]}]
+        set sink 0
+        foreach output $outputs {
+            foreach pin [loads $output] {
+                set load [$pin instance]
+                if {[dict exists $lane_copies [$load parent]] || ![llength [clock_outputs $load]]} {
+                    set sink 1
+                }
+                lappend waiting [list $load [expr {$gated || $gate}]]
+            }
+        }
+
+        lassign [sta::instance_power $cell $scene] internal switching leakage
+        if {[dict exists $lane_copies [$cell parent]]} {
+            add_power lanes $internal $switching $leakage 1 1
+        } elseif {$gate} {
+            add_power "$name gates" $internal 0.0 $leakage 1 0
+            add_power "$name gated leaves" 0.0 $switching 0.0 0 1
+        } elseif {[string match clkbuf_input* [get_name $cell]]} {
+            add_power "$name input stage" $internal $switching $leakage 1 1
+        } elseif {$gated} {
+            add_power "$name gated leaves" $internal $switching $leakage 1 1
+        } elseif {$sink} {
+            add_power "$name ungated leaves" $internal $switching $leakage 1 1
+        } else {
+            add_power "$name trunk" $internal $switching $leakage 1 1
+        }
+    }
+}
+
+# The parts must add up to the report's clock network within 1%.
+# check-idle-power-bad leaves the part POWER_CLOCK_LEAVE_OUT out of the sum,
+# which must fail it.
+set left_out ""
+if {[info exists ::env(POWER_CLOCK_LEAVE_OUT)]} {
+    set left_out $::env(POWER_CLOCK_LEAVE_OUT)
+}
+if {$left_out ne "" && $left_out ni [concat $parts lanes]} {
+    stop "POWER_CLOCK_LEAVE_OUT $left_out is no part"
+}
+if {$idle_clock <= 0} {
+    stop "no clock network power in the idle window"
+}
+puts [format "%-34s %9s %9s %9s %9s %6s %6s" "clock power idle (mW)" internal switching leakage total cells nets]
+set sum 0.0
+dict for {key figures} $split_power {
+    dict with figures {
+        set total [expr {$internal + $switching + $leakage}]
+    }
+    if {$cells == 0 && $nets == 0} continue
+    puts [format "clock power %-22s %9.4f %9.4f %9.4f %9.4f %6d %6d" $key [expr {$internal * 1e3}] \
+              [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] $cells $nets]
+    if {$part ne $left_out} {
+        set sum [expr {$sum + $total}]
+    }
+}
+set apart_pct [expr {100.0 * abs($sum - $idle_clock) / $idle_clock}]
+set split_failed [expr {$apart_pct > 1.0}]
+puts [format "%s clock power parts %.4f mW against %.4f mW of the clock network, %.2f%% apart (limit 1%%)" \
+          [expr {$split_failed ? "FAIL" : "PASS"}] [expr {$sum * 1e3}] [expr {$idle_clock * 1e3}] $apart_pct]
+
+# -----------------------------------------------------------------------------
+# Idle against full load
+# -----------------------------------------------------------------------------
 if {$full <= 0} {
     stop "no full-load power"
 }
 set share [expr {100.0 * $idle / $full}]
 set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
 puts [format "%s idle power %.1f%% of full load (limit %.0f%%)" $verdict $share $limit_pct]
-exit [expr {$share <= $limit_pct ? 0 : 1}]
+exit [expr {$share <= $limit_pct && !$split_failed ? 0 : 1}]

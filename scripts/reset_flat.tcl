@@ -2,14 +2,15 @@
 # reset_flat.tcl
 # Reset paths of the flat engine under a chip wrapper
 # =============================================================================
-# Run by sta, once for each corner (RESET_CORNER SS or FF), by make
-# check-reset-flat. RESET_TOP_NETLIST and RESET_LANE_NETLIST are the final
-# netlists, RESET_TOP_SPEF and RESET_LANE_SPEF their parasitics,
-# RESET_TIMING_LIBS the folder of the run-time copies of the kit's views,
-# FLOW_MEMORIES the memory list and RESET_WORK a folder for the wrapper.
-# RESET_BOUND, when set, replaces the engine's bound on the reset wires.
-# Exits 1 on negative slack, on a reset pin that reaches no first stage, on a
-# reset endpoint without a check and on anything that can't be read.
+# Run by sta, once for each mode (RESET_MODE func or shift) and corner
+# (RESET_CORNER SS, TT or FF), by make check-reset-flat. RESET_TOP_NETLIST
+# and RESET_LANE_NETLIST are the final netlists, RESET_TOP_SPEF and
+# RESET_LANE_SPEF their parasitics, RESET_TIMING_LIBS the folder of the
+# run-time copies of the kit's views, FLOW_MEMORIES the memory list and
+# RESET_WORK a folder for the wrapper. RESET_BOUND, when set, replaces the
+# engine's bound on the reset wires. Exits 1 on negative slack, on a reset
+# pin that reaches no first stage, on a reset endpoint without a check and
+# on anything that can't be read.
 
 proc stop {text} {
     puts "FAIL reset flat: $text"
@@ -31,8 +32,12 @@ proc readable {name} {
     return $path
 }
 
+set mode [input RESET_MODE]
+if {$mode ni {func shift}} {
+    stop "unknown mode $mode"
+}
 set corner [input RESET_CORNER]
-if {$corner ni {SS FF}} {
+if {$corner ni {SS TT FF}} {
     stop "unknown corner $corner"
 }
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
@@ -272,12 +277,11 @@ puts "drivers without parasitics: [expr {$counted - $unloaded}] of the wrapper, 
 # -----------------------------------------------------------------------------
 # Engine constraints
 # -----------------------------------------------------------------------------
-# The top's func constraints run in a separate interpreter whose object
-# queries return their patterns, and the clocks, mode, derates and timing
-# exceptions that they set are then placed on the wrapper. Port budgets and
-# drivers are left out, because the chip now drives those pins.
+# The top's constraints of the mode run in a separate interpreter whose
+# object queries return their patterns, and the clocks, mode, derates and
+# timing exceptions that they set are then placed on the wrapper. Port
+# budgets and drivers are left out, because the chip now drives those pins.
 set reader [interp create]
-$reader eval [list set sdc_mode func]
 $reader eval {
     set calls {}
     rename source tcl_source
@@ -296,7 +300,7 @@ $reader eval {
         return
     }
 }
-set engine_sdc [file join $constraints iqe_top.func.sdc]
+set engine_sdc [file join $constraints iqe_top.$mode.sdc]
 if {![file readable $engine_sdc]} {
     stop "$engine_sdc can't be read"
 }
@@ -487,14 +491,14 @@ proc chip_paths {form} {
         foreach {check kind} {max setup min hold} {
             set ends [find_timing_paths -through $pin -to $::firsts -path_delay $check -group_path_count 1 -endpoint_path_count 1]
             if {[llength $ends] == 0} {
-                puts "CHIP $::corner $form $kind $name: no path"
+                puts "CHIP $::mode $::corner $form $kind $name: no path"
                 continue
             }
             set end [lindex $ends 0]
             if {$check eq "min"} {
                 incr timed
             }
-            puts [format "CHIP %s %s %s %s: slack %.1f ps (%s) to %s" $::corner $form $kind $name \
+            puts [format "CHIP %s %s %s %s %s: slack %.1f ps (%s) to %s" $::mode $::corner $form $kind $name \
                 [get_property $end slack] [constraint $end] [get_full_name [get_property $end endpoint]]]
         }
     }
@@ -535,7 +539,7 @@ if {$applied == 0} {
 # -----------------------------------------------------------------------------
 
 # Worst setup and hold path of a group, both printed and both judged. Scan
-# inputs are passed over: in func their paths carry no reset.
+# inputs are passed over, because their paths carry scan data and no reset.
 proc worst {label args} {
     foreach check {max min} {
         set line [list find_timing_paths {*}$args -path_delay $check -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
@@ -547,7 +551,7 @@ proc worst {label args} {
         }
         set kind [expr {$check eq "max" ? "setup" : "hold"}]
         if {[llength $ends] == 0} {
-            puts [format "PATH %s %-5s %-26s none" $::corner $kind $label]
+            puts [format "PATH %s %s %-5s %-26s none" $::mode $::corner $kind $label]
             continue
         }
         set end [lindex $ends 0]
@@ -555,7 +559,7 @@ proc worst {label args} {
         if {$slack < 0} {
             set ::failed 1
         }
-        puts [format "PATH %s %-5s %-26s %8.1f ps  %-13s %s -> %s" $::corner $kind $label $slack [constraint $end] \
+        puts [format "PATH %s %s %-5s %-26s %8.1f ps  %-13s %s -> %s" $::mode $::corner $kind $label $slack [constraint $end] \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
 }
@@ -609,7 +613,7 @@ foreach lane $lanes adapter $adapters inside $lane_resets {
 foreach pin $chip_pins {
     set ends [find_timing_paths -through $pin -path_delay min -group_path_count 1]
     set verdict [expr {[llength $ends] ? "timed" : "false path"}]
-    puts "CHIP $corner hold [get_full_name $pin]: $verdict"
+    puts "CHIP $mode $corner hold [get_full_name $pin]: $verdict"
 }
 
 # Every endpoint in the reset fan-out must have a setup check, and a hold
@@ -651,11 +655,11 @@ foreach inside $lane_resets {
     set clock_pin [get_pins [escape [get_full_name $inside]]/CLK]
     set arrival [get_property $clock_pin arrival_max_rise]
     lappend arrivals $arrival
-    puts [format "LANE %s %d reset register clock arrival %.1f ps" $corner $index $arrival]
+    puts [format "LANE %s %s %d reset register clock arrival %.1f ps" $mode $corner $index $arrival]
     incr index
 }
-puts [format "LANE %s reset register clock spread %.1f ps" $corner \
+puts [format "LANE %s %s reset register clock spread %.1f ps" $mode $corner \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
-puts "reset flat $corner: [expr {$failed ? "FAIL" : "PASS"}]"
+puts "reset flat $mode $corner: [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed
