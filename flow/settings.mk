@@ -70,8 +70,8 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 # Flat timing, one corner a session, reads every lane endpoint's hold within
 # 0.04 ps of the lane alone (specification, 8.10), so both levels keep 2 ps
 # for rounding and extraction. The tree is built at SS, where 60 ps at the
-# register pins lands under 46 ps at TT, and the repair on the routed
-# database holds every clock pin to 48 ps at TT (specification, 8.10).
+# register pins lands under 46 ps at TT, and the tree stage holds the clock
+# pins of gates and macros to 48 ps at TT (specification, 8.10).
 iqe_lane.HOLD_SLACK_MARGIN     = 2
 iqe_lane.CTS_MAX_SKEW          = 30
 iqe_lane.CTS_MAX_SLEW          = 60
