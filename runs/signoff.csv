@@ -13,16 +13,16 @@ iqe_lane,synth_cells,30603
 iqe_lane,timed_endpoints,32708
 iqe_lane,wire_length_um,182069
 iqe_top,bench_engine_mpostings_per_s,6400
-iqe_top,cell_area_um2,5970.06
+iqe_top,cell_area_um2,5547.89
 iqe_top,core_area_um2,174211
 iqe_top,die_area_um2,176129
 iqe_top,excepted_endpoints,352
 iqe_top,exceptions,8
-iqe_top,hold_slack_ns,0.001993
+iqe_top,hold_slack_ns,1.2e-05
 iqe_top,max_delays_ns,1.25
 iqe_top,period_ns,1.25
 iqe_top,power_mw,443.17
-iqe_top,setup_slack_ns,0.126735
+iqe_top,setup_slack_ns,0.187752
 iqe_top,synth_cells,26693
 iqe_top,timed_endpoints,41486
-iqe_top,wire_length_um,430292
+iqe_top,wire_length_um,448019
