@@ -558,99 +558,121 @@ integration.
    flat analysis, where ``u_iqe/rst_n`` is a hierarchical pin and no
    endpoint. There the timer drops a ``-to`` on it (sta warning 1551) and
    keeps the hold check at the ``clk`` first stages, which then fails by
-   up to 486.6 ps at SS and 299.9 ps at FF from registers clocked at the
-   engine's clock pins. With the top's SS Liberty view both forms removed
-   the hold arcs. The
-   setup arcs then time each reset as a path of one period of the
-   capturing clock, with the engine's clock latency counted. A
-   ``set_max_delay`` to the pins is no direct bound on the chip's wire,
-   since the timer adds the arc's setup value (-448 ps at SS against
-   ``clk``) to it.
+   up to 429.9 ps at SS and 284.6 ps at FF in both modes from registers
+   clocked at the engine's clock pins (run 016). With the top's SS Liberty
+   view both forms removed the hold arcs. The setup arcs then time each
+   reset as a path of one period of the capturing clock, with the engine's
+   clock latency counted. A ``set_max_delay`` to the pins is no direct bound
+   on the chip's wire, since the timer adds the arc's setup value (-448 ps
+   at SS against ``clk``) to it.
 
-   The constraints were tried on the engine built flat from the release 1.0
-   layouts, run 013 (``make check-reset-flat``): the top netlist with its
-   eight lane copies, each annotated from the lane's SPEF, under a chip
-   wrapper. The wrapper drives ``rst_n`` from a ``DFFHQNx1_ASAP7_75t_L`` on
-   ``clk`` and ``reg_rst_n`` from one on ``reg_clk``, as the last stages of
-   a chip reset synchronizer would, both clocked at the engine's clock pins
-   and joined to the reset pins without a wire. The clocks, mode, derates
-   and exceptions are those of the engine's func constraints, with its
-   reset exceptions applied through the two pins, and each corner ran in a
-   session of its own. No register of either level has an asynchronous set
-   or reset, so every reset is a data path with setup and hold checks, and
-   there is no recovery or removal check. Names are those of the final
-   netlists inside ``u_iqe``, and the synchronizers and sequencers lie in
-   ``u_bridge``. The following table gives the worst setup path of each
-   group at SS.
+   The constraints were tried on the engine built flat from the released
+   layouts of release 1.1, run 016 (``make check-reset-flat``): the top
+   netlist with its eight lane copies, each annotated from the lane's SPEF,
+   under a chip wrapper. The wrapper drives ``rst_n`` from a
+   ``DFFHQNx1_ASAP7_75t_L`` on ``clk`` and ``reg_rst_n`` from one on
+   ``reg_clk``, as the last stages of a chip reset synchronizer would, both
+   clocked at the engine's clock pins and joined to the reset pins without
+   a wire. The clocks, mode, derates and exceptions are those of the
+   engine's constraints of each mode, with its reset exceptions applied
+   through the two pins. Func mode was timed at SS, TT and FF and shift
+   mode at SS and FF, each mode and corner in a session of its own. No
+   register of either level has an asynchronous set or reset, so every
+   reset is a data path with setup and hold checks, and there is no
+   recovery or removal check. Names are those of the final netlists inside
+   ``u_iqe``, and the synchronizers and sequencers lie in ``u_bridge``. The
+   following table gives the worst setup path of each group in func mode at
+   SS.
 
    ===================================  ====================================  ================================  ==================  ==========
    Path                                 Start                                 End                               Timed by            Slack
    ===================================  ====================================  ================================  ==================  ==========
-   ``rst_n`` to ``clk`` stage           chip register on ``clk``              ``u_sync_core_pin_core``          max delay 1,250 ps  1,106.6 ps
+   ``rst_n`` to ``clk`` stage           chip register on ``clk``              ``u_sync_core_pin_core``          max delay 1,250 ps  1,128.4 ps
                                                                               first stage
-   ``rst_n`` to ``reg_clk`` stage       chip register on ``clk``              ``u_sync_core_pin_reg``           max delay 1,250 ps  1,103.3 ps
+   ``rst_n`` to ``reg_clk`` stage       chip register on ``clk``              ``u_sync_core_pin_reg``           max delay 1,250 ps  1,128.1 ps
                                                                               first stage
-   ``reg_rst_n`` to ``clk`` stage       chip register on ``reg_clk``          ``u_sync_reg_pin_core``           max delay 1,250 ps  1,124.3 ps
+   ``reg_rst_n`` to ``clk`` stage       chip register on ``reg_clk``          ``u_sync_reg_pin_core``           max delay 1,250 ps  1,133.8 ps
                                                                               first stage
-   ``reg_rst_n`` to ``reg_clk`` stage   chip register on ``reg_clk``          ``u_sync_reg_pin_reg``            max delay 1,250 ps  1,116.8 ps
+   ``reg_rst_n`` to ``reg_clk`` stage   chip register on ``reg_clk``          ``u_sync_reg_pin_reg``            max delay 1,250 ps  1,133.6 ps
                                                                               first stage
-   first to second stage                ``u_sync_core_pin_core`` first stage  its second stage                  ``clk`` period      1,104.4 ps
-   second stage to the sequencers       ``u_sync_core_pin_core`` second       ``core_reset_level``              ``clk`` period      1,013.7 ps
+   first to second stage                ``u_sync_core_pin_core`` first stage  its second stage                  ``clk`` period      1,118.0 ps
+   second stage to the sequencers       ``u_sync_core_pin_core`` second       ``core_reset_level``              ``clk`` period      1,008.3 ps
                                         stage
-   ``core_reset`` to the units          ``core_reset``                        ``g_lane[3].u_adapter.reset_q``   ``clk`` period      357.1 ps
-   units' reset registers               ``u_regs.reset_q``                    ``u_regs.staged_rdata[23]``       ``clk`` period      232.2 ps
-   lane reset pin, worst of eight       ``g_lane[2].u_adapter.lane_rst_n``    ``g_lane[2].u_lane/reset_n``      ``clk`` period      863.9 ps
-   lane pipeline, every lane            the lane's ``reset_n``                ``drained_all``                   ``clk`` period      562.7 ps
+   ``core_reset`` to the units          ``core_reset``                        ``g_column[3].u_merge.reset_q``   ``clk`` period      335.4 ps
+   units' reset registers               ``u_regs.reset_q``                    ``u_regs.staged_rdata[31]``       ``clk`` period      332.6 ps
+   lane reset pin, worst of eight       ``g_lane[5].u_adapter.lane_rst_n``    ``g_lane[5].u_lane/reset_n``      ``clk`` period      913.9 ps
+   lane pipeline, every lane            the lane's ``reset_n``                ``link_rx.query_shift[0]``        ``clk`` period      560.1 ps
    ===================================  ====================================  ================================  ==================  ==========
 
    The worst setup path from the sequencers is the ``core_reset`` row. The
    four crossings of their handshake between the clocks are timed by the
-   bridge's bound of 1,250 ps, with 1,132.9 ps of slack at worst
-   (``core_saw_reg_reset`` to the ``u_sync_core_saw_reg`` first stage).
-   The following table gives the worst hold path of each group at FF.
+   bridge's bound of 1,250 ps, with 1,132.0 ps of slack at worst
+   (``core_reset_level`` to the ``u_sync_core_reset`` first stage).
+   The following table gives the worst hold path of each group in func mode
+   at FF.
 
    ===================================  ====================================  ================================  ==================  ==========
    Path                                 Start                                 End                               Timed by            Slack
    ===================================  ====================================  ================================  ==================  ==========
    reset pins to the first stages       chip registers                        the four first stages             false path          none
-   first to second stage                ``u_sync_core_pin_core`` first stage  its second stage                  ``clk`` hold        20.7 ps
-   second stage to the sequencers       ``u_sync_reg_pin_reg`` second stage   ``reg_reset_state[1]``            ``reg_clk`` hold    25.2 ps
-   sequencers                           ``reg_reset_state[1]``                ``reg_reset_state[0]``            ``reg_clk`` hold    28.2 ps
-   ``core_reset`` to the units          ``core_reset``                        ``u_merge_root.reset_q``          ``clk`` hold        36.3 ps
-   units' reset registers               ``g_column[2].u_station.reset_q``     ``u_stage.in_ready`` of that      ``clk`` hold        29.0 ps
-                                                                              station
-   lane reset pin, worst of eight       ``g_lane[5].u_adapter.lane_rst_n``    ``g_lane[5].u_lane/reset_n``      ``clk`` hold        72.7 ps
-   lane pipeline, every lane            the lane's ``reset_n``                ``held_history[3][0]``            ``clk`` hold        46.5 ps
+   first to second stage                ``u_sync_reg_pin_core`` first stage   its second stage                  ``clk`` hold        21.7 ps
+   second stage to the sequencers       ``u_sync_reg_pin_reg`` second stage   ``reg_reset_state[1]``            ``reg_clk`` hold    19.6 ps
+   sequencers                           ``reg_reset_state[1]``                ``reg_reset_state[0]``            ``reg_clk`` hold    25.4 ps
+   ``core_reset`` to the units          ``core_reset``                        ``u_merge_root.reset_q``          ``clk`` hold        39.6 ps
+   units' reset registers               ``g_lane[0].u_adapter.reset_q``       ``credit[27]`` of that adapter    ``clk`` hold        28.0 ps
+   lane reset pin, worst of eight       ``g_lane[4].u_adapter.lane_rst_n``    ``g_lane[4].u_lane/reset_n``      ``clk`` hold        57.2 ps
+   lane pipeline, every lane            the lane's ``reset_n``                ``held_history[3][0]``            ``clk`` hold        52.9 ps
    ===================================  ====================================  ================================  ==================  ==========
 
-   Hold at SS (51.2 ps at worst) and setup at FF (692.0 ps at worst) pass
-   as well. Scan inputs are left out of both tables, because their paths
-   carry no reset in func. The following table gives the path into each
-   lane, from its adapter's ``lane_rst_n`` through the lane's ``rst_n`` pin
-   to the lane's reset register, and the clock arrival at that register.
+   The following table gives the worst path of all groups in each mode and
+   corner. Every run passed.
 
-   ====  ==========  =========  ======================  ======================
-   Lane  Setup, SS   Hold, FF   Clock arrival, SS       Clock arrival, FF
-   ====  ==========  =========  ======================  ======================
-   0     898.6 ps    86.4 ps    548.6 ps                328.5 ps
-   1     895.1 ps    90.0 ps    543.2 ps                328.9 ps
-   2     863.9 ps    97.8 ps    542.6 ps                328.4 ps
-   3     921.0 ps    75.4 ps    551.2 ps                335.7 ps
-   4     869.3 ps    98.3 ps    548.9 ps                328.5 ps
-   5     897.2 ps    72.7 ps    557.3 ps                336.7 ps
-   6     906.3 ps    85.3 ps    544.4 ps                328.9 ps
-   7     913.1 ps    78.1 ps    550.8 ps                335.2 ps
-   ====  ==========  =========  ======================  ======================
+   =====  ======  ================================  ==========  ================================  ========
+   Mode   Corner  Worst setup path                  Slack       Worst hold path                   Slack
+   =====  ======  ================================  ==========  ================================  ========
+   func   SS      ``u_regs.reset_q`` to             332.6 ps    ``u_sync_reg_pin_reg`` second     48.3 ps
+                  ``u_regs.staged_rdata[31]``                   stage to ``reg_reset_state[1]``
+   func   TT      the same                          598.8 ps    the same                          29.2 ps
+   func   FF      the same                          745.6 ps    the same                          19.6 ps
+   shift  SS      ``rst_n`` to the                  1,128.1 ps  the same                          48.3 ps
+                  ``u_sync_core_pin_reg`` first
+                  stage
+   shift  FF      the same                          1,186.0 ps  the same                          19.6 ps
+   =====  ======  ================================  ==========  ================================  ========
+
+   In shift every clock has a period of 10 ns, so the worst setup paths are
+   those under the bounds of 1,250 ps. The kit's scan flip-flops keep a
+   setup and a hold arc on D that no condition on SE removes, so the reset
+   paths are timed in shift as in func, and hold is the same in both
+   modes. Scan inputs are left out of every table, because their
+   paths carry scan data in shift and no reset in func. The following table
+   gives the path into each lane in func mode, from its adapter's
+   ``lane_rst_n`` through the lane's ``rst_n`` pin to the lane's reset
+   register, and the clock arrival at that register.
+
+   ====  ==========  =========  =================  =================  =================
+   Lane  Setup, SS   Hold, FF   Clock arrival, SS  Clock arrival, TT  Clock arrival, FF
+   ====  ==========  =========  =================  =================  =================
+   0     955.8 ps    67.1 ps    507.6 ps           384.8 ps           314.9 ps
+   1     914.8 ps    82.8 ps    490.2 ps           370.2 ps           301.6 ps
+   2     939.3 ps    77.2 ps    498.0 ps           375.0 ps           304.6 ps
+   3     935.3 ps    66.3 ps    485.6 ps           368.0 ps           301.5 ps
+   4     941.3 ps    57.2 ps    510.7 ps           388.3 ps           318.1 ps
+   5     913.9 ps    82.5 ps    490.8 ps           370.9 ps           302.3 ps
+   6     946.4 ps    72.9 ps    498.2 ps           375.3 ps           304.8 ps
+   7     926.7 ps    69.2 ps    485.5 ps           368.0 ps           301.4 ps
+   ====  ==========  =========  =================  =================  =================
 
    The chip's wire from its reset synchronizer to each pin may take the
-   slack of the pin paths at SS, 1,103.3 ps for ``rst_n`` and 1,116.8 ps
+   slack of the pin paths at SS, 1,128.1 ps for ``rst_n`` and 1,133.6 ps
    for ``reg_rst_n``, beyond the synchronizer's own clock-to-output into
-   the pin (81.7 ps and 59.4 ps for the register above). The engine's part,
-   from the pin through its input buffer to the first stages, is 39.0 ps
-   for ``rst_n`` and 41.5 ps for ``reg_rst_n`` at SS. The hand-off SDC
+   the pin (66.5 ps and 60.3 ps for the register above). The engine's part,
+   from the pin through its input buffer to the first stages, is 31.9 ps
+   for ``rst_n`` and 32.2 ps for ``reg_rst_n`` at SS. The hand-off SDC
    refers the pins' input delay to a register clock pin, so the arrival
-   that ``make reset-budget`` gives (640.1 ps for ``rst_n`` at SS) holds
-   that register's clock latency (594.7 ps) and is no measure of the wire.
+   that ``make reset-budget`` gave on the release 1.0 views (640.1 ps for
+   ``rst_n`` at SS, run 013) holds that register's clock latency (594.7 ps)
+   and is no measure of the wire.
 
    The constraints leave the following uncovered.
 
@@ -673,11 +695,11 @@ integration.
      from ``core_reset`` to a lane's reset register is timed within one
      ``clk`` cycle, every lane's reset passes the same three registers
      (``core_reset``, the adapter's ``reset_q`` and ``lane_rst_n``), and
-     the clock arrival at the eight reset registers spreads 14.7 ps at SS
-     and 8.2 ps at FF. The equal register count rests on the RTL and is not
-     checked by a timing tool. The lane's clock gate is open during reset
-     and 15 cycles after it, and the top testbench runs ``core_reset`` and
-     ``reg_reset`` each end with a whole case.
+     the clock arrival at the eight reset registers spreads 25.2 ps at SS,
+     20.3 ps at TT and 16.7 ps at FF. The equal register count rests on the
+     RTL and is not checked by a timing tool. The lane's clock gate is open
+     during reset and 15 cycles after it, and the top testbench runs
+     ``core_reset`` and ``reg_reset`` each end with a whole case.
    * The order of ``rst_n`` and ``reg_rst_n`` has no timing relation. The
      bridge handshake makes every order work (section 2.3), and the top
      testbench runs named above cover it.
@@ -686,8 +708,7 @@ integration.
    * The reset fan-out to the engine's output ports is not timed under the
      wrapper. The port budgets of section 2.1 in the engine's sign-off
      cover it inside the engine, and item 10 outside it.
-   * Scan shift mode and the TT corner were not run. The flat timing check
-     covers both modes at SS and FF.
+   * Shift mode was not timed at TT.
 
 7. DFT at the chip level. Four copies bring 276 uncompressed chains of up
    to 2,381 flip-flops. Scan compression, chain stitching across the copies
