@@ -765,14 +765,55 @@ a register's QN at run 009). Synthesis also inserts 693 clock gates for the
 registers that load under an enable, which the idle-power limit calls for
 since commit 6aabe19.
 
-Layout adds 9,260 cells to the top (run 016). Of the 8,986 repair buffers,
-1,278 are hold buffers, 4,538 are slew and load buffers, 2,594 setup
-rebuffers and 573 port buffers. The top's registers are clocked over a
-spread of about 100 ps (section 8.10), so many short paths between them
-need delay. Most of the remaining hold buffers stand in front of the spine
-stations' bus stage, which captures the ingress input stage after that
-stage was clocked ahead of the mean (section 8.12). The clock tree has 208
-buffers, 8 of them for the input stage.
+Layout adds 5,368 cells to the top (run 018, 9,260 in run 016). Of the
+5,079 repair buffers, 639 are hold buffers, 643 are slew and load buffers,
+3,222 setup rebuffers and 573 port buffers, 266 of these the delay cells in
+front of the ingress input stage (section 8.12). The clock tree has 238
+buffers: 8 beside the lanes' root gates, 4 for the input stage and 226 of
+the tree builder. Most of the hold buffers stand in front of station 0's
+bus stage, which captures the ingress input stage over wire alone.
+
+In run 016 the router's design repair inserted 4,101 buffers at global
+route in nets that run into or over the lanes, against switching
+neighbours, which no limit asks for. From release 1.2 the repair keeps to
+the slew, capacitance and fanout limits (``tools/README.rst``). The
+following table counts the slew and load buffers by the class of the net
+they stand on, from ``make buffer-classes`` (``scripts/buffer_classes.tcl``).
+A net is the original net from its driver to its loads through the repair
+buffers, its length the half-perimeter of the driver and loads, and the
+derived count the repeaters that the capacitance limits call for at SS.
+The original drivers are mostly ``SDFHx1`` registers, whose 46.08 fF limit
+reaches about 250 um of wire at 0.173 fF a um (the signal layers'
+average), and a ``BUFx2`` repeater's 92.16 fF about 520 um. A net of more
+than 64 loads takes its pin and wire load over 90% of a ``BUFx2``'s limit.
+
+======================  ========  ========  ========  ========  =========  ========
+Class                   Run 016   Nets      Run 018   Nets      Median     Derived
+                        buffers   run 016   buffers   run 018   length um  run 018
+======================  ========  ========  ========  ========  =========  ========
+ingress bus             1,435     1,001     99        76        151.9      1
+lane links              57        42        10        7         159.4      2
+result lists            9         9         0         0         none       0
+merge tree to egress    537       271       104       54        370.8      51
+register bus            1,173     375       129       93        401.0      69
+high fan-out control    739       111       184       1         575.3      77
+scan chains             570       118       117       80        342.4      56
+other                   18        15        0         0         none       0
+total                   4,538     1,942     643       311                  256
+======================  ========  ========  ========  ========  =========  ========
+
+The 4,101 buffers of the cure stood in every class, most on the ingress bus
+(1,346), the register bus (1,041), the control nets (693) and the merge
+tree (482), by a one-off comparison of the buffer names in the stages' DEF
+files of run 016. What remains is above the derived count because the repair
+also cuts wires it finds long and keeps a margin for what routing adds
+(``RSZ-0037`` and ``RSZ-9914`` in the placement log). The ingress bus keeps
+99 such buffers for one derived, on nets of 150 to 345 um from the input
+stage's registers to the stations. The register bus and the merge tree
+cross the spine from the west edge to the far columns (up to 540 um), and
+``scan_en`` takes 184 buffers over its 10,325 loads. The long buses stay on
+the signal layers M2 to M7 that the router chooses, since the slew and load
+buffers are no longer the cause of the top's cell count.
 
 The following table gives the cells of each unit of the lane at
 ``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
@@ -1119,17 +1160,88 @@ instead, which brought the drop to 2.03% (run 007).
 --------------------------------
 
 Each lane's clock passes its root gate, which is placed in the row beside
-the lane's clock pin, 1.07 to 1.34 um from it (run 009). The top's tree
-balances the gates against the lanes' insertion delay from their views
-(149 to 181 ps at SS in the views of run 013, the minimum and maximum clock
-tree paths at the smallest input slew), so the lanes' clock pins are
-clocked 355.8 to 369.8 ps after the top's clock pin, well ahead of the top's
-registers.
+the lane's clock pin, 1.07 to 1.34 um from it (run 009), and from release
+1.2 a buffer of its own beside the gate. The top's tree balances the gates
+against the lanes' insertion delay from their views, so that the top's
+registers are clocked with the lanes' registers, which the links between
+them need.
+
+The least insertion that the floorplan allows the top's registers is set by
+the farthest lane. The clock pin lies at the middle of the west edge, and
+the root gates of lanes 3 and 7 lie 542 um from it (Manhattan). The trunk
+runs on the clock layers M4 to M7 and is priced on M5 (19.3 ohm and
+0.172 fF a um). With ``BUFx12`` stages at SS (about 31 ps intrinsic and
+0.48 ps a fF at an input slew of 40 ps, and 1.16 fF of input) the delay of
+a stage of length L is about 31.4 + 0.098 L + 0.00126 L\ :sup:`2` ps, which
+is least per um at L = 158 um, 0.49 ps a um. The tree of run 016 reached
+the far root gates at about 225 ps nominal, 0.42 ps a um, so its trunk
+lies at that floor. On M6 and M7 (11.9 and 12.5 ohm a um) the same sum
+gives 0.41 ps a um, about 45 ps less over 542 um. The following table adds
+the parts of the far lanes' registers' clock at SS, nominal.
+
+=====================================  ==============  =======================
+Part                                   Floor           Run 016 (tree levels)
+=====================================  ==============  =======================
+trunk to the far root gate, 542 um     225 ps on M5    29 + 53 + 60 + 62 ps
+root gate (``ICGx1``)                  36 ps           38 ps
+buffer at the lane's clock pin         25 ps           25 ps
+lane's own insertion (its views)       185 to 205 ps   185 to 205 ps
+lanes' registers                       471 to 491 ps   476 to 521 ps
+=====================================  ==============  =======================
+
+The top's registers of run 016 lay at 458 to 496 ps nominal, within the
+floor's range, and the trunk on M6 and M7 would take about 45 ps off it.
+Three attempts to build the trunk there (run 017) gave no lower insertion
+once extracted: a tree priced on M5 to M7 took a quarter more buffers, and
+a rule of double width and spacing lowered the estimate, so the tree was
+built with long stages that were slower once extracted. The tree is
+therefore built from the clock layers as before. Release 1.2 adds the root
+buffer, and its top registers lie at 467.0 to 525.7 ps nominal (run 018).
+
+The clock slew target is 50 ps at TT on every register, clock gate and
+macro clock pin, 10 ps below sign-off's limit, which leaves room for the
+load that an ECO adds and for an integrator's extraction. The tree is built
+at SS. At 8,824 clock pins of run 016 with more than 5 ps between FF and
+SS, the slew at TT lay between FF + 0.25 and FF + 0.35 times the step from
+FF to SS. Leaf pins, whose slew the cell sets, fall to 0.67 to 0.77 of
+their SS slew at TT, and trunk pins, whose slew the wire sets, to as little
+as 0.88. The tree aims at 60 ps at SS on register pins (``CTS_MAX_SLEW``),
+which lands at 46 ps or less at TT on the leaves. The long trunk nets into
+clock gates and macro clock pins are not bound by that aim, so the clock
+tree stage gives each lane's root gate a buffer beside it and sizes up the
+driver of any other gate or macro clock pin whose slew by FF + 0.35 times
+the step exceeds 48 ps (``CLOCK_PIN_SLEW``). The ingress input stage's
+groups are split until their sinks meet 60 ps at SS. The following table
+gives the largest clock slew of each kind of pin from
+``scripts/clock_tree.tcl``, one corner a session, on the final layouts.
+
+=====  ========  =====================  =====================  ===================
+Level  Corner    Register               Clock gate             Macro
+=====  ========  =====================  =====================  ===================
+lane   SS        58.4 ps                51.1 ps                29.5 ps
+lane   TT        41.4 ps                38.0 ps                21.5 ps
+lane   FF        36.5 ps                32.8 ps                17.4 ps
+top    SS        79.9 ps (run 016)      98.1 ps (run 016)      15.5 ps (run 016)
+top    TT        59.4 ps (run 016)      74.8 ps (run 016)      10.7 ps (run 016)
+top    FF        50.3 ps (run 016)      65.2 ps (run 016)      8.6 ps (run 016)
+top    SS        61.1 ps                54.7 ps                15.5 ps
+top    TT        41.8 ps                40.6 ps                10.7 ps
+top    FF        32.2 ps                35.0 ps                8.5 ps
+=====  ========  =====================  =====================  ===================
+
+The lane's rows hold for runs 016 and 018, whose lane layouts are equal. The
+top's rows without a run are from run 018. The pins are, at TT, the lane's
+``payload_words[1][0]`` register, ``clockgate$_165`` and feature bank 0's
+memory; the top's ``u_ingress.u_input.out_valid`` register and
+``clockgate$_500`` of the input stage in run 016, and station 1's bus stage
+register ``u_stage.out_data[48]``, ``clockgate$_193`` and lane 4's clock
+pin in run 018. The script fails a level whose TT slew exceeds 50 ps.
 
 The following table gives the insertion delays to the register clock pins
 at SS, with the derates, from ``scripts/clock_tree.tcl`` on the final
-layouts. The top's row leaves out the ingress input stage, which is clocked
-apart (section 8.12) at 291.1 to 395.0 ps.
+layouts. The top's rows leave out the ingress input stage, which is clocked
+apart (section 8.12) at 291.1 to 395.0 ps in run 016 and 361.9 to 470.9 ps
+in run 018.
 
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
@@ -1137,7 +1249,15 @@ Level       Clock     Insertion            Skew       Run
 lane        clk       163.3 to 215.7 ps    52.4 ps    016
 top         clk       422.2 to 521.0 ps    98.8 ps    016
 top         reg_clk   106.0 to 137.6 ps    31.5 ps    016
+top         clk       430.9 to 552.0 ps    121.1 ps   018
+top         reg_clk   116.0 to 142.1 ps    26.0 ps    018
 ==========  ========  ===================  =========  =====
+
+The top's skew of run 018 is 121.1 ps against the script's bar of 125 ps
+(10% of the period). The root buffers were added after the tree balanced
+the lanes, so the lanes' clock pins are reached 335.0 to 350.9 ps nominal
+against 291.1 to 315.1 ps in run 016, and the tree's skew at the top's
+registers rose with the registers that follow the lanes.
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
 with a margin on top of it (``HOLD_SLACK_MARGIN``) of 2 ps at both levels,
@@ -1299,30 +1419,40 @@ the lane and 679.2 ps (584.3 ps in run 014) at the top (sign-off, run 016).
 The ingress input stage captures ``s_axis`` against input delays counted
 from the mean register arrival of ``clk``, with a minimum of 0. Its hold
 check launches on the early arrival of the reference register and captures
-on the late arrival of the stage, and the two paths share only the first
-three buffers of the tree. In run 014 the stage was clocked about 45 ps
-after the mean, and 978 hold buffers stood in front of it. The clock-tree
-stage now takes every register and clock gate that captures ``s_axis`` off
-its leaf (``flow/input_clock.tcl``). A gated register moves with its gate.
-The stage hangs on one net of the tree through buffers of its own, one for
-every 24 sinks, so its internal paths keep a common clock. The net climbs
-the tree from the lowest net that all sinks share, until the stage is
-clocked no later than the mean at both corners and its input paths come
-within 4 ps of the repair margin. A level of the tree is 15 to 50 ps, so a
-buffer is then added in front of each group buffer, about 15 ps at FF each,
-while the stage stays no later than the mean and the input paths within
-those 4 ps. In run 016 the stage hangs four levels above the lowest net its 533
-registers and 36 clock gates share, with one buffer in
-front, and is clocked 291 to 395 ps at SS against 479.2 ps, the mean arrival of the other 155 port registers, and
-about 548 ps, the mean of all registers at the clock-tree stage. It is
-listed as clocked apart in the top's sign-off configuration, so that the
-port registers' window applies to the rest. Each ps further ahead costs
-hold on the stage's outputs, which reach 531 station registers, twice
-as many endpoints as the stage has inputs. The stage's loads sit in the
-spine stations, whose clock is near the mean, so both sides of the stage
-cannot meet hold at once under OCV, and the stage is set where the input
-side is a few ps short.
+on the late arrival of the stage, and the input delay gets no credit for
+the part of the tree that the two share, so the stage must lead the
+reference by the derates on both paths, about 27 ps at FF. In run 014 the
+stage was clocked about 45 ps after the mean, and 978 hold buffers stood in
+front of it. The clock-tree stage takes every register and clock gate that
+captures ``s_axis`` off its leaf (``flow/input_clock.tcl``). A gated
+register moves with its gate. The stage hangs on one net of the tree
+through buffers of its own, one for every 24 sinks, and a group whose sinks
+see more than 60 ps of slew at SS is split in two. The net climbs the tree
+from the lowest net that all sinks share, until the stage is clocked no
+later than the mean at both corners and its input paths come within 4 ps of
+the repair margin. A level of the tree is 15 to 50 ps, so each group then
+takes a buffer in front (about 15 ps at FF) or a smaller group buffer (a
+few ps) for as long as the stage stays no later than the mean and the input
+paths within those 4 ps. It is listed as clocked apart in the top's
+sign-off configuration, so that the port registers' window applies to the
+rest.
 
+The stage's outputs reach 531 registers of station 0's bus stage over
+wire alone, and that bus stage sits at the late end of the tree's spread,
+so every ps of the stage's lead costs hold there. From release 1.2 the
+buffer of each ``s_axis`` input port is a delay cell (``HB3xp67``,
+``EARLY_CLOCK_PORT_CELL``) in place of a ``BUFx2``. It gives both registers
+of a bit in the stage's skid buffer their input hold at once, so the climb
+stops at a later net and the stage leads the stations by less. In run 018
+the 266 port cells let the stage hang on ``clknet_4_0_0_clk`` with four
+groups and ten steps to smaller group buffers, and it is clocked at a mean
+of 523.7 ps at SS and 335.5 ps at FF, against 561.4 and 348.9 ps, the mean
+of all registers at the clock-tree stage. Its input paths keep 2.3 ps at
+the placement estimate. The top's hold buffers fell from 1,278 to 639, of
+which the ingress bus to the stations keeps the most (section 8.4). The
+``s_axis`` inputs keep their 600 ps maximum input delay, and their setup
+is no worse than the top's worst setup slack, +187.8 ps at SS (sign-off,
+run 018).
 
 9 Performance
 =============
