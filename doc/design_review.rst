@@ -606,3 +606,150 @@ development run of the change and run 016 the release run.
      - low
      - Section 8.12 gives the shift setup slack itself.
      - Run 016 figures
+
+8 Clock tree, slew and input stage
+==================================
+
+The clock tree, clock slew and input stage changes of release 1.2 were
+reviewed from the specification of release 1.1 and the change alone
+(commits 414696e and d2e2a37), by reading and without tools. The scripts
+for clock slew by corner, idle clock power by tree part, buffer classes and
+the reset constraints were not part of that reading. The following table
+holds the findings, each with what followed and the run that covers it. Run
+017 holds the development builds and run 018 is the release run. No
+finding changed the release's layout scripts after the review, so the fixes
+below are checks or listed open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Z1
+     - The repair no longer buffers nets into and over the lanes against
+       switching neighbours, and sign-off has no crosstalk analysis, so
+       coupling on those nets and on the clock trunk is neither cured nor
+       timed. Hold is repaired to 2 ps at FF, and the top's wires over the
+       lanes couple to the lanes' M6 wires, which neither level's
+       extraction sees.
+     - high
+     - Not changed. No limit of the specification asks for crosstalk
+       analysis or its cure, and sign-off times with extracted coupling
+       capacitance as grounded load. Listed open in the README with the
+       nets that lost the cure (section 8.4).
+     - None; open
+   * - Z2
+     - Gate and macro clock pins are held to 48 ps at TT by an estimate on
+       placement parasitics, and the settings named a repair on the routed
+       database that does not exist. Sign-off checks register pins only.
+     - high
+     - The settings' comment names the clock-tree stage (commit 908f1a8).
+       ``scripts/clock_tree.tcl`` measures every register, gate and macro
+       clock pin at TT on the extracted final layouts, one corner a
+       session, and fails a level over 50 ps. It is one of the sign-off
+       scripts of the release run.
+     - ``check-clock-tree`` in runs 017 and 018: top 41.8, 40.6 and
+       10.7 ps at TT, lane 41.4, 38.0 and 21.5 ps
+   * - Z3
+     - The input stage's groups are trimmed one at a time, so paths
+       between groups (skid control, the enables of the 36 gates, scan
+       hops) see skew that clock reconvergence does not credit, and every
+       group is trimmed to the goal.
+     - high
+     - Not changed. These paths are timed and repaired like any other, at
+       both corners, and the trims are kept only while the stage's input
+       paths and its lead hold.
+     - Sign-off ``slack`` at SS and FF and flat timing in both modes in
+       run 018; ``check-scan``
+   * - Z4
+     - The trims are judged on unlegalized positions, and after the final
+       legalization the input hold and the lead are printed, not tested.
+     - medium
+     - Not changed. The printed input hold of run 018 is 2.3 ps after the
+       final legalization, and the stage's mean stays before the target at
+       both corners (section 8.12).
+     - Clock-tree stage log and sign-off ``slack`` in run 018
+   * - Z5
+     - The root buffers go in after the tree balanced the gates against
+       the lanes, so the lanes move against the stations, which costs
+       hold on the link words into the lanes and setup on their outputs.
+     - medium
+     - Not changed. The lanes' clock pins are reached 335.0 to 350.9 ps
+       nominal at SS against 291.1 to 315.1 ps in run 016
+       (section 8.10), and the top's hold repair times the lane pins with
+       the lanes' views.
+     - Flat timing of both modes, link groups at FF, in run 018
+   * - Z6
+     - The slow edge of the far trunk wire now lands on the root buffer's
+       input, which no slew check covers.
+     - medium
+     - Listed open. The slew check covers register, gate and macro clock
+       pins.
+     - None; open
+   * - Z7
+     - The size-up skips drivers outside four buffer sizes and never
+       fails, and a larger driver moves the registers below it after the
+       tree was balanced.
+     - medium
+     - In run 018 no driver was over the estimate after the root buffers
+       (log of the clock-tree stage), so nothing was sized. The slew bar at
+       TT on the final layouts fails a pin that the estimate let through.
+     - ``check-clock-tree`` in run 018
+   * - Z8
+     - The group split has no bound, and its extra loads on the tap net are
+       not checked.
+     - medium
+     - Not changed. Run 018 split two groups, into four groups for the 39
+       sinks.
+     - Clock-tree stage log and ``check-clock-tree`` in run 018
+   * - Z9
+     - The port delay cells also stand on ``s_axis_tvalid``,
+       ``s_axis_tdest``, ``s_axis_tuser`` and ``s_axis_tlast``, which feed
+       more loads, they count as port buffers rather than hold buffers, and
+       a later repair could resize them.
+     - medium
+     - The 266 delay cells stand in the final netlist of run 018, and
+       section 8.4 lists them beside the hold buffers. The inputs' setup
+       is within the top's worst setup slack.
+     - Sign-off ``slack`` and ``electrical`` in run 018
+   * - Z10
+     - Global route no longer stops on hold, so a gross clock fault would
+       reach the ECO.
+     - medium
+     - Not changed. The estimate puts the tree 40 to 95 ps late, and the
+       floor had stopped a build of run 017 on a scan input into lane 0
+       at -27.7 ps, which met hold once extracted. Sign-off times hold on
+       every release.
+     - Sign-off ``slack`` at FF in run 018
+   * - Z11
+     - Idle clock power grows with the root buffers and the input stage's
+       extra buffers and is not reported.
+     - medium
+     - ``scripts/idle_power.tcl`` gives idle clock power by tree part, and
+       section 8.4 compares it with run 016.
+     - ``check-idle-power`` in run 018
+   * - Z12
+     - The walk of the clock network stops at cells other than buffers,
+       inverters and clock gates, fails on a null net and counts a pin
+       twice where two clocks share a port.
+     - low
+     - Not changed. The netlists have no clock mux and one clock a port.
+     - Clock-tree stage logs of both levels in run 018
+   * - Z13
+     - The root-gate walk starts from every block input, and its count is
+       only printed.
+     - low
+     - Not changed. The logs of run 018 give 8 root gates at the top and 0
+       in the lane.
+     - Clock-tree stage logs of both levels in run 018
+   * - Z14
+     - The ban on DC clock gates is not checked on the final netlist.
+     - low
+     - The final netlist of run 018 holds no DC clock gate (291
+       ``ICGx2``, 285 ``ICGx3``, 110 ``ICGx4``, 9 ``ICGx1`` and 6
+       ``ICGx5``).
+     - Final netlist of run 018

@@ -16,14 +16,15 @@ lists and feature blocks on a 256-bit AXI4-Stream ingress, returns results
 on a 128-bit AXI4-Stream egress, and is loaded and started through a
 register port on its own clock. Every signal pin lies on the west edge.
 
-The figures in these notes come from run 013, the release run of version
-1.0, unless a figure names another run. Release 1.1 (run 016) kept the RTL,
-constraints, pins, floorplan and grid, and changed the clock trees, the scan
-chain order and the hold buffers. Its figures replace run 013's where they
-name run 016. Clock latencies, the power and the reset timing of run 013
-given below were not measured again on the release 1.1 layouts, and the
-hand-off views and constraints of release 1.1 carry its own latencies. Pin positions, the floorplan and the
-grid are those of runs 008 and 009, which the release layouts keep. Figures that rest on the memories'
+The figures in these notes come from run 018, the release run of version
+1.2, unless a figure names another run. Release 1.2 kept the RTL,
+constraints, pins, floorplan and grid of release 1.1 (run 016), and its
+lane layout is byte-equal to that of release 1.1, so the lane figures of
+run 016 hold for release 1.2. The top was rebuilt with a new clock tree,
+delay cells as the ``s_axis`` port buffers and fewer repair and hold
+buffers. Figures that were not measured again on the release 1.2 layouts
+name their run. Among them are the drop, the idle power and the flat reset
+timing of section 4, item 6. Figures that rest on the memories'
 typical-only views are marked as estimates.
 
 The following table gives the main figures of one copy.
@@ -31,19 +32,19 @@ The following table gives the main figures of one copy.
 ==================  ============================================  ==========
 Item                Value                                         Run
 ==================  ============================================  ==========
-outline             593.568 x 296.730 um (176,129 um2)            009
-lanes               8 of 140.238 x 127.980 um, north row R0,      008, 009
+outline             593.568 x 296.730 um (176,129 um2)            018
+lanes               8 of 140.238 x 127.980 um, north row R0,      018
                     south row MX
 memories            64, of which 32 fakeregfile_128x64 and 32
                     fakeram_256x64
-standard cells      333,626 placed (41,370 top, 36,532 a lane)    013
+standard cells      292,645 placed (32,061 top, 32,573 a lane)    018
 clocks              ``clk`` 800 MHz, ``reg_clk`` 100 MHz
-signal pins         637 on the west edge, M4 and M6               009
+signal pins         637 on the west edge, M4 and M6               018
 signal layers       M1 to M7 (lanes M1 to M6)
 supply              VDD and VSS on the M8 and M9 mesh
 throughput          6,400 M postings/s (limit 6,400), posting     013
                     latency 5 cycles
-power, full load    443.2 mW at TT, estimate                      013
+power, full load    442.4 mW at TT, estimate                      018
 ==================  ============================================  ==========
 
 1 Memory remap
@@ -75,13 +76,13 @@ centre, and the banks stand around the scorer.
 1.2 Lane layout by unit
 -----------------------
 
-The figure below shows the routed lane of run 016, the release 1.1 layout,
-with each standard cell coloured by the unit whose instance name it
-carries. The spine edge, which holds every signal pin, is at the bottom, as
-in the north row of the engine. Fill cells and signal and clock wires are
-hidden, and of the supply only the M6 straps are drawn, the lane's top
-supply layer. The macros are named by role, and each signal pin is marked
-below the edge. ``make iqe_lane-picture-units`` draws it with
+The figure below shows the routed lane of run 016, the release 1.1 layout
+that release 1.2 keeps, with each standard cell coloured by the unit whose
+instance name it carries. The spine edge, which holds every signal pin, is
+at the bottom, as in the north row of the engine. Fill cells and signal and
+clock wires are hidden, and of the supply only the M6 straps are drawn, the
+lane's top supply layer. The macros are named by role, and each signal pin
+is marked below the edge. ``make iqe_lane-picture-units`` draws it with
 ``scripts/picture_lane.tcl`` and prints the cell counts below.
 
 .. figure:: img/iqe_lane.png
@@ -155,8 +156,8 @@ scan outputs lie among the result pins.
 Since release 1.1 the hold buffers stand almost only along the pin edge of
 every macro, in the channels that the floorplan keeps there, where the
 memories' 50 ps hold time calls for them. The scan chains follow the clock
-tree and need 3 of them (specification, section 8.12). The strip between banks 1 and 3 above about 110 um holds
-almost no cells.
+tree and need 3 of them (specification, section 8.12). The strip between
+banks 1 and 3 above about 110 um holds almost no cells.
 
 1.3 Read latency and refill
 ---------------------------
@@ -179,7 +180,7 @@ original plan met. The address register is kept because the banks stand on
 the lane's flanks, far from the merge tree. The term frequencies travel
 beside the docID meanwhile. An assertion in the lane holds the bound, and
 the feature latency testbench measured 4 cycles as the longest of 400
-matches (run 008).
+matches (run 016).
 
 The store is refilled while the previous block is still scored. Word j of
 the next block is written once every match of the current block that is
@@ -207,9 +208,9 @@ synthesis.
 withdrawn shape, and on a netlist that is missing or empty. Synthesis runs
 it on every netlist that it writes, and ``make check-withdrawn`` runs it on
 the synthesized and final netlists of both levels, none of which names a
-withdrawn macro (runs 008 and 009). ``make mem-test`` writes a small
-netlist with a fakeram_256x128 instance and passes only if the check fails
-on it with the following line.
+withdrawn macro. ``make mem-test`` writes a small netlist with a
+fakeram_256x128 instance and passes only if the check fails on it with the
+following line.
 
 .. code-block:: text
 
@@ -226,26 +227,26 @@ y = 129.168 and 167.568 um, within the spine's height, on M4 (0.096 um
 pitch) and M6 (0.128 um pitch). The spans of the interfaces overlap. The
 final DEF holds no supply pin, because the supply is reached on the M9
 straps (section 2.6). The following table counts the pins of each
-interface from the final DEF (run 009).
+interface from the final DEF.
 
 =============  ===============================  ====  ====  ====  ====  ====  ====================
 Interface      Ports                            Pins  In    Out   M4    M6    y (um)
 =============  ===============================  ====  ====  ====  ====  ====  ====================
-ingress        ``s_axis_*``                     267   266   1     150   117   132.108 to 163.984
-egress         ``m_axis_*``                     147   1     146   88    59    140.556 to 156.432
-register port  ``reg_req``, ``reg_we``,         80    46    34    48    32    137.484 to 164.076
+ingress        ``s_axis_*``                     267   266   1     156   111   132.684 to 164.076
+egress         ``m_axis_*``                     147   1     146   83    64    133.776 to 146.124
+register port  ``reg_req``, ``reg_we``,         80    46    34    41    39    135.756 to 161.552
                ``reg_addr``, ``reg_wdata``,
                ``reg_ack``, ``reg_err``,
                ``reg_rdata``
-clocks         ``clk``, ``reg_clk``             2     2     0     1     1     162.320, 141.420
-resets         ``rst_n``, ``reg_rst_n``         2     2     0     1     1     140.844, 141.840
+clocks         ``clk``, ``reg_clk``             2     2     0     2     0     147.084, 152.172
+resets         ``rst_n``, ``reg_rst_n``         2     2     0     2     0     154.668, 154.956
 scan           ``scan_en``, ``scan_in[68:0]``,  139   70    69    78    61    129.168 to 167.568
                ``scan_out[68:0]``
-total                                           637   387   250   366   271
+total                                           637   387   250   362   275
 =============  ===============================  ====  ====  ====  ====  ====  ====================
 
 The port budgets are the time left outside the engine, counted from the
-engine's mean clock arrival at its port registers in the port's domain
+engine's mean clock arrival at its registers in the port's domain
 (section 2.2). Every port is timed with a BUFx2_ASAP7_75t_L driver and a
 4 fF load, and the minimum delay of every port is 0 ps. The following table
 gives the budgets of each mode. The budget of ``s_axis_*`` holds for
@@ -270,7 +271,7 @@ die.
 
 Inside a copy each lane's 150 signal pins lie on its spine edge on M5,
 between x = 13.068 and 127.212 um of the lane, and its supply on 24 M6
-shapes of each rail (run 008). The lane's port budgets give the top 40% of
+shapes of each rail (run 016). The lane's port budgets give the top 40% of
 the period on each side.
 
 2.2 Clocks
@@ -279,30 +280,37 @@ the period on each side.
 The engine has two clocks, asynchronous to each other. The register bridge
 is the only path between them. In shift, ``scan_en`` is 1 and both clocks
 run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
-hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks
-and their insertion delay inside the engine (run 016). The ingress input
-stage, which captures ``s_axis``, is clocked 291.1 to 395.0 ps at SS, ahead
-of the other registers, so that its input paths need few delay cells
-(engine specification, section 8.12). It is left out of the port registers'
-mean below.
+hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks and
+their insertion delay inside the engine. The insertion is given with the
+derates and leaves out the ingress input stage, which captures ``s_axis``
+and is clocked 361.9 to 470.9 ps at SS, ahead of the other registers. Its
+input paths meet hold with the delay of their port buffers, which are
+``HB3xp67`` delay cells on most ``s_axis`` inputs (engine specification,
+section 8.12). The mean arrival is taken without derates over every register
+of the clock, the input stage included.
 
 ===========  ========  =======  =================  ===========================
-Clock        func      shift    Insertion at SS    Mean arrival at the port
+Clock        func      shift    Insertion at SS    Mean arrival at the
                                                    registers, SS, TT and FF
 ===========  ========  =======  =================  ===========================
-``clk``      1.250 ns  10.0 ns  422.2 to 521.0 ps  479.2, 367.4 and 302.7 ps
-``reg_clk``  10.0 ns   10.0 ns  106.0 to 137.6 ps  123.9, 89.8 and 70.3 ps
+``clk``      1.250 ns  10.0 ns  430.9 to 552.0 ps  504.7, 379.7 and 307.7 ps
+``reg_clk``  10.0 ns   10.0 ns  116.0 to 142.1 ps  128.1, 93.9 and 74.2 ps
 ===========  ========  =======  =================  ===========================
 
 Each lane is clocked through its own root clock gate (an ICG behind
 ``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.07 to
-1.34 um from it (run 009). The lane adapter opens the gate while its lane
-is in reset, holds link words, expects credits or shows ``sts_busy``, and
-keeps it open 15 cycles after the last of these. A word is sent to a lane
-only once its gate has been open for two cycles. The test enable of every
-clock gate is ``scan_en``, so every gate is open in shift. The top's tree
-balances the gates against the lanes' insertion delay, which is 162.3 to
-214.3 ps at SS inside a lane (run 013).
+1.34 um from it. A ``BUFx12_ASAP7_75t_L`` of its own drives each gate from
+the next row on the spine side, which keeps the slew at the gate low. The
+lane adapter opens the gate while its lane is in reset, holds link words,
+expects credits or shows ``sts_busy``, and keeps it open 15 cycles after the
+last of these. A word is sent to a lane only once its gate has been open for
+two cycles. The test enable of every clock gate is ``scan_en``, so every
+gate is open in shift. Without derates at SS, the top's tree reaches the
+lanes' clock pins 335.0 to 350.9 ps after the ``clk`` pin and the top's
+registers other than the input stage 467.0 to 525.7 ps after it. The lane's
+own insertion of 184.8 to 205.5 ps (163.3 to 215.7 ps with the derates,
+run 016) then clocks the lanes' registers about 520 to 556 ps after the
+``clk`` pin.
 
 2.3 Resets
 ----------
@@ -373,16 +381,16 @@ constant in each mode by case analysis. The chip must change it only
 between idle clock cycles, because the layout left the whole core period to
 its tree across the spine and none outside. Port ``scan_in[8L + C]`` and
 ``scan_out[8L + C]`` carry chain C of lane L. The following table gives
-the chains and their lengths, from the scan shift simulation of the final
-netlists (run 009).
+the chains and their lengths in the final netlists. The scan shift
+simulation of run 016 found the same lengths.
 
 ==============  ========  ======  ============================  ===========
 Chains          Clock     Count   Flip-flops a chain            Flip-flops
 ==============  ========  ======  ============================  ===========
-0 to 63, lanes  clk       64      958 (957 for C = 0, 2 and 5)  61,288
+0 to 63, lanes  clk       64      964 (963 for C = 0, 2 and 5)  61,672
 64 to 67, top   clk       4       2,380 and 2,381               9,522
 68, top         reg_clk   1       94                            94
-total                     69                                    70,904
+total                     69                                    71,288
 ==============  ========  ======  ============================  ===========
 
 One load of the longest chain takes 2,381 shift cycles, 23.8 us at
@@ -395,7 +403,7 @@ memory test logic.
 The top routes signals on M1 to M7 and keeps M8 and M9 for its supply
 mesh. Each lane's M6 supply pins join the top's M7 straps that cross them.
 The following table gives the top's grid above the lanes
-(``flow/pdn_top.tcl``, run 009).
+(``flow/pdn_top.tcl``).
 
 =====  ========  ==================  ==========================================
 Layer  Width     Pitch of each rail  Use
@@ -412,7 +420,8 @@ pitch in x and y. Each pad is modelled as feed points 2 um apart over its
 16 um, along every M9 strap of its rail under it and no other.
 ``flow/bump_sources.py`` writes the points from the final DEF into
 ``[power.sources]`` of ``signoff/iqe_top.toml`` (``make iqe_top-bumps``).
-The following table gives the grid that the analysis assumed (run 013).
+The following table gives the grid that the analysis assumed. It is the
+same in runs 013 and 018.
 
 ====  ====  ==============  ==================  ===============  ===========
 Rail  Pads  Rows x columns  First pad centre    Straps under     Feed points
@@ -459,9 +468,9 @@ copy.
 ================================  ===================  ====================  =====
 Figure                            Value                Analysis              Run
 ================================  ===================  ====================  =====
-copy at full load                 443.2 mW, estimate   sign-off              013
-top logic at full load            6.3 mW               sign-off              013
-lane at full load                 54.6 mW, of which    sign-off              013
+copy at full load                 442.4 mW, estimate   sign-off              018
+top logic at full load            5.7 mW               sign-off              018
+lane at full load                 54.6 mW, of which    sign-off              016
                                   46.9 mW memories,
                                   estimate
 standard cells, full load         34.45 mW             idle-power check      009
@@ -522,10 +531,10 @@ integration.
    section 2.6 directly over the engine's M9 straps. The real bump map, the
    package and the drop above the feed points are the chip's.
 2. The chip's grid above M9 and the real bump currents. The analysis put
-   ideal sources at the feed points. One copy draws about 633 mA at full
-   load (443.2 mW at 0.70 V, estimate, run 013), and four copies about
-   2.5 A. The engine takes 17.82 mV of VDD and 12.58 mV of VSS below the
-   feed points (2.83% and 2.00% of 0.63 V), and the chip's drop above them
+   ideal sources at the feed points. One copy draws about 632 mA at full
+   load (442.4 mW at 0.70 V, estimate), and four copies about 2.5 A. The
+   engine takes 17.82 mV of VDD and 12.58 mV of VSS below the feed points
+   (2.83% and 2.00% of 0.63 V, run 013), and the chip's drop above them
    adds to that.
 3. Placement of the four copies. A copy's 637 pins lie on 38.4 um of its
    west edge, so each copy is best placed with that edge toward the fabric
@@ -534,8 +543,8 @@ integration.
    for its mesh, so any route over a copy must be planned against them.
 4. The chip-level clock source and its latency. The chip supplies ``clk``
    at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
-   port budgets count from the engine's mean clock arrival (479.2 ps after
-   the ``clk`` pin and 123.9 ps after the ``reg_clk`` pin at SS, run 016).
+   port budgets count from the engine's mean clock arrival (504.7 ps after
+   the ``clk`` pin and 128.1 ps after the ``reg_clk`` pin at SS).
    The chip's tree must clock the registers at the far end of each port
    that much later than the engine's clock pin, at every corner, or the
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.
@@ -543,11 +552,11 @@ integration.
    of its clock with the clocks running, as section 2.3 gives.
 6. Reset constraints. The engine bounds the wire from each reset pin to the
    first synchronizer stages to 1,250 ps, clock latency aside, and gives it
-   no hold relation. The timing model writer keeps neither exception, so
-   the top's Liberty views give ``rst_n`` and ``reg_rst_n`` ordinary setup
-   and hold arcs against ``clk`` and ``reg_clk``. The hold arc asks for
-   about 547 ps after the ``clk`` edge at SS, which no asynchronous reset
-   can meet, so the chip's constraints must remove it, for a copy
+   no hold relation. The timing model writer keeps neither exception, so the
+   top's Liberty views give ``rst_n`` and ``reg_rst_n`` ordinary setup and
+   hold arcs against ``clk`` and ``reg_clk``. The hold arc asks for about
+   487 ps after the ``clk`` edge at SS (run 018), which no asynchronous
+   reset can meet, so the chip's constraints must remove it, for a copy
    ``u_iqe`` as follows.
 
    .. code-block:: tcl
@@ -563,8 +572,8 @@ integration.
    view both forms removed the hold arcs. The setup arcs then time each
    reset as a path of one period of the capturing clock, with the engine's
    clock latency counted. A ``set_max_delay`` to the pins is no direct bound
-   on the chip's wire, since the timer adds the arc's setup value (-448 ps
-   at SS against ``clk``) to it.
+   on the chip's wire, since the timer adds the arc's setup value (-400 ps
+   at SS against ``clk``, run 018) to it.
 
    The constraints were tried on the engine built flat from the released
    layouts of release 1.1, run 016 (``make check-reset-flat``): the top
@@ -573,16 +582,17 @@ integration.
    ``DFFHQNx1_ASAP7_75t_L`` on ``clk`` and ``reg_rst_n`` from one on
    ``reg_clk``, as the last stages of a chip reset synchronizer would, both
    clocked at the engine's clock pins and joined to the reset pins without
-   a wire. The clocks, mode, derates and exceptions are those of the
-   engine's constraints of each mode, with its reset exceptions applied
-   through the two pins. Func mode was timed at SS, TT and FF and shift
-   mode at SS and FF, each mode and corner in a session of its own. No
-   register of either level has an asynchronous set or reset, so every
-   reset is a data path with setup and hold checks, and there is no
-   recovery or removal check. Names are those of the final netlists inside
-   ``u_iqe``, and the synchronizers and sequencers lie in ``u_bridge``. The
-   following table gives the worst setup path of each group in func mode at
-   SS.
+   a wire. The clocks, mode, derates and exceptions are those of the engine's
+   constraints of each mode, with its reset exceptions applied through the
+   two pins. Func mode was timed at SS, TT and FF and shift mode at SS and
+   FF, each mode and corner in a session of its own. The layouts of release
+   1.2 were not timed flat, so every figure of this item from the flat
+   engine is of run 016. No register of either level has an asynchronous set
+   or reset, so every reset is a data path with setup and hold checks, and
+   there is no recovery or removal check. Names are those of the final
+   netlists inside ``u_iqe``, and the synchronizers and sequencers lie in
+   ``u_bridge``. The following table gives the worst setup path of each
+   group in func mode at SS.
 
    ===================================  ====================================  ================================  ==================  ==========
    Path                                 Start                                 End                               Timed by            Slack
@@ -670,8 +680,8 @@ integration.
    from the pin through its input buffer to the first stages, is 31.9 ps
    for ``rst_n`` and 32.2 ps for ``reg_rst_n`` at SS. The hand-off SDC
    refers the pins' input delay to a register clock pin, so the arrival
-   that ``make reset-budget`` gave on the release 1.0 views (640.1 ps for
-   ``rst_n`` at SS, run 013) holds that register's clock latency (594.7 ps)
+   that ``make reset-budget`` gives on the release 1.2 views (571.0 ps for
+   ``rst_n`` at SS, run 018) holds that register's clock latency (538.8 ps)
    and is no measure of the wire.
 
    The constraints leave the following uncovered.
@@ -715,7 +725,7 @@ integration.
    (with lockup latches where a chip chain crosses clock domains), the
    ``scan_en`` and test-clock trees, ATPG patterns and coverage, and test
    of the 256 memories are the chip's. The engine verified the shift
-   through every chain by simulation only (run 009).
+   through every chain by simulation only (run 016).
 8. The memories' real views. The memories have typical-only Liberty views
    and no layout, and their power comes from those views and the
    specification's 3 mW and 2 mW a macro. Timing through them, power and

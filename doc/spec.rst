@@ -683,7 +683,9 @@ top      16,000      26,672      +66.7%     41,370      +158.6%
 engine   224,000     271,496     +21.2%     333,626     +48.9%
 =======  ==========  ==========  =========  ==========  =========
 
-The estimate of about 224,000 instances is superseded. The planned size of
+In release 1.2 (run 018) the final counts are 32,573 in each lane, 32,061
+at the top and 292,645 in the engine, and the synthesized top has 26,693
+cells (section 8.4). The estimate of about 224,000 instances is superseded. The planned size of
 the engine is now 271,496 synthesized cells, and 333,626 cells are placed
 after the final ECO. Both synthesized counts lie under the cell ceilings of
 the sign-off limits (52,000 for the lane and 32,000 for the top). The design
@@ -720,22 +722,23 @@ and the repair buffers (``hold*``, ``rebuffer*``, ``load_slew*``,
 
 The following table gives the cells of each unit of the top against the
 first unit estimates of the plan, which added up to about 14,000 within the
-16,000 of the specification.
+16,000 of the specification. The synthesis and final columns are from
+``scripts/cell_counts.py`` on the netlists of run 018.
 
 =====================  ==============  ==========  ==========
 Unit                   First estimate  Synthesis   Final
 =====================  ==============  ==========  ==========
-ingress                900             1,118       1,121
-spine stations (4)     1,600           8,919       8,297
-lane adapters (8)      5,600           5,440       6,091
-result merge (7)       2,450           6,267       6,265
-egress                 500             907         939
-register bridge        300             452         452
-registers              2,500           3,561       3,561
+ingress                900             1,119       1,120
+spine stations (4)     1,600           8,926       8,191
+lane adapters (8)      5,600           5,460       6,224
+result merge (7)       2,450           6,211       6,209
+egress                 500             913         946
+register bridge        300             453         453
+registers              2,500           3,603       3,593
 root clock gates (8)   8               8           8
-clock-tree buffers     none            0           199
-repair buffers         none            0           14,437
-total                  about 14,000    26,672      41,370
+clock-tree buffers     none            0           238
+repair buffers         none            0           5,079
+total                  about 14,000    26,693      32,061
 =====================  ==============  ==========  ==========
 
 The top holds 9,616 register bits (synthesis log of run 009), far more than
@@ -918,6 +921,62 @@ of ``scripts/idle_power.tcl`` put the whole rise in the clock network: idle
 clock power rose from 2.349 to 2.452 mW, while the registers' and the
 gates' power fell. The top's tree has nine more buffers, eight of them the
 input stage's, which run ungated on trunk nets.
+
+Release 1.2 takes the top's clock tree and spine buffers further
+(sections 8.10 and 8.12). The lane's layout is that of release 1.1, so its
+figures are unchanged. The following table compares the top of release 1.1
+(run 016) with that of release 1.2 (run 018). Clock slew, insertion and skew
+are from ``scripts/clock_tree.tcl`` (SS for insertion and skew), buffers by
+kind from ``scripts/report_excerpts.py`` and ``make buffer-classes``, cells
+and area from ``scripts/cell_counts.py``, idle power and its clock parts from
+``scripts/idle_power.tcl``, leakage from ``scripts/power_figures.tcl``,
+full-load and total power and wire length from sign-off. Power is of the
+whole engine, with its eight lanes.
+
+========================================  ===============  ===============
+Figure (top, or engine where noted)       Run 016          Run 018
+========================================  ===============  ===============
+largest clock slew, SS (ps)               98.1 (gate)      61.1 (register)
+largest clock slew, TT (ps)               74.8 (gate)      41.8 (register)
+largest clock slew, FF (ps)               65.2 (gate)      35.0 (gate)
+clock insertion at SS, clk (ps)           422.2 to 521.0   430.9 to 552.0
+clock skew at SS, clk (ps)                98.8             121.1
+lanes' clock pins, nominal at SS (ps)     291.1 to 315.1   335.0 to 350.9
+tree builder buffers, clk                 194              206
+tree builder buffers, reg_clk             11               20
+clock buffers of the input stage          3                4
+clock buffers beside the root gates       none             8
+idle clock power, trunk (mW)              1.746            1.325
+idle clock power, input stage (mW)        0.081            0.053
+idle clock power, clock gates (mW)        0.302            0.245
+idle clock power, ungated leaves (mW)     0.298            0.326
+idle clock power, reg_clk (mW)            0.009            0.011
+idle clock power, total (mW)              2.452            1.978
+idle standard-cell power, engine (mW)     3.566            3.084
+idle share of full load                   10.3%            9.0%
+standard-cell power at full load (mW)     34.750           34.110
+total power at full load, sign-off (mW)   443.1            RUN018_POWER
+hold buffers, scan hop                    21               RUN018_HSCAN
+hold buffers, lane input                  3                RUN018_HLANE
+hold buffers, ingress input stage         120              RUN018_HING
+hold buffers, other functional            1,134            RUN018_HOTHER
+hold buffers, total                       1,278            639
+port delay cells before the input stage   none             266
+slew and load buffers                     4,538            643
+setup rebuffers                           2,594            3,222
+standard cells                            35,953           32,061
+standard-cell area (um2)                  5,970.1          5,547.9
+standard-cell leakage, engine, TT (mW)    0.342            0.338
+standard-cell leakage, engine, SS (mW)    3.176            RUN018_LEAKSS
+wire length, sign-off (um)                430,292          448,019
+========================================  ===============  ===============
+
+The idle clock power fell by 0.474 mW. The trunk lost most of it, since the
+clock gates no longer use the DC kinds, whose clock pins load the trunk
+with 6.17 fF against 2.27 fF (207 of the 701 gates in run 016). The eight
+buffers beside the root gates and the input stage's four groups run
+ungated, and the ungated leaves rose by 0.028 mW. The top's wire grew by
+4%, beside 628 more setup rebuffers; its cause was not traced.
 
 8.5 Lane outline
 ----------------
