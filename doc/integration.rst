@@ -585,9 +585,9 @@ integration.
    a wire. The clocks, mode, derates and exceptions are those of the engine's
    constraints of each mode, with its reset exceptions applied through the
    two pins. Func mode was timed at SS, TT and FF and shift mode at SS and
-   FF, each mode and corner in a session of its own. The layouts of release
-   1.2 were not timed flat, so every figure of this item from the flat
-   engine is of run 016. No register of either level has an asynchronous set
+   FF, each mode and corner in a session of its own. Run 018 timed the
+   layouts of release 1.2 the same way. The group and lane tables below are
+   of run 016, and the table by mode and corner gives both runs. No register of either level has an asynchronous set
    or reset, so every reset is a data path with setup and hold checks, and
    there is no recovery or removal check. Names are those of the final
    netlists inside ``u_iqe``, and the synchronizers and sequencers lie in
@@ -634,21 +634,26 @@ integration.
    lane pipeline, every lane            the lane's ``reset_n``                ``held_history[3][0]``            ``clk`` hold        52.9 ps
    ===================================  ====================================  ================================  ==================  ==========
 
-   The following table gives the worst path of all groups in each mode and
-   corner. Every run passed.
+   The following table gives the worst slack of all groups in each mode and
+   corner. Every timed path passed in both runs. In run 018 the script
+   failed all five sessions on one endpoint without a check: the scan
+   restitch put ``u_bridge.core_reset_state[0]`` at the end of the chain of
+   ``scan_out[64]``, and the wrapper leaves the engine's outputs open, so
+   the output buffer ``output5509`` ends a reset path with no check.
 
-   =====  ======  ================================  ==========  ================================  ========
-   Mode   Corner  Worst setup path                  Slack       Worst hold path                   Slack
-   =====  ======  ================================  ==========  ================================  ========
-   func   SS      ``u_regs.reset_q`` to             332.6 ps    ``u_sync_reg_pin_reg`` second     48.3 ps
-                  ``u_regs.staged_rdata[31]``                   stage to ``reg_reset_state[1]``
-   func   TT      the same                          598.8 ps    the same                          29.2 ps
-   func   FF      the same                          745.6 ps    the same                          19.6 ps
-   shift  SS      ``rst_n`` to the                  1,128.1 ps  the same                          48.3 ps
-                  ``u_sync_core_pin_reg`` first
-                  stage
-   shift  FF      the same                          1,186.0 ps  the same                          19.6 ps
-   =====  ======  ================================  ==========  ================================  ========
+   =====  ======  ==========  ==========  =========  =========
+   Mode   Corner  Setup, 016  Setup, 018  Hold, 016  Hold, 018
+   =====  ======  ==========  ==========  =========  =========
+   func   SS      332.6 ps    395.3 ps    48.3 ps    50.5 ps
+   func   TT      598.8 ps    651.8 ps    29.2 ps    33.9 ps
+   func   FF      745.6 ps    791.6 ps    19.6 ps    20.6 ps
+   shift  SS      1,128.1 ps  1,129.2 ps  48.3 ps    50.5 ps
+   shift  FF      1,186.0 ps  1,186.5 ps  19.6 ps    20.6 ps
+   =====  ======  ==========  ==========  =========  =========
+
+   In func mode the worst setup path is ``u_regs.reset_q`` to
+   ``u_regs.staged_rdata[31]`` in both runs, and in shift the path from
+   ``rst_n`` to a first stage under its bound of 1,250 ps.
 
    In shift every clock has a period of 10 ns, so the worst setup paths are
    those under the bounds of 1,250 ps. The kit's scan flip-flops keep a

@@ -955,11 +955,11 @@ idle clock power, total (mW)              2.452            1.978
 idle standard-cell power, engine (mW)     3.566            3.084
 idle share of full load                   10.3%            9.0%
 standard-cell power at full load (mW)     34.750           34.110
-total power at full load, sign-off (mW)   443.1            RUN018_POWER
-hold buffers, scan hop                    21               RUN018_HSCAN
-hold buffers, lane input                  3                RUN018_HLANE
-hold buffers, ingress input stage         120              RUN018_HING
-hold buffers, other functional            1,134            RUN018_HOTHER
+total power at full load, sign-off (mW)   443.1            442.4
+hold buffers, scan hop                    21               10
+hold buffers, lane input                  3                0
+hold buffers, ingress input stage         120              182
+hold buffers, other functional            1,134            447
 hold buffers, total                       1,278            639
 port delay cells before the input stage   none             266
 slew and load buffers                     4,538            643
@@ -967,7 +967,7 @@ setup rebuffers                           2,594            3,222
 standard cells                            35,953           32,061
 standard-cell area (um2)                  5,970.1          5,547.9
 standard-cell leakage, engine, TT (mW)    0.342            0.338
-standard-cell leakage, engine, SS (mW)    3.176            RUN018_LEAKSS
+standard-cell leakage, engine, SS (mW)    3.176            3.137
 wire length, sign-off (um)                430,292          448,019
 ========================================  ===============  ===============
 

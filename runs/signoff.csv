@@ -5,10 +5,10 @@ iqe_lane,core_area_um2,17373
 iqe_lane,die_area_um2,17947.7
 iqe_lane,excepted_endpoints,0
 iqe_lane,exceptions,2
-iqe_lane,hold_slack_ns,0.003144
+iqe_lane,hold_slack_ns,0.002319
 iqe_lane,period_ns,1.25
-iqe_lane,power_mw,54.5879
-iqe_lane,setup_slack_ns,0.09226
+iqe_lane,power_mw,54.5917
+iqe_lane,setup_slack_ns,0.09308
 iqe_lane,synth_cells,30603
 iqe_lane,timed_endpoints,32708
 iqe_lane,wire_length_um,182069
@@ -21,7 +21,7 @@ iqe_top,exceptions,8
 iqe_top,hold_slack_ns,1.2e-05
 iqe_top,max_delays_ns,1.25
 iqe_top,period_ns,1.25
-iqe_top,power_mw,443.17
+iqe_top,power_mw,442.439
 iqe_top,setup_slack_ns,0.187752
 iqe_top,synth_cells,26693
 iqe_top,timed_endpoints,41486
