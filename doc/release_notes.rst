@@ -8,7 +8,49 @@
 Balikesir-IQE Release Notes
 =============================
 
-1 Version 1.1
+1 Version 1.2
+=============
+
+Release 1.2 is commit 87929cb. It rebuilds the top's clock tree and spine
+buffers: the RTL, the constraints, the outline, the floorplan, the lane's
+layout and the locked benches and cases are those of release 1.1. Run 018,
+one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 87929cb
+with an empty build folder, gave SIGNOFF PASS at both levels with the
+release bars. Every own script passed but two, which failed on how they
+read the new top netlist: the scan shift check stops at a ``CKINVDCx16``
+cell on a scan input path, and the reset check at an engine output left
+open in its chip wrapper (``runs/018-release-1.2.rst``, section 1).
+
+The following changed against release 1.1.
+
+* The router's design repair keeps to the slew, capacitance and fanout
+  limits. It had also buffered nets into and over the lanes against
+  switching neighbours, which no limit asks for: 4,101 buffers at the top
+  (``tools/README.rst``). The top's slew and load buffers fell from 4,538
+  to 643, its standard cells from 35,953 to 32,061 and its area from
+  5,970.1 to 5,547.9 um2.
+* Every register, clock gate and macro clock pin is held to 50 ps of slew
+  at TT (engine specification, section 8.10). Each lane's root gate has a
+  buffer of its own beside it, and the ingress input stage's clock groups
+  are split to the tree's slew target. The largest clock slew at TT is now
+  41.8 ps at the top (74.8 ps on a clock gate and 59.45 ps on a register in
+  release 1.1) and 41.4 ps in the lane.
+* The ``s_axis`` port buffers are delay cells, which give the ingress input
+  stage its input hold, and the stage is clocked later and trimmed finer.
+  The top's hold buffers fell from 1,278 to 639.
+* The DC clock gates are not used at the top. Idle standard-cell power fell
+  from 3.566 to 3.084 mW (9.0% of full load), idle clock power from 2.452 to
+  1.978 mW.
+* The chip's reset constraints are timed on the flat engine in both modes
+  at SS and FF and in func mode at TT, as one of the own sign-off scripts.
+* ``make buffer-classes`` counts the top's slew and load buffers by net
+  class, and the clock-tree script gives clock slew by corner and kind of
+  pin and the idle power script the clock power by tree part.
+
+Commits after 87929cb change documents and run records only
+(``git diff --stat 87929cb HEAD``).
+
+2 Version 1.1
 =============
 
 Release 1.1 is commit 42eba6a. It recovers most of the hold buffers of
@@ -43,7 +85,7 @@ The following changed against release 1.0.1.
 Commits after 42eba6a change documents and run records only
 (``git diff --stat 42eba6a HEAD``).
 
-2 Version 1.0.1
+3 Version 1.0.1
 ===============
 
 Release 1.0.1 is commit fd303e4. It changes benches, cases, scripts and
@@ -52,7 +94,7 @@ documents only: the RTL, the constraints and the flow are those of release
 clone of fd303e4 with an empty build folder, rebuilt the same layouts. Both
 levels gave SIGNOFF PASS with the release bars, and every own script passed
 in the same run. Every hand-off file equals that of run 013 byte for byte,
-but for the date records of the two GDS files, so the SHA-256 of section 5
+but for the date records of the two GDS files, so the SHA-256 of its hand-off table
 still hold for all other files.
 
 The following changed against release 1.0.
@@ -83,7 +125,7 @@ The following changed against release 1.0.
 Commits after fd303e4 change documents and run records only
 (``git diff --stat fd303e4 HEAD``).
 
-3 Version 1.0
+4 Version 1.0
 =============
 
 Release 1.0 is commit 8c46d60. Run 013 built it from a fresh clone with an
@@ -112,11 +154,11 @@ pins without their trees. Commit 861332b records the new figures and
 commit 8c46d60 mends the script, and neither changes the design or its
 layout.
 
-4 Verdicts
+5 Verdicts
 ==========
 
-The following table gives the verdicts of run 016, which equal those of
-runs 013 and 014.
+The following table gives the verdicts of run 018. The sign-off verdicts
+equal those of runs 013 to 016.
 
 ==========  ==============  ===========================================
 Level       Verdict         Checks
@@ -125,27 +167,30 @@ iqe_lane    SIGNOFF PASS    30 passed; not applicable: frozen, antenna,
                             levels, faults
 iqe_top     SIGNOFF PASS    31 passed; not applicable: frozen, antenna,
                             faults
-scripts     all passed      ``make signoff-scripts``, 11 scripts
+scripts     two failed      ``make signoff-scripts``, 12 scripts;
+                            ``check-scan`` and ``check-reset-flat``
+                            failed (section 8)
 ==========  ==============  ===========================================
 
-5 Figures
+6 Figures
 =========
 
-The following table gives the main figures of run 016 against run 014.
+The following table gives the main figures of run 018 against run 016.
 
 ===========================================  ================  ================  ========
-Figure                                       Run 014           Run 016           Limit
+Figure                                       Run 016           Run 018           Limit
 ===========================================  ================  ================  ========
-lane setup slack, func SS                    +88.8 ps          +93.1 ps          0
-lane hold slack, FF                          +14.2 ps          +2.3 ps           0
-top setup slack, func SS                     +127.8 ps         +129.8 ps         0
-top hold slack, FF                           +11.6 ps          +1.3 ps           0
-flat timing hold, FF, func and shift         +10.1 ps          +2.4 ps           0
+lane setup slack, func SS                    +93.1 ps          +93.1 ps          0
+lane hold slack, FF                          +2.3 ps           +2.3 ps           0
+top setup slack, func SS                     +129.8 ps         +187.8 ps         0
+top hold slack, FF                           +1.3 ps           +0.012 ps         0
+flat timing hold, FF, func and shift         +2.4 ps           +2.2 ps           0
 static drop, lane, of 0.63 V                 0.57% (3.58 mV)   0.57% (3.58 mV)   0.70%
-static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.26% (14.24 mV)  2.30%
-static drop, both levels, of 0.63 V          2.83% (17.82 mV)  2.83% (17.82 mV)  3%
-power with the lanes counted (TT)            443.2 mW          443.1 mW
-idle standard-cell power                     10.1% of full     10.3% of full     15%
+static drop, top (VDD), of 0.63 V            2.26% (14.24 mV)  2.26% (14.23 mV)  2.30%
+static drop, both levels, of 0.63 V          2.83% (17.82 mV)  2.83% (17.81 mV)  3%
+power with the lanes counted (TT)            443.1 mW          442.4 mW
+idle standard-cell power                     10.3% of full     9.0% of full      15%
+largest clock slew at TT, any clock pin      74.8 ps           41.8 ps           50
 SLVT share                                   0%                0%                35%
 lane die area                                17,947.7 um2      17,947.7 um2      17,950
 top die area                                 176,129.4 um2     176,129.4 um2     176,130
@@ -153,24 +198,25 @@ lane throughput, lower of 1 and 4 terms      800 M/s           800 M/s          
 engine throughput, lower of 1 and 4 terms    6,400 M/s         6,400 M/s         6,400
 posting latency L                            5 cycles          5 cycles
 feature latency                              4 cycles          4 cycles          4
-standard cells, engine, after layout         333,626           296,537
-hold buffers, lane / top                     4,277 / 6,779     284 / 1,278
+standard cells, engine, after layout         296,537           292,645
+hold buffers, lane / top                     284 / 1,278       284 / 639
 lane mutants caught                          29 of 30 (96.7%)  29 of 30 (96.7%)  85%
-top mutants caught                           28 of 30 (93.3%)  28 of 30 (93.3%)  85%
+top mutants caught                           28 of 30 (93.3%)  29 of 30 (96.7%)  85%
 ===========================================  ================  ================  ========
 
-6 Hand-off views
+7 Hand-off views
 ================
 
 ``make handoff`` builds the views into ``build/handoff/`` with
 ``MANIFEST.tsv``. The following table gives the SHA-256 of each file as run
-016 built it at commit 42eba6a. The GDS files differ from one build to the
+018 built it at commit 87929cb. The GDS files differ from one build to the
 next in the date fields of their library and structure records alone, and
-every other file is the same byte for byte from build to build (runs 011 to
-014). The LEF, Liberty and SDC files are also committed in ``views/`` and
-held to the built ones by sign-off. The files of releases 1.0 and 1.0.1 are
-those of run 013, whose table stands in the release notes of commit
-e737502.
+every other file is the same byte for byte from build to build. The lane's
+files other than its GDS equal those of release 1.1. The LEF, Liberty and
+SDC files are also committed in ``views/`` and held to the built ones by
+sign-off. The table of release 1.1 (run 016) stands in the release notes of
+commit 73ce55d, and that of releases 1.0 and 1.0.1 (run 013) in those of
+commit e737502.
 
 ==============================  ============  ================================================================
 File                                   Bytes  SHA-256
@@ -178,7 +224,7 @@ File                                   Bytes  SHA-256
 iqe_lane/iqe_lane.func.FF.sdc         64,574  873c3df70a9d792d33a2c6b562ca5e1ea7ee1b36bb31c1fb6ac5ccfc18df6fd9
 iqe_lane/iqe_lane.func.SS.sdc         64,574  3172fc656840392df8adb928454f98b040db89c6948a231f513354f2e29c25f5
 iqe_lane/iqe_lane.func.TT.sdc         63,390  c2992fb9650504132d8058570868e546f25e120c2f469b90f78b2d32ab3de6ee
-iqe_lane/iqe_lane.gds             58,974,574  64790af2cf8310bd7efbf12a34c3cd421b50aa4cf4d93028688075527bd51d2b
+iqe_lane/iqe_lane.gds             58,974,574  e6aef2502dd0eb36a712c86889aa60d1374235b8f55b6b356f6803c58963af00
 iqe_lane/iqe_lane.lef                 25,116  387faafb5f9b36d6612ec5cb9377daac946c4486e23428d300f5193d6f1a2214
 iqe_lane/iqe_lane.shift.FF.sdc        65,037  818b01ccb27969b975198daf6a234f33c9cf3a82ab9e277b8a962e7c9f009ce9
 iqe_lane/iqe_lane.shift.SS.sdc        65,037  19dccb1a38fdead797b22d11be535083e348d54e8bccfab9ab4c218fb3948612
@@ -190,60 +236,79 @@ iqe_lane/iqe_lane_SS.lib             405,856  9f45e61812a7506138b188b07c87229ba1
 iqe_lane/iqe_lane_SS.spef         56,954,399  499dddc95f2c418016c332dcf5131e884896a8f7b55dadfa878293d49050bb50
 iqe_lane/iqe_lane_TT.lib             417,824  ef7401a99f069c372c04ddf0309c7ec51ade3ed824028205128478079d25fe2f
 iqe_lane/iqe_lane_TT.spef         56,954,399  499dddc95f2c418016c332dcf5131e884896a8f7b55dadfa878293d49050bb50
-iqe_top/iqe_top.func.FF.sdc          291,018  5dd2d23affc2438c100dc933c642bc5844d41525502b92be9b6b603ddbb92abd
-iqe_top/iqe_top.func.SS.sdc          299,826  7d8ef754a99d9b7e475c82987905f0ed85f9a76616f5fc3aecee369686a62bf7
-iqe_top/iqe_top.func.TT.sdc          298,725  15560166da728bb6087e932852f5dba52116c770ad188f5d7cbb48c783d71ac5
-iqe_top/iqe_top.gds              163,824,686  c6f907e2001fcea5a7938fb5c4f95d154d9f063299984248e7bc413ab045ce36
+iqe_top/iqe_top.func.FF.sdc          288,927  7c499e1d8a2e23c9cbc39a1a15b9cb5c21a51b5cb41be544a9af02be4465057b
+iqe_top/iqe_top.func.SS.sdc          277,917  1fc99931710b5f89a0748798dcc9dff83a941e8930849915d2e3572dcdeaf137
+iqe_top/iqe_top.func.TT.sdc          298,836  7af3447e1a41ba62dc2aa00ac242099b8ed8547e1422b9e19889d51532dd20ca
+iqe_top/iqe_top.gds              163,213,284  ad37f7d9ef2fcbfa8699cf289d37c66ac56c37ec5ebba884932a82a18d44e4a2
 iqe_top/iqe_top.lef                  107,814  236a72b4467fa68c1b3c71403783f62d64d6fb7877c3cb62fc2bc45e8d7bc68a
-iqe_top/iqe_top.shift.FF.sdc         291,158  22916f259fdd593b5b7e7e316998ffe8d4c727b069a607f8af02e23a6f258c97
-iqe_top/iqe_top.shift.SS.sdc         299,966  6051a0745506d4165bf75892bbdb1fbfc5dfa8682c0338e92556e569d702aacf
-iqe_top/iqe_top.shift.TT.sdc         298,865  8af628da1107a2d8541f624ab697f0e0f7cf31cc7573a5889ce4de97d165f6e2
-iqe_top/iqe_top.v                  4,282,209  3f595f094d1c73ba5d61b78ec72fda2bb2bb07c53f9a0113e14be194a1442dbe
-iqe_top/iqe_top_FF.lib             1,722,141  5a55fefb6b9b53a45e44d5470b69978ae6e66da47622e2b949ee0134c59816fd
-iqe_top/iqe_top_FF.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
-iqe_top/iqe_top_SS.lib             1,707,919  b4f51dee8c3a6e3cf0fe99f6c894a7e5279a19576be869d2943103da15f70c25
-iqe_top/iqe_top_SS.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
-iqe_top/iqe_top_TT.lib             1,764,992  856be3a9c76a4447ab3a2a62a17caaecba1f8ba5fa39d1a4ad8eae52a315fd7b
-iqe_top/iqe_top_TT.spef           75,075,108  7de98229168b9b3822ba9b0dffa347fc55ca2324d55cfb827ac2c3891ad3c87d
+iqe_top/iqe_top.shift.FF.sdc         289,067  1d22c9edf308c4419a9a21d226f5d590da430aa1ea6a8f726a27283092525dc9
+iqe_top/iqe_top.shift.SS.sdc         278,057  0cd7cda5cf31d3c589e111bb724ae691e4c50e6beb219ca50139bf2457953b87
+iqe_top/iqe_top.shift.TT.sdc         298,976  acc4a5635b02cb8a1bc4324fc243dbb2dd2c1f1f6c27bf340f5e2f1c329c4805
+iqe_top/iqe_top.v                  3,961,000  af7032d05040422a2e9b8853edbb22c87cbaf3516c37ad40355a9f9212706274
+iqe_top/iqe_top_FF.lib             1,738,070  90243557762c654bca9d322a1a0e0e3e6a1243e4f0353f53f0b41eccf2c59205
+iqe_top/iqe_top_FF.spef           73,769,220  a59f761063152ec9f57af700ce7fcf7f1fdf5224d23724137f72e5935f835d1f
+iqe_top/iqe_top_SS.lib             1,721,743  6776403f089b956444731f4c9ac7d0eb66bda12dc761666f9673c09bfd5efdb9
+iqe_top/iqe_top_SS.spef           73,769,220  a59f761063152ec9f57af700ce7fcf7f1fdf5224d23724137f72e5935f835d1f
+iqe_top/iqe_top_TT.lib             1,741,471  865fbce9a0103f3335c27d8358936a9f0da4c100d94b98cf19800f45b0a40d67
+iqe_top/iqe_top_TT.spef           73,769,220  a59f761063152ec9f57af700ce7fcf7f1fdf5224d23724137f72e5935f835d1f
 mem/memories.list                      3,396  17bd29d8fd8aab0f7f888640385fccb56cfbbc17009ff283bdc1b71640758090
 mem/release.list                       3,817  7c96fadf556e29e1d1820a4464c7590cc1a39d4306f5d920ac21700bdb8f1ee9
 mem/release.tcl                        2,343  0ce9447c4a04fed8f308ebe9233deb74007878984d5b25be484b6ba1132d022e
 mem/withdrawn.list                       236  9ca6b271f08b7e54f0d7376b3b109a9955efc3957f7b1ee39cf891f8477e2490
 ==============================  ============  ================================================================
 
-7 Open and unchecked
+8 Open and unchecked
 ====================
 
-* Hold buffers: the top keeps 1,134 functional hold buffers beside the 120
-  in front of the ingress input stage, most of them in front of the spine
-  stations' bus stage, which captures the input stage. The stage's input
-  paths and its loads cannot both meet hold under OCV with the stations
-  clocked near the mean. The bar of 97 buffers in front of the input stage,
-  10% of run 014's count by the same script, is missed after three
-  placements of its clock (run 015); the bar of 147, 10% of an earlier
-  estimate, is met.
-* Idle standard-cell power rose from 3.492 to 3.566 mW (10.3% of full
-  load) and the standard cells' power at full load from 34.690 to 34.750
-  mW, against the target of no rise; the sign-off total fell from 443.2 to
-  443.1 mW. The rise is in the clock network, whose tree at the top has
-  nine more buffers, eight of them the input stage's (engine
-  specification, section 8.4).
-* Scan chains are 42% longer in the lane and 20% at the top, counted from
-  flop to flop (engine specification, section 8.12).
-* Mutants: top 28, top 30, top 101 (control draw) and lane 13 survived
-  run 016, as in run 014, each with its reason in ``tb/README.rst``. Top
-  28 is equivalent by reasoning; the mutant check sets it aside only when
-  its analysis finishes, and top 32 is drawn only in its place. The CI
-  run of 42eba6a set it aside and caught top 32 (29 of 30).
-* The posting latency check runs only in the bench's own build
-  (``make test``), since sign-off builds the bench without the lane's
-  internal names and also runs it on netlists.
-* Memories: the fakeram and fakeregfile views are typical only, derated
-  10%, so timing, power and drop through them are estimates.
-* DRC ran on a sample of windows, and LVS traced metal to the cells' pins
-  without a device deck.
-* The chip's reset constraints were timed on the flat engine of release
-  1.0.1 at SS and FF in func mode only, and not again on the layouts of
-  release 1.1 (integration notes, section 4).
-* The top's largest clock slew at a register is 59.45 ps at TT against the
-  limit of 60 ps.
+The following stays open in release 1.2.
+
+* The top's functional hold buffers are 629 (182 before the input stage
+  and 447 others, most of them between the stage and station 0's bus
+  stage), against
+  the target of 627. Three kinds of attempt were made (run 017): trunks on
+  the upper clock layers and with routing rules (933 to 1,310 hold buffers
+  in all), later taps of the input stage (764 to 824), and delay cells as
+  its port buffers with finer trims (460 to 979). The best count, 460 in
+  all, came from a tree without the root gates' buffers, whose far lanes
+  then had 66 to 77 ps of clock slew at TT. What limits it is the stage's
+  lead: it must lead the reference register of its input delays by the
+  derates on both clock paths, while station 0's bus stage, which captures
+  it over wire alone, sits at the late end of the tree's spread, and a
+  level of the tree that the stage can hang on is 15 to 50 ps.
+* The top's hold slack at FF is +0.012 ps at sign-off, on a path from the
+  input stage to station 0's bus stage, where the flow read 2.2 ps: the
+  2 ps repair margin was used up by the difference between the flow's
+  extraction and sign-off's on that path.
+* The top's clock skew at SS is 121.1 ps (98.8 ps in release 1.1) against
+  the clock-tree script's bar of 125 ps. The root gates' buffers went in
+  after the tree had balanced the lanes, whose clock pins are now reached
+  36 to 44 ps later; the cause of the wider skew was not traced further.
+* Crosstalk is neither cured nor timed: the repair's cure is off and
+  sign-off has no crosstalk analysis (design review Z1). The slow edge of
+  the trunk into the far root buffers lands on the buffers' inputs, which
+  no slew check covers (Z6).
+* Two own scripts failed in run 018 on how they read the new top netlist.
+  ``scripts/scan_shift.py`` (``check-scan``) and ``scripts/scan_length.tcl``
+  follow only cells named BUF, HB and INV, and the setup repair put a
+  ``CKINVDCx16`` on the path from ``scan_in[30]``, so the top's chains were
+  not shifted in the release run; a copy that also follows ``CKINV`` cells
+  shifted all 69 chains of run 018 without a wrong bit. The chip wrapper of
+  ``scripts/reset_flat.tcl`` (``check-reset-flat``) leaves the engine's
+  outputs open, and the scan restitch put a reset sequencer register at the
+  end of the chain of ``scan_out[64]``, so that output's buffer is listed as
+  a reset endpoint without a check; every timed reset path passes. Both
+  scripts are unchanged in this release (``runs/018-release-1.2.rst``).
+* Mutants: top 30, top 101 (control draw) and lane 13 survive, each with
+  its reason in ``tb/README.rst``. Top 28 is equivalent by reasoning and is
+  set aside only when its analysis finishes, which it did in run 018, so
+  top 32 was drawn and caught there (top 29 of 30); the CI run of the same
+  commit read 28 of 30. The top bench holds multi-term lanes to the counter
+  relations of specification 9.5 on aligned cases only.
+* The posting latency check of the lane bench cannot run inside sign-off,
+  which builds the bench without the lane's internal names; ``make test``
+  runs it.
+* The memories have typical-only views, so timing, power and drop through
+  them are estimates. DRC ran the kit's deck on a sample of windows, and
+  LVS traced metal to the cells' pins without a device-level deck.
+* The integration notes keep older figures where they say so, among them
+  the bump drop table (run 013) and the idle-power rows (run 009).

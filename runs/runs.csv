@@ -15,3 +15,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 014,2026-12-22,both,make signoff --release from a clean checkout,88.8 / 127.8,0,14.2 / 11.6,0,0,5576 / 6297,fd303e4,release 1.0.1: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); every own script passed; layouts and hand-off files equal to run 013 but GDS dates; aligned checks catch lane mutant 1 (lane 29 of 30) and top mutant 32 where drawn; top 28 of 30 (28 and 30 survive)
 015,2026-12-22,both,final and views in the working tree (hold buffer recovery),87.7 / 120.2,0,2.3 / 2.4,0,0,5352 / 5970,42eba6a,scan chains restitched along the built tree; ingress input stage on an earlier branch (three placements tried); hold repaired to 2 ps only below the margin and not at global route; flat timing one corner a session; hold buffers lane 4277 -> 284 and top 6779 -> 1278
 016,2026-12-22,both,make signoff --release from a clean checkout,93.1 / 129.8,0,2.3 / 1.3,0,0,5352 / 5970,42eba6a,release 1.1: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); every own script passed; layouts equal to run 015; hold buffers 284 / 1278; top 28 of 30 mutants (28 and 30 survive) and lane 29 of 30
+017,2026-12-23,both,final and views in the working tree (top clock tree and spine buffers),93.1 / 187.8,0,2.3 / 0.012,0,0,5352 / 5548,8f4e1e2,repair keeps to the limits (4101 cure buffers gone); root gates buffered and gate/macro clock pins held to 48 ps TT; input stage on delay-cell port buffers with finer trims; no DC clock gates; six trunk builds and eight input stage placements tried; top hold buffers 1278 -> 639; slew and load buffers 4538 -> 643
+018,2026-12-23,both,make signoff --release from a clean checkout,93.1 / 187.8,0,2.3 / 0.012,0,0,5352 / 5548,87929cb,release 1.2: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); own scripts passed but check-scan (trace stops at a CKINVDCx16 on scan_in[30]) and check-reset-flat (engine output open in the wrapper at the end of a chain); layouts equal to run 017; top 29 of 30 mutants
