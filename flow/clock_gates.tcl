@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     set pin  [$inst findITerm clk]
     set net  [$pin getNet]
     set gate [net_driver $net]
-    if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    if {$gate eq "" || [cell_kind [[[$gate getInst] getMaster] getName]] ne "clock_gate"} {
         error "clock_gates: the clock pin of [$inst getName] is not driven by a clock gate"
     }
     if {[llength [$net getITerms]] != 2} {

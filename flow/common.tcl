@@ -14,6 +14,7 @@ proc flow_setting {name {default ""}} {
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] cell_kinds.tcl]
 set level    [flow_setting FLOW_LEVEL]
 set_thread_count [flow_setting NUM_CORES 8]
 
@@ -55,6 +56,18 @@ proc memory_rows {} {
 # Standard cells first: they set the units (ps, fF), and the memories' views
 # are in ns.
 proc read_timing {} {
+    read_cell_timing
+    foreach row [memory_rows] {
+        read_liberty [lindex $row 2]
+    }
+    foreach lib [flow_setting ADDITIONAL_LIBS none] {
+        if {$lib ne "none"} {
+            read_liberty $lib
+        }
+    }
+}
+
+proc read_cell_timing {} {
     global platform
     foreach vt [flow_setting ASAP7_USE_VT LVT] {
         set pvt [flow_setting TIMING_CORNER SS]
@@ -62,14 +75,6 @@ proc read_timing {} {
                            AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
                            SEQ_${vt}_${pvt}_nldm_220123.lib] {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-        }
-    }
-    foreach row [memory_rows] {
-        read_liberty [lindex $row 2]
-    }
-    foreach lib [flow_setting ADDITIONAL_LIBS none] {
-        if {$lib ne "none"} {
-            read_liberty $lib
         }
     }
 }
@@ -140,7 +145,7 @@ proc remove_unloaded_cells {} {
         set removed 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {![regexp {^(TIE|BUF|INV|HB)} $master]} continue
+            if {![string match TIE* $master] && ![cell_is_repeater $master]} continue
             set used 0
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -173,11 +178,11 @@ proc clock_source {iterm} {
             return ""
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set iterm [$inst findITerm A]
+        set master [$inst getMaster]
+        if {[cell_kind [$master getName]] eq "clock_gate"} {
+            set iterm [$inst findITerm [clock_gate_pin [$master getName] clock]]
+        } elseif {[cell_is_repeater [$master getName]]} {
+            set iterm [$inst findITerm [lindex [repeater_pins $master] 0]]
         } else {
             return ""
         }
@@ -200,14 +205,16 @@ proc clock_sink_pins {} {
         set nets [lrange $nets 0 end-1]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[cell_is_repeater [$master getName]]} {
+                lappend nets [[$inst findITerm [lindex [repeater_pins $master] 1]] getNet]
                 continue
             }
             lappend pins $iterm
-            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set output [[$iterm getInst] findITerm GCLK]
+            if {[cell_kind [$master getName]] eq "clock_gate"
+                && [[$iterm getMTerm] getName] eq [clock_gate_pin [$master getName] clock]} {
+                set output [$inst findITerm [clock_gate_pin [$master getName] out]]
                 if {[$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
                 }

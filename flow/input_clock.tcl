@@ -54,7 +54,7 @@ foreach port [get_ports [flow_setting EARLY_CLOCK_PORTS]] {
     if {[get_property $port direction] ne "input"} continue
     foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[cell_kind [[$inst getMaster] getName]] eq "buffer"} {
             $inst swapMaster [[ord::get_db] findMaster [flow_setting EARLY_CLOCK_PORT_CELL]_ASAP7_75t_$vt]
             incr swapped
         }
@@ -67,8 +67,11 @@ set sinks {}
 dict for {name inst} $stage {
     set iterm [$inst findITerm CLK]
     set driver [net_driver [$iterm getNet]]
-    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set iterm [[$driver getInst] findITerm CLK]
+    if {$driver ne ""} {
+        set master [[$driver getInst] getMaster]
+        if {[cell_kind [$master getName]] eq "clock_gate"} {
+            set iterm [[$driver getInst] findITerm [clock_gate_pin [$master getName] clock]]
+        }
     }
     dict set sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
 }
@@ -101,8 +104,8 @@ proc tree_nets {iterm} {
         set driver [net_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
+        if {![cell_is_repeater [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm [lindex [repeater_pins [$inst getMaster]] 0]] getNet]
     }
     error "input_clock: the tree above [[$iterm getInst] getName] can't be followed"
 }

@@ -31,11 +31,11 @@ proc tree_path {iterm} {
         }
         set inst [$driver getInst]
         set path [linsert $path 0 [$inst getName]]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set iterm [$inst findITerm A]
+        set master [$inst getMaster]
+        if {[cell_kind [$master getName]] eq "clock_gate"} {
+            set iterm [$inst findITerm [clock_gate_pin [$master getName] clock]]
+        } elseif {[cell_is_repeater [$master getName]]} {
+            set iterm [$inst findITerm [lindex [repeater_pins $master] 0]]
         } else {
             return ""
         }
@@ -143,8 +143,8 @@ proc chain_head {port} {
                 return $net
             }
             set inst [$iterm getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm Y] getNet]
+            if {[cell_kind [[$inst getMaster] getName]] eq "buffer"} {
+                set next [[$inst findITerm [lindex [repeater_pins [$inst getMaster]] 1]] getNet]
             }
         }
         if {$next eq ""} break
@@ -160,10 +160,12 @@ proc chain_tail {port} {
     set input ""
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [net_driver $net]
-        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        if {$driver eq ""} break
+        set master [[$driver getInst] getMaster]
+        if {[cell_kind [$master getName]] ne "buffer"} break
         set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
         if {$input ne "" && $loads > 1} break
-        set input [[$driver getInst] findITerm A]
+        set input [[$driver getInst] findITerm [lindex [repeater_pins $master] 0]]
         set net [$input getNet]
     }
     if {$input eq ""} {

@@ -41,11 +41,12 @@ foreach inst [$block getInsts] {
 # Clock gates
 # -----------------------------------------------------------------------------
 # Gates that synthesis inferred have their test enable tied low; in shift
-# every gate must pass the clock, so their SE goes to scan_en too.
+# every gate must pass the clock, so their test enable goes to scan_en too.
 set opened 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set se [$inst findITerm SE]
+    set master [[$inst getMaster] getName]
+    if {[cell_kind $master] ne "clock_gate"} continue
+    set se [$inst findITerm [clock_gate_pin $master test]]
     set net [$se getNet]
     if {$net ne "NULL"} {
         set driver [net_driver $net]

@@ -40,6 +40,7 @@ set target [dict get $targets $level]
 set stage  [flow_setting FLOW_CHECK_STAGE]
 
 read_db [flow_setting FLOW_CHECK_DB]
+read_cell_timing
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
@@ -214,11 +215,11 @@ proc loads_through_buffers {net {inverted 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
-            lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet] $inverted]
-        } elseif {[regexp {^INV} $master]} {
-            lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        set master [$inst getMaster]
+        set kind [cell_kind [$master getName]]
+        if {$kind in {buffer inverter}} {
+            set output [[$inst findITerm [lindex [repeater_pins $master] 1]] getNet]
+            lappend found {*}[loads_through_buffers $output [expr {$inverted != ($kind eq "inverter")}]]
         } elseif {!$inverted} {
             lappend found $iterm
         }

@@ -7,10 +7,16 @@
 # picture.tcl. Under -gui, exit gives status 0 whatever its argument, so an
 # error is raised again and -exit ends the session with status 1.
 
+source [file join [file dirname [info script]] .. flow cell_kinds.tcl]
+
 if {[catch {
     set platform $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    foreach group {INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz
+                   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+    }
     set handle [open $::env(FLOW_MEMORIES)]
     foreach line [split [read $handle] \n] {
         if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
@@ -47,7 +53,9 @@ if {[catch {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {![string match {g_lane*u_gate*} [$inst getName]]} continue
-        set gclk [[$inst findITerm GCLK] getNet]
+        set master [[$inst getMaster] getName]
+        if {[cell_kind $master] ne "clock_gate"} continue
+        set gclk [[$inst findITerm [clock_gate_pin $master out]] getNet]
         lassign [$inst getLocation] gate_x gate_y
         foreach lane [$block getInsts] {
             if {[[$lane getMaster] getName] ne "iqe_lane"} continue
@@ -58,7 +66,10 @@ if {[catch {
             foreach iterm [$net getITerms] {
                 set driver [$iterm getInst]
                 if {![$iterm isOutputSignal]} continue
-                set input [$driver findITerm A]
+                set input "NULL"
+                if {[cell_is_repeater [[$driver getMaster] getName]]} {
+                    set input [$driver findITerm [lindex [repeater_pins [$driver getMaster]] 0]]
+                }
                 if {$driver eq $inst || ($input ne "NULL" && [$input getNet] eq $gclk)} {
                     gui::add_ruler [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] \
                         [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] "gate"

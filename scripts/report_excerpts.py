@@ -11,6 +11,8 @@ import re
 import sys
 from pathlib import Path
 
+from liberty_cells import LibertyError, netlist_kinds
+
 LEVELS = ("iqe_lane", "iqe_top")
 MODES = ("func", "shift")
 PARTITIONS = {"iqe_lane"}
@@ -633,14 +635,17 @@ class Netlist:
                         self.loads.setdefault(self.root(bit), []).append((instance, pin))
 
 
-SEQUENTIAL_CELL = re.compile(r"^(SDF|DFF|ICG)")
-CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+REGISTER = re.compile(r"^(SDF|DFF)")
 INPUT_STAGE_PORTS = {"iqe_top": "s_axis_"}
 
 
-def input_cone(netlist, prefix):
+def outputs_of(kinds, cell):
+    return kinds[cell]["outputs"] if cell in kinds else []
+
+
+def input_cone(netlist, prefix, kinds, memories):
     """Cells between the input ports named prefix* and the registers, clock
-    gates and lanes that capture them."""
+    gates, memories and lanes that capture them."""
     cone = set()
     waiting = [bit for bit in netlist.inputs if bit.startswith(prefix)]
     if not waiting:
@@ -653,16 +658,17 @@ def input_cone(netlist, prefix):
         seen.add(net)
         for load, pin in netlist.loads.get(net, []):
             cell = netlist.cells[load]
-            if pin in CELL_OUTPUTS or cell in PARTITIONS or SEQUENTIAL_CELL.match(cell):
+            if (pin in outputs_of(kinds, cell) or cell in PARTITIONS or cell in memories or REGISTER.match(cell)
+                    or kinds.get(cell, {}).get("kind") == "clock_gate"):
                 continue
             cone.add(load)
             for out_pin, nets in netlist.connections[load].items():
-                if out_pin in CELL_OUTPUTS:
+                if out_pin in outputs_of(kinds, cell):
                     waiting += [netlist.root(bit) for bit in nets if bit is not None]
     return cone
 
 
-def hold_buffers(build, memories):
+def hold_buffers(build, memories, memory_list):
     out = section("Hold buffers")
     out += ["The hold repair names its buffers hold followed by a number. Each buffer is counted once, by "
             "the first of these that its fan-out reaches through further buffers and inverters: the SI pin "
@@ -674,8 +680,13 @@ def hold_buffers(build, memories):
     rows = []
     for level in LEVELS:
         netlist = Netlist(build / level / "final.v")
+        try:
+            cells = netlist_kinds([build / level / "final.v"], memory_list)
+        except LibertyError as error:
+            raise Failure(f"Liberty: {error}")
         counts = dict.fromkeys(kinds, 0)
-        stage_cone = input_cone(netlist, INPUT_STAGE_PORTS[level]) if level in INPUT_STAGE_PORTS else None
+        stage_cone = (input_cone(netlist, INPUT_STAGE_PORTS[level], cells, memories)
+                      if level in INPUT_STAGE_PORTS else None)
         input_stage = 0
         found = 0
         for instance, cell in netlist.cells.items():
@@ -683,11 +694,12 @@ def hold_buffers(build, memories):
                 continue
             found += 1
             pins = netlist.connections[instance]
-            if set(pins) != {"A", "Y"} or len(pins["Y"]) != 1 or pins["Y"][0] is None:
-                netlist.fail(f"hold buffer {instance} ({cell}) is not a buffer with pins A and Y")
+            output = outputs_of(cells, cell)[0] if cells.get(cell, {}).get("kind") == "buffer" else ""
+            if not output or len(pins.get(output, [])) != 1 or pins[output][0] is None:
+                netlist.fail(f"hold buffer {instance} ({cell}) is not a buffer with its output connected")
             reached = set()
             visited = set()
-            waiting = [(netlist.root(pins["Y"][0]), instance)]
+            waiting = [(netlist.root(pins[output][0]), instance)]
             while waiting:
                 net, driver = waiting.pop()
                 if net in visited:
@@ -696,14 +708,16 @@ def hold_buffers(build, memories):
                 if net in netlist.outputs:
                     reached.add("functional")
                 for load, pin in netlist.loads.get(net, []):
-                    if load == driver and pin == "Y":
-                        continue
                     load_cell = netlist.cells[load]
                     load_pins = netlist.connections[load]
+                    if load == driver and pin in outputs_of(cells, load_cell):
+                        continue
                     if STANDARD_CELL.search(load_cell):
-                        if set(load_pins) == {"A", "Y"} and pin == "A":
-                            if load_pins["Y"] and load_pins["Y"][0] is not None:
-                                waiting.append((netlist.root(load_pins["Y"][0]), load))
+                        kind = cells.get(load_cell, {})
+                        if kind.get("kind") in ("buffer", "inverter") and pin in kind["inputs"]:
+                            load_output = load_pins.get(kind["outputs"][0])
+                            if load_output and load_output[0] is not None:
+                                waiting.append((netlist.root(load_output[0]), load))
                         elif pin == "SI":
                             reached.add("scan hop")
                         else:
@@ -831,7 +845,7 @@ def main():
         lines += worst_paths(signoff, reports)
         lines += boundary(checks)
         lines += clock_trees(checks, reports)
-        lines += hold_buffers(build, memories)
+        lines += hold_buffers(build, memories, memory_list)
         lines += repair_buffers(build)
     except Failure as failure:
         print(f"report_excerpts: FAIL {failure}", file=sys.stderr)

@@ -8,9 +8,10 @@
 # RESET_LANE_SPEF their parasitics, RESET_TIMING_LIBS the folder of the
 # run-time copies of the kit's views, FLOW_MEMORIES the memory list and
 # RESET_WORK a folder for the wrapper. RESET_BOUND, when set, replaces the
-# engine's bound on the reset wires. Exits 1 on negative slack, on a reset
-# pin that reaches no first stage, on a reset endpoint without a check and
-# on anything that can't be read.
+# engine's bound on the reset wires, and RESET_OPEN_OUTPUT names engine
+# outputs left without their output check. Exits 1 on negative slack, on a
+# reset pin that reaches no first stage, on an engine output or a reset
+# endpoint without a check and on anything that can't be read.
 
 proc stop {text} {
     puts "FAIL reset flat: $text"
@@ -82,26 +83,53 @@ foreach lib $libs {
 # The chip drives each reset pin from the last stage of its own reset
 # synchronizer on the pin's clock (rst_n on clk, reg_rst_n on reg_clk), the
 # usual chip reset controller. The wire between them and the engine is left
-# at zero, so each slack below is what the chip's wire may take.
+# at zero, so each slack below is what the chip's wire may take. Every
+# engine output becomes a wrapper output, which takes the engine's load and
+# output budget below, so that a reset path into an output port is timed.
+proc engine_outputs {netlist} {
+    set handle [open $netlist]
+    set outputs {}
+    set inside 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*module\s+iqe_top\M} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*(wire|assign|endmodule)\M|^\s*\S+\s+\S+\s*\(} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*output\s+(\[\d+:\d+\]\s+)?([^\s;]+)\s*;} $line -> range name]} {
+            lappend outputs [list $name [string trim $range]]
+        }
+    }
+    close $handle
+    if {![llength $outputs]} {
+        stop "no output port of iqe_top in $netlist"
+    }
+    return $outputs
+}
+
+set outputs [engine_outputs [readable RESET_TOP_NETLIST]]
+set output_names [lmap output $outputs { lindex $output 0 }]
 set work [input RESET_WORK]
 file mkdir $work
 set wrapper [file join $work iqe_reset_chip.v]
-set handle [open $wrapper w]
-puts $handle [join {
-    "// Written by scripts/reset_flat.tcl"
-    "module iqe_reset_chip (clk, reg_clk, scan_en, chip_rst_n, chip_reg_rst_n);"
-    "  input clk;"
-    "  input reg_clk;"
-    "  input scan_en;"
-    "  input chip_rst_n;"
-    "  input chip_reg_rst_n;"
-    "  wire rst_n;"
-    "  wire reg_rst_n;"
-    "  DFFHQNx1_ASAP7_75t_L u_reset_core (.CLK(clk), .D(chip_rst_n), .QN(rst_n));"
+set lines [list "// Written by scripts/reset_flat.tcl" \
+    "module iqe_reset_chip (clk, reg_clk, scan_en, chip_rst_n, chip_reg_rst_n, [join $output_names {, }]);"]
+foreach port {clk reg_clk scan_en chip_rst_n chip_reg_rst_n} {
+    lappend lines "  input $port;"
+}
+foreach output $outputs {
+    lassign $output name range
+    lappend lines "  output [string trim "$range $name"];"
+}
+lappend lines "  wire rst_n;" "  wire reg_rst_n;" \
+    "  DFFHQNx1_ASAP7_75t_L u_reset_core (.CLK(clk), .D(chip_rst_n), .QN(rst_n));" \
     "  DFFHQNx1_ASAP7_75t_L u_reset_reg (.CLK(reg_clk), .D(chip_reg_rst_n), .QN(reg_rst_n));"
-    "  iqe_top u_iqe (.clk(clk), .reg_clk(reg_clk), .scan_en(scan_en), .rst_n(rst_n), .reg_rst_n(reg_rst_n));"
-    "endmodule"
-} \n]
+set connections [list .clk(clk) .reg_clk(reg_clk) .scan_en(scan_en) .rst_n(rst_n) .reg_rst_n(reg_rst_n)]
+foreach name $output_names {
+    lappend connections ".${name}(${name})"
+}
+lappend lines "  iqe_top u_iqe ([join $connections {, }]);" "endmodule"
+set handle [open $wrapper w]
+puts $handle [join $lines \n]
 close $handle
 
 # -----------------------------------------------------------------------------
@@ -136,8 +164,9 @@ foreach lane $lanes {
 
 # The timer takes a net's parasitics from its highest level, which is now the
 # wrapper, so the wires from the engine's clock and reset pins to their first
-# cells would go bare. They are copied up into a wrapper SPEF, with the
-# coupling to other nets grounded as the timer does on reading.
+# cells, and from its output buffers to its output pins, would go bare. They
+# are copied up into a wrapper SPEF, with the coupling to other nets grounded
+# as the timer does on reading.
 proc wrapper_node {word port node id body names} {
     if {$word eq $port} {
         return $node
@@ -161,6 +190,16 @@ set names {}
 foreach {line id name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $spef 0 [string first *D_NET $spef]]] {
     dict set names *$id $name
 }
+
+# The net of each engine pin, by its port connection
+set pin_nets {}
+foreach {match port} [regexp -all -inline -indices -line {^\*P (\S+) [IOB]} $spef] {
+    set start [string last "\n*D_NET " $spef [lindex $match 0]]
+    if {$start >= 0} {
+        dict set pin_nets [string range $spef {*}$port] [lindex [split [string range $spef $start+1 $start+100] " "] 1]
+    }
+}
+
 set drivers {
     clk       {*P clk I}
     reg_clk   {*P reg_clk I}
@@ -168,18 +207,27 @@ set drivers {
     rst_n     {*I u_reset_core:QN O *D DFFHQNx1_ASAP7_75t_L}
     reg_rst_n {*I u_reset_reg:QN O *D DFFHQNx1_ASAP7_75t_L}
 }
+set output_bits {}
+foreach output $outputs {
+    lassign $output name range
+    if {[regexp {^\[(\d+):(\d+)\]$} $range -> high low]} {
+        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+            lappend output_bits "$name\[$bit\]"
+        }
+    } else {
+        lappend output_bits $name
+    }
+}
+foreach bit $output_bits {
+    dict set drivers $bit "*P $bit O"
+}
 # The chip's reset registers take their clock at the engine's clock pins,
 # joined to the pin node by 1 mohm
 set chip_loads {clk u_reset_core:CLK reg_clk u_reset_reg:CLK}
 set copied {}
+set output_drivers {}
 dict for {port driver} $drivers {
-    set id ""
-    dict for {key name} $names {
-        if {$name eq $port} {
-            set id $key
-            break
-        }
-    }
+    set id [expr {[dict exists $pin_nets $port] ? [dict get $pin_nets $port] : ""}]
     set start [string first "\n*D_NET $id " $spef]
     set finish [string first "\n*END" $spef $start]
     if {$id eq "" || $start < 0 || $finish < 0} {
@@ -201,6 +249,9 @@ dict for {port driver} $drivers {
                 set line $driver
             } elseif {[string match "*I *" $line]} {
                 set line "*I [wrapper_node [lindex $line 1] $port $node $id $body $names] [lrange $line 2 end]"
+                if {$port in $output_bits && [lindex $line 2] eq "O"} {
+                    lappend output_drivers [string map {: /} [lindex $line 1]]
+                }
             }
             lappend lines $line
             continue
@@ -253,9 +304,9 @@ foreach line [split $annotation \n] {
         stop "unparsed line of the annotation report: $name"
     }
     set net [get_nets -quiet -of_objects $pin]
-    set loads 0
+    set loads [expr {$name in $output_drivers}]
     if {$net ne ""} {
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     }
     if {$loads == 0} {
         incr unloaded
@@ -278,9 +329,10 @@ puts "drivers without parasitics: [expr {$counted - $unloaded}] of the wrapper, 
 # Engine constraints
 # -----------------------------------------------------------------------------
 # The top's constraints of the mode run in a separate interpreter whose
-# object queries return their patterns, and the clocks, mode, derates and
-# timing exceptions that they set are then placed on the wrapper. Port
-# budgets and drivers are left out, because the chip now drives those pins.
+# object queries return their patterns, and the clocks, mode, derates,
+# timing exceptions and output budgets that they set are then placed on the
+# wrapper. Input budgets and drivers are left out, because the chip now
+# drives those pins.
 set reader [interp create]
 $reader eval {
     set calls {}
@@ -382,6 +434,115 @@ foreach call $calls {
 if {[llength [all_clocks]] != 2} {
     stop "[llength [all_clocks]] clocks in the engine's constraints, 2 expected"
 }
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Engine outputs
+# -----------------------------------------------------------------------------
+# The output budgets count from the engine's mean clock arrival at its
+# registers (integration notes, section 2.1). As in sign-off, each clock's
+# budgets refer to the register clock pin nearest that mean, timed before the
+# derates are set. The lanes' registers are left out, because the top's
+# sign-off sees each lane as one block.
+proc reference_pin {clock} {
+    set times {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set name [get_full_name $pin]
+        if {[llength [split $name /]] != 3} continue
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e29} {
+            lappend times [list $time $name $pin]
+        }
+    }
+    if {![llength $times]} {
+        stop "no register of the top on [get_name $clock]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 0 }]] / [llength $times]}]
+    set ranked [lsort -real -index 0 [lmap entry [lsort -index 1 $times] {
+        list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry
+    }]]
+    lassign [lindex $ranked 0] distance time name pin
+    puts [format "reference %s: %s at %.1f ps, mean %.1f ps over %d registers" \
+        [get_name $clock] $name $time $mean [llength $times]]
+    return $pin
+}
+
+set references {}
+foreach clock [all_clocks] {
+    dict set references [get_name $clock] [reference_pin $clock]
+}
+
+# check-scripts-fail leaves the outputs named by RESET_OPEN_OUTPUT without
+# their check, which must fail the script
+set open_outputs {}
+if {[info exists ::env(RESET_OPEN_OUTPUT)]} {
+    set open_outputs $::env(RESET_OPEN_OUTPUT)
+}
+set output_checks {}
+set loaded {}
+foreach call $calls {
+    set command [lindex $call 0]
+    if {$command eq "set_load"} {
+        lassign $call command value object
+        if {![string is double -strict $value] || [lindex $object 0] ni {all_outputs get_ports}} {
+            stop "unparsed load: $call"
+        }
+        set ports [expr {[lindex $object 0] eq "all_outputs" ? [all_outputs] : [get_ports [lindex $object 1]]}]
+        set_load $value $ports
+        foreach port $ports {
+            dict set loaded [get_full_name $port] $value
+        }
+        continue
+    }
+    if {$command ne "set_output_delay"} continue
+    set clock ""
+    set value ""
+    set limits {}
+    set words [lrange $call 1 end-1]
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "-clock"} {
+            set clock [lindex $words [incr index] 1]
+        } elseif {$word in {-max -min}} {
+            lappend limits $word
+        } elseif {[string is double -strict $word]} {
+            set value $word
+        } else {
+            stop "unparsed output delay: $call"
+        }
+    }
+    if {$clock eq "" || $value eq "" || [lindex $call end 0] ne "get_ports"} {
+        stop "unparsed output delay: $call"
+    }
+    set ports {}
+    foreach port [get_ports [lindex $call end 1]] {
+        if {[get_full_name $port] ni $open_outputs} {
+            lappend ports $port
+        }
+    }
+    if {![llength $ports]} continue
+    set line [list set_output_delay $value -clock [get_clocks $clock] {*}$limits \
+                  -reference_pin [dict get $references $clock] $ports]
+    eval $line
+    foreach port $ports {
+        dict lappend output_checks [get_full_name $port] {*}[expr {[llength $limits] ? $limits : {-max -min}}]
+    }
+}
+set unchecked {}
+foreach bit $output_bits {
+    if {![dict exists $loaded $bit] || ![dict exists $output_checks $bit]
+        || [llength [lsort -unique [dict get $output_checks $bit]]] != 2} {
+        lappend unchecked $bit
+    }
+}
+puts "engine outputs: [llength $output_bits], [expr {[llength $output_bits] - [llength $unchecked]}] with a load\
+      and a setup and hold output check"
+set failed 0
+if {[llength $unchecked]} {
+    puts "FAIL reset flat: engine outputs without a load or an output check: [lrange $unchecked 0 9]"
+    set failed 1
+}
+
 foreach call $calls {
     switch -- [lindex $call 0] {
         set_clock_uncertainty {
@@ -400,12 +561,10 @@ foreach call $calls {
         }
     }
 }
-set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 
 set chip_pins [get_pins {u_iqe/rst_n u_iqe/reg_rst_n}]
-set failed 0
 
 # -----------------------------------------------------------------------------
 # Reset objects
@@ -605,6 +764,10 @@ foreach lane $lanes adapter $adapters inside $lane_resets {
     worst "lane $index pipeline" -from $inside
     incr index
 }
+
+# From any reset register to the engine's outputs
+worst "reset registers->outputs" -from [concat $firsts $seconds $sequencers $unit_resets $adapters $lane_resets] \
+    -to [all_outputs]
 
 # -----------------------------------------------------------------------------
 # Exceptions and checks left

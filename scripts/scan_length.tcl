@@ -5,19 +5,44 @@
 # Run by the place-and-route tool on a level's database (FLOW_IN). Each
 # chain is followed from scan_in through buffers, delay cells and flops to
 # scan_out. A hop is counted from one flop to the next as the Manhattan
-# distance of their origins, and its buffers are counted apart. Exits 1 on a
-# chain that can't be followed.
+# distance of their origins, and its buffers are counted apart. Buffers and
+# inverters are known by their function in the kit's views at SS. Exits 1 on
+# a chain that can't be followed and on a view that can't be read.
 
 proc stop {text} {
     puts "FAIL scan length: $text"
     exit 1
 }
 
+source [file join [file dirname [info script]] .. flow cell_kinds.tcl]
+
 if {[catch {read_db $::env(FLOW_IN)} message]} {
     stop "$::env(FLOW_IN) can't be read: $message"
 }
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
+
+# Kit views of every threshold that the database uses
+set thresholds {}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> tag]} {
+        dict set thresholds [string map {SL SLVT L LVT R RVT} $tag] 1
+    }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt [dict keys $thresholds] {
+    foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                       AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
+                       SEQ_${vt}_SS_nldm_220123.lib] {
+        set lib $platform/asap7sc7p5t_$group
+        if {![file readable $lib] || [catch {read_liberty $lib} message]} {
+            stop "$lib can't be read"
+        }
+    }
+}
+if {[catch {liberty_clock_gates} message]} {
+    stop $message
+}
 
 # The next flop's SI pin or the scan_out port behind a net, and the buffers
 # passed on the way
@@ -45,11 +70,13 @@ proc follow {net} {
                 return [list block $inst $buffers]
             }
             # Inverters of the data path pass the chain too, and are not counted
-            set master [[$inst getMaster] getName]
-            if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
-                set next [[$inst findITerm Y] getNet]
+            set master [$inst getMaster]
+            if {![cell_is_repeater [$master getName]]} continue
+            lassign [repeater_pins $master] input output
+            if {$pin eq $input} {
+                set next [[$inst findITerm $output] getNet]
                 if {$next ne "NULL"} {
-                    lappend waiting [list $next [expr {$buffers + ![string match INV* $master]}]]
+                    lappend waiting [list $next [expr {$buffers + ([cell_kind [$master getName]] eq "buffer")}]]
                 }
             }
         }

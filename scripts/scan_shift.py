@@ -7,7 +7,9 @@
 # The chains are traced from the netlists' connectivity, and a bench written
 # to OUT shifts a pattern through all of them at once. SIM_RUN, SIM_GATES
 # and SIM_TOP give the simulator command, its netlist options and the option
-# that names the bench.
+# that names the bench. Buffers and inverters are known by the function that
+# the Liberty views give them (liberty_cells.py), FLOW_MEMORIES naming the
+# memories' views.
 
 import os
 import re
@@ -15,8 +17,9 @@ import subprocess
 import sys
 
 from kit_cells import cell_models
+from liberty_cells import LibertyError, netlist_kinds
 
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+KINDS = {}
 
 
 def fail(text):
@@ -142,19 +145,20 @@ def chain_steps(module, modules, loads, net, inverted, seen):
             found.append(("block", (master, instance, pin), inverted))
         elif pin == "SI" and re.match(r"^SDF[HL]x", master):
             found.append(("flop", instance, inverted))
-        elif pin == "A" and re.match(r"^(BUF|HB)", master):
-            found += chain_steps(module, modules, loads, output_net(module, instance), inverted, seen)
-        elif pin == "A" and re.match(r"^INV", master):
-            found += chain_steps(module, modules, loads, output_net(module, instance), not inverted, seen)
+        elif master in KINDS and KINDS[master]["kind"] in ("buffer", "inverter") and pin in KINDS[master]["inputs"]:
+            flip = KINDS[master]["kind"] == "inverter"
+            found += chain_steps(module, modules, loads, output_net(module, instance), inverted != flip, seen)
     return found
 
 
+# Net of a cell's only output, by its Liberty view
 def output_net(module, instance_name):
     if "outputs" not in module:
         module["outputs"] = {}
         for master, instance, connections in module["instances"]:
-            for pin in OUTPUT_PINS & connections.keys():
-                module["outputs"][instance] = clean(connections[pin])
+            outputs = KINDS[master]["outputs"] if master in KINDS else []
+            if len(outputs) == 1 and outputs[0] in connections:
+                module["outputs"][instance] = clean(connections[outputs[0]])
     return module["outputs"].get(instance_name, "")
 
 
@@ -291,6 +295,15 @@ def main():
     if top not in modules:
         fail(f"module {top} is not in {' '.join(netlists)}")
     module = modules[top]
+    try:
+        KINDS.update(netlist_kinds(netlists))
+    except LibertyError as error:
+        fail(f"Liberty: {error}")
+    # Fill and tap cells connect no pin and have no timing view
+    unknown = sorted({master for name in modules for master, _, connections in modules[name]["instances"]
+                      if any(connections.values())} - set(KINDS) - set(modules))
+    if unknown:
+        fail(f"no Liberty view or module for {len(unknown)} connected masters: {' '.join(unknown[:5])}")
     if module["widths"].get("scan_in") is None or module["widths"].get("scan_out") is None:
         fail(f"{top} has no scan_in or scan_out bus")
     count = module["widths"]["scan_in"][0] + 1
