@@ -9,6 +9,7 @@ source [flow_setting FLOW_HOOKS]
 load_corners 0
 repair_to_limits
 set block [ord::get_db_block]
+set vt [string map {LVT L SLVT SL RVT R} [lindex [flow_setting ASAP7_USE_VT LVT] 0]]
 
 # -----------------------------------------------------------------------------
 # Memory clock pins off the tree
@@ -36,15 +37,106 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] memory clock pins taken off the tree"
 
 # -----------------------------------------------------------------------------
+# Root gates of the blocks
+# -----------------------------------------------------------------------------
+# A clock gate whose output reaches a block's clock pin (each lane's root
+# gate) is fed by a buffer of its own beside it. The tree reached the far
+# ones over up to 150 um of trunk, which left up to 77 ps of slew at TT on
+# their clock pins (run 016). The buffers go in before the tree is built, so
+# that the tree builder balances through them and the lanes' own insertion
+# from their views: put in after the tree, they clocked the lanes 36 to 44 ps
+# later than the top registers that exchange link words with them (run 018).
+proc root_gates {block} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set gate [$driver getInst]
+                set master [[$gate getMaster] getName]
+                if {[cell_kind $master] eq "clock_gate"} {
+                    dict set gates [$gate getName] [$gate findITerm [clock_gate_pin $master clock]]
+                    break
+                }
+                if {![cell_is_repeater $master]} break
+                set net [[$gate findITerm [lindex [repeater_pins [$gate getMaster]] 0]] getNet]
+            }
+        }
+    }
+    return $gates
+}
+
+set index 0
+dict for {name iterm} [root_gates $block] {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [sta::db_to_sta_pin $iterm] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name rootbuf_$index -net_name rootnet_$index
+    incr index
+}
+puts "cts: $index root gates of blocks fed by a buffer beside them"
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-set vt [string map {LVT L SLVT SL RVT R} [lindex [flow_setting ASAP7_USE_VT LVT] 0]]
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_$vt \
-    -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
-    -max_skew [flow_setting CTS_MAX_SKEW] \
-    -max_slew [flow_setting CTS_MAX_SLEW] \
-    -sink_clustering_enable
+# The tree aims at CTS_MAX_SLEW on register clock pins alone. At 8,824 clock
+# pins of run 016 the TT slew lay between FF and FF + 0.35 times the step
+# from FF to SS, so a clock gate or block clock pin, or a root gate's buffer
+# input, over CLOCK_PIN_SLEW at TT by that estimate has the tree built again
+# with an aim 5 ps lower, up to three builds. Sizing a driver up after the
+# tree would move its branch off the balance.
+proc tt_slew {pin} {
+    set fast [get_property $pin slew_min]
+    return [expr {$fast + 0.35 * ([get_property $pin slew_max] - $fast)}]
+}
+
+proc slow_clock_pins {block limit} {
+    set pins {}
+    foreach iterm [clock_sink_pins] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && [cell_kind [$master getName]] ne "clock_gate"} continue
+        lappend pins $iterm
+    }
+    foreach inst [$block getInsts] {
+        if {[string match rootbuf_* [$inst getName]]} {
+            lappend pins [$inst findITerm [lindex [repeater_pins [$inst getMaster]] 0]]
+        }
+    }
+    set slow {}
+    foreach iterm $pins {
+        set slew [tt_slew [sta::db_to_sta_pin $iterm]]
+        if {$slew > $limit} {
+            lappend slow [list $iterm $slew]
+        }
+    }
+    return $slow
+}
+
+set limit [flow_setting CLOCK_PIN_SLEW]
+set aim [flow_setting CTS_MAX_SLEW]
+for {set build 1} {1} {incr build} {
+    clock_tree_synthesis \
+        -root_buf BUFx12_ASAP7_75t_$vt \
+        -buf_list [lmap size [flow_setting CTS_BUF_SIZES "BUFx4 BUFx8 BUFx12"] { string cat $size _ASAP7_75t_$vt }] \
+        -max_skew [flow_setting CTS_MAX_SKEW] \
+        -max_slew $aim \
+        -sink_clustering_enable
+    estimate_parasitics -placement
+    set slow [slow_clock_pins $block $limit]
+    puts [format "cts: build %d at %.0f ps, %d gate, block or root buffer clock pins over %.0f ps at TT" \
+        $build $aim [llength $slow] $limit]
+    foreach item [lrange [lsort -real -decreasing -index 1 $slow] 0 9] {
+        lassign $item iterm slew
+        puts [format "cts:   %.1f ps at %s/%s" $slew [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    if {![llength $slow] || $build == 3} break
+    set aim [expr {$aim - 5}]
+}
 
 # -----------------------------------------------------------------------------
 # Memory clock pins on the register tree
@@ -71,10 +163,10 @@ proc ungated {net} {
             return 0
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {![cell_is_repeater [[$inst getMaster] getName]]} {
             return 0
         }
-        set net [[$inst findITerm A] getNet]
+        set net [[$inst findITerm [lindex [repeater_pins [$inst getMaster]] 0]] getNet]
     }
     return 0
 }
@@ -147,7 +239,8 @@ dict for {inst iterms} $memory_pins {
             set best_distance $distance
         }
     }
-    set feed [[[net_driver $best] getInst] findITerm A]
+    set leaf [[net_driver $best] getInst]
+    set feed [$leaf findITerm [lindex [repeater_pins [$leaf getMaster]] 0]]
     foreach iterm $iterms {
         $iterm connect [$feed getNet]
         lassign [pin_xy $iterm] x y
@@ -163,62 +256,18 @@ dict for {inst iterms} $memory_pins {
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Root gates of the blocks
-# -----------------------------------------------------------------------------
-# A clock gate whose output reaches a block's clock pin (each lane's root
-# gate) is fed by a buffer of its own beside it. The tree reached the far
-# ones over up to 150 um of trunk, which left up to 77 ps of slew at TT on
-# their clock pins (run 016).
-set root_gates {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
-        for {set depth 0} {$depth < 8} {incr depth} {
-            set driver [net_driver $net]
-            if {$driver eq ""} break
-            set master [[[$driver getInst] getMaster] getName]
-            if {[string match ICG* $master]} {
-                dict set root_gates [[$driver getInst] getName] [[$driver getInst] findITerm CLK]
-                break
-            }
-            if {![regexp {^(BUF|INV)} $master]} break
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-    }
-}
-set index 0
-dict for {name iterm} $root_gates {
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [sta::db_to_sta_pin $iterm] \
-        -location [list [microns $x] [microns $y]] \
-        -buffer_name clkbuf_root_$index -net_name clknet_root_$index
-    incr index
-}
-puts "cts: $index root gates of blocks fed by a buffer beside them"
-
-# -----------------------------------------------------------------------------
 # Clock slew at gates and macros
 # -----------------------------------------------------------------------------
-# The tree aims at CTS_MAX_SLEW on register clock pins alone. At 8,824 clock
-# pins of run 016 the TT slew lay between FF and FF + 0.35 times the step
-# from FF to SS, so a clock gate or macro clock pin over CLOCK_PIN_SLEW at TT
-# by that estimate has its driving buffer sized up.
+# Where three builds leave a pin over the limit, its driving buffer is sized
+# up, off the balance, and the log says so.
 set sizes [lmap size {BUFx4 BUFx8 BUFx12 BUFx16f} { string cat $size _ASAP7_75t_$vt }]
-set limit [flow_setting CLOCK_PIN_SLEW]
 for {set round 0} {$round < 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set slow {}
-    foreach iterm [clock_sink_pins] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![string match ICG* [$master getName]]} continue
-        set pin [sta::db_to_sta_pin $iterm]
-        set fast [get_property $pin slew_min]
-        if {$fast + 0.35 * ([get_property $pin slew_max] - $fast) > $limit} {
-            dict lappend slow [[net_driver [$iterm getNet]] getInst] $iterm
-        }
+    foreach item [slow_clock_pins $block $limit] {
+        set iterm [lindex $item 0]
+        dict lappend slow [[net_driver [$iterm getNet]] getInst] $iterm
     }
     set sized 0
     dict for {driver iterms} $slow {
@@ -227,7 +276,7 @@ for {set round 0} {$round < 3} {incr round} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
         incr sized
     }
-    puts "cts: [dict size $slow] drivers of gate or macro clock pins over the slew, $sized sized up"
+    puts "cts: [dict size $slow] drivers of gate, block or root buffer clock pins over the slew, $sized sized up off the balance"
     if {!$sized} break
 }
 detailed_placement

@@ -43,8 +43,9 @@ write_db  ${out}_global.odb
 write_def ${out}_global.def
 
 # Setup that misses by more than the floor is mended before detailed routing.
-# Hold is only reported here: the estimates put the clock tree late, and hold
-# is repaired on the extracted parasitics.
+# Hold is repaired on the extracted parasitics, and stops the stage only
+# below a floor that the estimate's error leaves room for
+# (ROUTE_HOLD_FLOOR, flow settings).
 lassign [corner_slack slow max] setup_wns setup_tns
 lassign [corner_slack fast min] hold_wns hold_tns
 puts [format "route: at global route setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
@@ -52,6 +53,10 @@ puts [format "route: at global route setup WNS %.1f ps, TNS %.1f ps (slow), hold
 set floor [flow_setting ROUTE_SLACK_FLOOR]
 if {$setup_wns < $floor} {
     error "route: setup slack at global route is below $floor ps"
+}
+set hold_floor [flow_setting ROUTE_HOLD_FLOOR]
+if {$hold_wns < $hold_floor} {
+    error "route: hold slack at global route is below $hold_floor ps"
 }
 
 # -----------------------------------------------------------------------------

@@ -67,17 +67,29 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-# Flat timing, one corner a session, reads every lane endpoint's hold within
-# 0.04 ps of the lane alone (specification, 8.10), so both levels keep 2 ps
-# for rounding and extraction. The tree is built at SS, where 60 ps at the
-# register pins lands under 46 ps at TT, and the tree stage holds the clock
-# pins of gates and macros to 48 ps at TT (specification, 8.10).
-iqe_lane.HOLD_SLACK_MARGIN     = 2
+# Hold is repaired at FF to S + X (specification, 8.10). S is the largest
+# hold slack that the flow reads and sign-off does not, over each level's
+# 500 worst endpoints in both modes: 3.93 ps at the lane (memory inputs) and
+# 5.63 ps at the top (ingress input stage) in run 018. X is the hold that
+# the crosstalk bound takes at FF, with same-direction neighbours counted as
+# no coupling: 3.76 ps at the lane (memory inputs) and 2.25 ps at the top
+# over every net class but the ingress bus, which is ruled apart (rules
+# stage). Each sum is rounded up to a picosecond: 7.69 and 7.88 ps give 8.
+# The tree is built at SS, where 60 ps at the register pins lands under
+# 46 ps at TT, and the tree stage holds the clock pins of gates and macros
+# to 48 ps at TT (specification, 8.10).
+iqe_lane.HOLD_SLACK_MARGIN     = 8
 iqe_lane.CTS_MAX_SKEW          = 30
 iqe_lane.CTS_MAX_SLEW          = 60
-iqe_top.HOLD_SLACK_MARGIN      = 2
+iqe_top.HOLD_SLACK_MARGIN      = 8
 iqe_top.CTS_MAX_SKEW           = 30
-iqe_top.CTS_MAX_SLEW           = 60
+# The top's tree is built from BUFx8 and BUFx12 alone, at a 50 ps aim: with
+# BUFx4 in the list the builder drove 300 um trunk branches from BUFx4 cells
+# at 68 to 85 ps of slew at SS, and those branches came out 40 to 60 ps late
+# after routing (run 018). Of the aims tried (specification, section 8.10)
+# 50 ps gave the least skew at SS with the lanes' views of this release.
+iqe_top.CTS_MAX_SLEW           = 50
+iqe_top.CTS_BUF_SIZES          = BUFx8 BUFx12
 iqe_lane.CLOCK_PIN_SLEW        = 48
 iqe_top.CLOCK_PIN_SLEW         = 48
 # The ingress input stage is clocked no later than the mean register
@@ -85,7 +97,12 @@ iqe_top.CLOCK_PIN_SLEW         = 48
 iqe_top.EARLY_CLOCK_PORTS      = s_axis_*
 iqe_top.EARLY_CLOCK_LEAD       = 0
 iqe_top.EARLY_CLOCK_FANOUT     = 24
-iqe_top.EARLY_CLOCK_SHORTFALL  = 4
+# The stage's input paths are let in 10 ps under the 8 ps hold margin, no
+# worse than -2 ps as with release 1.2's margin of 2 ps, and the repair makes
+# up the rest: each level further up the tree costs the station bus stage's
+# registers delay cells of their own.
+iqe_top.EARLY_CLOCK_SHORTFALL  = 10
+iqe_top.INGRESS_BUS_FROM       = u_ingress.u_input.out_*
 iqe_top.EARLY_CLOCK_PORT_CELL  = HB3xp67
 
 # -----------------------------------------------------------------------------
@@ -101,9 +118,15 @@ iqe_lane.MIN_ROUTING_LAYER     = M2
 iqe_lane.MAX_ROUTING_LAYER     = M6
 iqe_lane.MIN_CLK_ROUTING_LAYER = M4
 iqe_lane.ROUTING_LAYER_ADJUSTMENT = 0.25
+# Global route stops on a hold miss deeper than ROUTE_HOLD_FLOOR. Its
+# estimate read hold WNS 5.7 ps worse (lane) and 9.3 ps better (top) than
+# the extracted routes did in run 018, so -25 ps lies beyond twice the
+# largest error and stops only a gross miss.
 iqe_lane.ROUTE_SLACK_FLOOR     = -25
+iqe_lane.ROUTE_HOLD_FLOOR      = -25
 iqe_top.MIN_ROUTING_LAYER      = M2
 iqe_top.MAX_ROUTING_LAYER      = M7
 iqe_top.MIN_CLK_ROUTING_LAYER  = M4
 iqe_top.ROUTING_LAYER_ADJUSTMENT = 0.25
 iqe_top.ROUTE_SLACK_FLOOR      = -25
+iqe_top.ROUTE_HOLD_FLOOR       = -25

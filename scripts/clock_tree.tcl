@@ -6,13 +6,16 @@
 # netlist and parasitics, TREE_EXTRA_LIBS the views of blocks below it at
 # TREE_CORNER (SS, TT or FF, SS if unset) and FLOW_MEMORIES the memories'
 # views. Reports the largest clock slew at register, clock gate and macro
-# clock pins at that corner, and at SS, for every clock, the smallest and
-# largest insertion delay to its register clock pins and their skew.
+# clock pins and at the inputs of the buffers in front of blocks' root gates
+# at that corner, and at SS, for every clock, the smallest and largest
+# insertion delay to its register clock pins and their skew.
 # Registers named by a pattern of TREE_APART are clocked apart on purpose:
 # they are reported as a group and left out of the skew. Exits 1 if a clock
 # slew at TT exceeds TREE_SLEW_LIMIT (50 ps if unset), if a clock has no
 # built tree (insertion under 50 ps), if the skew exceeds 10% of the period,
 # if a pattern of TREE_APART names no register, or on anything it can't read.
+
+source [file join [file dirname [info script]] .. flow cell_kinds.tcl]
 
 proc stop {text} {
     puts "FAIL clock tree: $text"
@@ -71,6 +74,9 @@ if {[catch {link_design $level} message]} {
 if {[catch {read_spef [input TREE_SPEF]} message]} {
     stop "parasitics: $message"
 }
+if {[catch {liberty_clock_gates} message]} {
+    stop $message
+}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $level.func.sdc]
 set_propagated_clock [all_clocks]
@@ -122,7 +128,7 @@ while {[llength $waiting]} {
         set master [get_lib_cells -quiet -of_objects $cell]
         if {$master eq ""} continue
         set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        if {[cell_is_repeater [get_name $master]]} {
             lappend waiting {*}$outputs
         } elseif {[get_property $master is_memory] || [get_name $master] in $blocks} {
             dict lappend sinks macro $pin
@@ -143,8 +149,36 @@ while {[llength $waiting]} {
     }
 }
 
+# Root buffers: the buffer or inverter that drives the clock gate in front
+# of a block's clock pin. Its input takes the tree's edge before the gate
+# regenerates it, so it is judged with the clock pins.
+proc driver_cell {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+}
+
+dict set sinks root {}
+foreach pin [dict get $sinks macro] {
+    set cell [driver_cell $pin]
+    while {$cell ne "" && [cell_is_repeater [get_name [get_lib_cells -of_objects $cell]]]} {
+        set cell [driver_cell [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    if {$cell eq ""} continue
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {[cell_kind $master] ne "clock_gate"} continue
+    set root [driver_cell [get_pins [get_full_name $cell]/[clock_gate_pin $master clock]]]
+    if {$root ne "" && [cell_is_repeater [get_name [get_lib_cells -of_objects $root]]]} {
+        dict lappend sinks root [get_pins -of_objects $root -filter "direction == input"]
+    }
+}
+
 # The slew of a pin is the larger of its rise and fall. The limit holds at
-# TT, and the other corners are reported only.
+# TT, and the other corners are reported only. Root buffers are judged
+# where a level has them.
 set slew_limit 50.0
 if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
     set slew_limit $::env(TREE_SLEW_LIMIT)
@@ -153,8 +187,12 @@ if {![string is double -strict $slew_limit]} {
     stop "TREE_SLEW_LIMIT $slew_limit is no number"
 }
 set slew_failed 0
-foreach kind {register gate macro} {
+foreach kind {register gate macro root} {
     set pins [dict get $sinks $kind]
+    if {![llength $pins] && $kind eq "root"} {
+        puts [format "slew %s %-8s none (no clock gate in front of a block)" $corner $kind]
+        continue
+    }
     if {![llength $pins]} {
         stop "no $kind clock pin on the clock network"
     }
@@ -292,7 +330,7 @@ proc clock_gate {pin} {
         }
         set cell [get_cells -of_objects $driver]
         set master [get_lib_cells -of_objects $cell]
-        if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+        if {![cell_is_repeater [get_name $master]]} {
             return [get_full_name $cell]
         }
         set pin [get_pins -of_objects $cell -filter "direction == input"]
