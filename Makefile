@@ -87,7 +87,7 @@ $(BUILD)/iqe_top/synth.v: $(MEMORIES) $(LANE_VIEWS) FORCE
 # -----------------------------------------------------------------------------
 # Layout stages
 # -----------------------------------------------------------------------------
-FLOW_COMMON := flow/common.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/cell_kinds.tcl tools/tools.mk
 
 # $(call layout,LEVEL,STAGE,SCRIPT,INPUT DATABASE OR NETLIST,EXTRA INPUTS)
 define layout
@@ -431,6 +431,33 @@ reset-budget: handoff $(SEQ_COPIES)
 	done | tee $(CHECKS)/reset_budget.txt
 
 # -----------------------------------------------------------------------------
+# Flow's hold at FF against sign-off's
+# -----------------------------------------------------------------------------
+# Each level and mode is timed as the final stage times it, one session after
+# another, and compared endpoint by endpoint with sign-off's sta.tsv of that
+# mode at FF. The top reads the lane's views as its layout stages do.
+.PHONY: hold-correlation
+HOLD_THREADS := 2
+HOLD_PNR_RUN  = $(subst -threads $(THREADS),-threads $(HOLD_THREADS),$(PNR_RUN))
+hold_log      = $(CHECKS)/hold_correlation_$(1)_$(2)
+
+# $(call hold_correlation,LEVEL,MODE,EXTRA LIBS)
+hold_correlation = { env $(call level_env,$(1)) FLOW_LEVEL=$(1) HOLD_MODE=$(2) FLOW_IN=$(BUILD)/$(1)/final.odb \
+    HOLD_SPEF=$(BUILD)/$(1)/final.spef HOLD_SIGNOFF=$(BUILD)/signoff/$(1)/timing/$(2)/FF/sta.tsv \
+    FLOW_MEMORIES=$(MEMORIES) ADDITIONAL_LIBS='$(3)' NUM_CORES=$(HOLD_THREADS) HOLD_OUT=$(call hold_log,$(1),$(2)) \
+    $(HOLD_PNR_RUN) scripts/hold_correlation.tcl > $(call hold_log,$(1),$(2)).log 2>&1; status=$$?; \
+    grep -E '^(hold correlation|mode |$(2) |PASS|FAIL)' $(call hold_log,$(1),$(2)).log; [ $$status -eq 0 ]; }
+
+hold-correlation:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call hold_correlation,iqe_lane,func) || failed=1; \
+	$(call hold_correlation,iqe_lane,shift) || failed=1; \
+	$(call hold_correlation,iqe_top,func,$(TOP_LIBS)) || failed=1; \
+	$(call hold_correlation,iqe_top,shift,$(TOP_LIBS)) || failed=1; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
 # Excerpts of the sign-off reports for the run records
 # -----------------------------------------------------------------------------
 .PHONY: excerpts excerpts-bad
@@ -622,7 +649,7 @@ check-reset-flat: $(MEMORIES) $(SEQ_COPIES)
 	done; wait; \
 	failed=0; \
 	for run in $(RESET_RUNS); do \
-	    grep -E '^(PATH|CHIP|LANE|FAIL|reset)' $(CHECKS)/reset_flat_$$run.log; \
+	    grep -E '^(PATH|CHIP|LANE|FAIL|reset|reference|engine outputs)' $(CHECKS)/reset_flat_$$run.log; \
 	    [ "$$(cat $(CHECKS)/reset_flat_$$run.status 2>/dev/null)" = 0 ] || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
@@ -700,9 +727,9 @@ check-clock-tree-bad: $(MEMORIES)
 # Scan shift through every chain
 # -----------------------------------------------------------------------------
 check-scan:
-	env $(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/scan_lane iqe_lane 8 \
+	env $(CHECK_ENV) TIMING_LIBS=$(TIMING_LIBS) python3 scripts/scan_shift.py $(CHECKS)/scan_lane iqe_lane 8 \
 	    $(LANE_FINAL).v -- $(MACRO_MODELS)
-	env $(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/scan_top iqe_top 69 \
+	env $(CHECK_ENV) TIMING_LIBS=$(TIMING_LIBS) python3 scripts/scan_shift.py $(CHECKS)/scan_top iqe_top 69 \
 	    $(TOP_FINAL).v $(LANE_FINAL).v -- $(MACRO_MODELS)
 
 # -----------------------------------------------------------------------------
@@ -781,6 +808,56 @@ check-floorplan: $(MEMORIES)
 	env FLOW_MEMORIES=$(MEMORIES) FIGURE_LEVEL=iqe_top FIGURE_DEF=$(TOP_FINAL).def ADDITIONAL_LEFS='$(TOP_LEFS)' \
 	    $(PNR_RUN) scripts/floorplan_figures.tcl > $(CHECKS)/floorplan_top.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|iqe_top)' $(CHECKS)/floorplan_top.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Crosstalk bound of both levels
+# -----------------------------------------------------------------------------
+# Sign-off counts each coupling capacitance once, as grounded load. The bound
+# counts it twice at SS and not at all at FF, in copies of the flow's own
+# parasitics, and every run is set beside the same run on the parasitics as
+# they are. One level, mode and corner a session, two sessions side by side.
+.PHONY: crosstalk-bound
+XTALK     := $(CHECKS)/crosstalk
+XTALK_RUN := openroad -exit -no_splash -threads 1
+
+crosstalk-bound: $(SEQ_COPIES)
+	@mkdir -p $(XTALK)
+	@for level in $(LEVELS); do \
+	    for bound in double zero; do \
+	        python3 scripts/crosstalk_spef.py $$bound $(BUILD)/$$level/final.spef $(XTALK)/$${level}_$$bound.spef || exit 1; \
+	    done; \
+	done
+	@failed=0; \
+	for level in $(LEVELS); do for mode in func shift; do for run in nominal bound; do \
+	    for corner in SS FF; do \
+	        name=$${level}_$${run}_$${mode}_$$corner; spef=$(BUILD)/$$level/final.spef; against=; classes=; \
+	        lane_lib=$(TOP_LIBS); [ $$corner = FF ] && lane_lib=$(TOP_FAST_LIBS); \
+	        if [ $$run = bound ]; then \
+	            spef=$(XTALK)/$${level}_double.spef; [ $$corner = FF ] && spef=$(XTALK)/$${level}_zero.spef; \
+	            against=$(XTALK)/$${level}_nominal_$${mode}_$$corner.tsv; \
+	        elif [ $$mode$$corner = funcSS ]; then \
+	            classes=$(XTALK)/$${level}_classes.tsv; \
+	        fi; \
+	        ( env XTALK_LEVEL=$$level XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_DEF=$(BUILD)/$$level/final.def \
+	              XTALK_SPEF=$$spef XTALK_AGAINST=$$against XTALK_CLASSES=$$classes XTALK_OUT=$(XTALK)/$$name.tsv \
+	              XTALK_LANE_LIB=$$lane_lib ADDITIONAL_LEFS='$(TOP_LEFS)' XTALK_TIMING_LIBS=$(TIMING_LIBS) \
+	              FLOW_MEMORIES=$(MEMORIES) $(XTALK_RUN) scripts/crosstalk_bound.tcl > $(XTALK)/$$name.log 2>&1; \
+	          echo $$? > $(XTALK)/$$name.status ) & \
+	    done; wait; \
+	    for corner in SS FF; do \
+	        name=$${level}_$${run}_$${mode}_$$corner; \
+	        if [ "$$(cat $(XTALK)/$$name.status)" != 0 ]; then \
+	            failed=1; grep '^FAIL' $(XTALK)/$$name.log || echo "FAIL crosstalk bound: no verdict, see $(XTALK)/$$name.log"; \
+	        elif [ $$run = bound ]; then \
+	            sed -n '/^crosstalk bound:/,/^SLACK/p; /^ALLOWANCE/p' $(XTALK)/$$name.log; \
+	        fi; \
+	    done; \
+	done; done; done; \
+	[ $$failed -eq 0 ]
+	python3 scripts/crosstalk_spef.py shares $(TOP_FINAL).spef --classes $(XTALK)/iqe_top_classes.tsv --top 10 \
+	    | tee $(XTALK)/iqe_top_shares.txt
+	python3 scripts/crosstalk_spef.py shares $(LANE_FINAL).spef --classes $(XTALK)/iqe_lane_classes.tsv --top 10 \
+	    | tee $(XTALK)/iqe_lane_shares.txt
 
 # -----------------------------------------------------------------------------
 # Idle power against the workload

@@ -53,6 +53,18 @@ if need flat_timing "$LANE_FINAL.spef" "$LANE_FINAL.v" "$TOP_FINAL.v" "$TOP_FINA
 fi
 
 # -----------------------------------------------------------------------------
+# Crosstalk bound: the top's parasitics cut short in the middle of a net
+# -----------------------------------------------------------------------------
+if need crosstalk_bound "$TOP_FINAL.spef" "$TOP_FINAL.def"; then
+  head -n "$(( $(wc -l < "$TOP_FINAL.spef") / 2 ))" "$TOP_FINAL.spef" > "$bad/top_cut.spef"
+  expect_failure crosstalk_spef python3 scripts/crosstalk_spef.py double "$bad/top_cut.spef" "$bad/top_cut_double.spef"
+  expect_failure crosstalk_bound env XTALK_LEVEL=iqe_top XTALK_MODE=func XTALK_CORNER=SS XTALK_DEF="$TOP_FINAL.def" \
+    XTALK_SPEF="$bad/top_cut.spef" XTALK_LANE_LIB="$(dirname "$TOP_LEFS")/iqe_lane_slow.lib" ADDITIONAL_LEFS="$TOP_LEFS" \
+    XTALK_TIMING_LIBS="$TIMING_LIBS" XTALK_OUT="$bad/crosstalk_bound.tsv" \
+    openroad -exit -no_splash -threads 1 scripts/crosstalk_bound.tcl
+fi
+
+# -----------------------------------------------------------------------------
 # Scan shift: the first scan flop of the lane with its scan enable tied low
 # -----------------------------------------------------------------------------
 if need scan_shift "$LANE_FINAL.v"; then
@@ -62,6 +74,49 @@ text = open(sys.argv[1]).read()
 open(sys.argv[2], "w").write(re.sub(r"(SDF[HL]x\w+\s+\S+\s*\((?:[^;]*?))\.SE\([^)]*\)", r"\1.SE(1'b0)", text, count=1))
 PYTHON
   expect_failure scan_shift python3 scripts/scan_shift.py "$bad/scan" iqe_lane 8 "$bad/lane_scan_enable.v" -- $models
+fi
+
+# -----------------------------------------------------------------------------
+# Scan shift: the top's chain of scan_in[30] cut at the output of the clock
+# inverter that setup repair put on it
+# -----------------------------------------------------------------------------
+if need scan_shift_inverter "$TOP_FINAL.v" "$LANE_FINAL.v"; then
+  if python3 - "$TOP_FINAL.v" "$bad/top_inverter_open.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+cells = {}
+for match in re.finditer(r"(\w+)\s+(\\?\S+)\s*\(\s*\.A\(([^()]*)\),\s*\.Y\(([^()]*)\)\s*\);", text):
+    cells.setdefault(match.group(3).strip(), []).append(match)
+net = "scan_in[30]"
+for step in range(64):
+    if len(cells.get(net, [])) != 1:
+        break
+    match = cells[net][0]
+    if match.group(1).startswith("CKINV"):
+        cell = match.group(0)
+        open(sys.argv[2], "w").write(text.replace(cell, cell.replace(f".Y({match.group(4)})", ".Y()"), 1))
+        sys.exit(0)
+    net = match.group(4).strip()
+sys.exit(1)
+PYTHON
+  then
+    expect_failure scan_shift_inverter python3 scripts/scan_shift.py "$bad/scan_top" iqe_top 69 \
+      "$bad/top_inverter_open.v" "$LANE_FINAL.v" -- $models
+  else
+    echo "NOT RUN scan_shift_inverter: no clock inverter on the chain of scan_in[30] in $TOP_FINAL.v"
+    untested="$untested scan_shift_inverter"
+  fi
+fi
+
+# -----------------------------------------------------------------------------
+# Flat reset paths: scan_out[64], which a reset register drives, left without
+# its output check, in func at SS
+# -----------------------------------------------------------------------------
+if need reset_flat_output "$TOP_FINAL.v" "$LANE_FINAL.v" "$TOP_FINAL.spef" "$LANE_FINAL.spef"; then
+  expect_failure reset_flat_output env RESET_MODE=func RESET_CORNER=SS RESET_OPEN_OUTPUT='scan_out[64]' \
+    RESET_TIMING_LIBS="$TIMING_LIBS" RESET_TOP_NETLIST="$TOP_FINAL.v" RESET_LANE_NETLIST="$LANE_FINAL.v" \
+    RESET_TOP_SPEF="$TOP_FINAL.spef" RESET_LANE_SPEF="$LANE_FINAL.spef" RESET_WORK="$bad/reset_flat_output" \
+    sta -no_init -exit -threads 1 scripts/reset_flat.tcl
 fi
 
 # -----------------------------------------------------------------------------
@@ -160,6 +215,18 @@ printf '{"name": "iqe_lane", "not_run": [], "figures": {"ir_drop_pct": 0.514, "i
 printf '{"name": "iqe_top", "not_run": [], "figures": {"ir_drop_pct": 2.086, "ir_drop_mv": 14.6}, "checks": {"ir": {"status": "pass"}}}\n' \
   > "$bad/ir_top.json"
 expect_failure ir_drop python3 scripts/ir_drop_sum.py "$bad/ir_lane.json" "$bad/ir_top.json"
+
+# -----------------------------------------------------------------------------
+# Hold correlation: the lane's sign-off endpoints of func at FF cut short
+# -----------------------------------------------------------------------------
+signoff_hold="$(dirname "$(dirname "$LANE_FINAL")")/signoff/iqe_lane/timing/func/FF/sta.tsv"
+if need hold_correlation "$LANE_FINAL.odb" "$LANE_FINAL.spef" "$signoff_hold"; then
+  head -n 3000 "$signoff_hold" > "$bad/signoff_hold_cut.tsv"
+  expect_failure hold_correlation env FLOW_LEVEL=iqe_lane HOLD_MODE=func FLOW_IN="$LANE_FINAL.odb" \
+    HOLD_SPEF="$LANE_FINAL.spef" HOLD_SIGNOFF="$bad/signoff_hold_cut.tsv" HOLD_OUT="$bad/hold_correlation" NUM_CORES=1 \
+    DONT_USE_CELLS="$(sed -n 's/^iqe_lane\.DONT_USE_CELLS *= *//p' flow/settings.mk)" \
+    $PNR_RUN scripts/hold_correlation.tcl
+fi
 
 # -----------------------------------------------------------------------------
 # Withdrawn memories: a netlist with the withdrawn 256x128 macro
