@@ -286,8 +286,15 @@ derates and leaves out the ingress input stage, which captures ``s_axis``
 and is clocked 361.9 to 470.9 ps at SS, ahead of the other registers. Its
 input paths meet hold with the delay of their port buffers, which are
 ``HB3xp67`` delay cells on most ``s_axis`` inputs (engine specification,
-section 8.12). The mean arrival is taken without derates over every register
-of the clock, the input stage included.
+section 8.12). The port budgets count from one reference register in each
+clock, the register whose arrival lies nearest the mean over every register
+of the clock, the input stage included. A register's arrival in that mean is
+the average of its early and late arrivals, so the 5% derates move the mean
+by less than 0.5 ps. The maximum port delays count from the reference
+register's late arrival and the minimum delays from its early arrival. In
+the sign-off timing of run 018 the reference of ``clk`` at SS is
+``u_regs.postings_high[38]``, clocked 538.8 ps late and 470.5 ps early, and
+the table gives the mean at each corner (run 018).
 
 ===========  ========  =======  =================  ===========================
 Clock        func      shift    Insertion at SS    Mean arrival at the

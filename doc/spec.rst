@@ -818,6 +818,43 @@ cross the spine from the west edge to the far columns (up to 540 um), and
 the signal layers M2 to M7 that the router chooses, since the slew and load
 buffers are no longer the cause of the top's cell count.
 
+Sign-off times coupling capacitance as load to ground, counted once, and
+neither the repair nor sign-off treats switching neighbours since release
+1.2. The following table gives the share of coupling in the wire
+capacitance of the top's nets by the classes of the buffer table, from
+``make crosstalk-bound`` (``scripts/crosstalk_spef.py``) on the flow's final
+SPEF of run 018. Here every net is classed, not only those that carry
+repair buffers, and the classes come from the same rules
+(``scripts/net_classes.tcl``). Clock nets form a class of their own. A
+net's share is its coupling over its total wire capacitance, pins left
+out. The class share is the class's coupling over its wire capacitance.
+
+=====================  ======  ========  ========  ===========  ===========  ========
+Class                  Nets    Mean      Largest   Coupling     Wire         Class
+                               share     share     (fF)         total (fF)   share
+=====================  ======  ========  ========  ===========  ===========  ========
+ingress bus            8,742   20.5%     80.4%     11,883.9     27,257.5     43.6%
+lane links             5,159   12.1%     70.6%     1,183.1      5,483.7      21.6%
+result lists           1,248   15.1%     69.4%     280.8        1,370.3      20.5%
+merge tree to egress   7,244   10.0%     78.4%     3,596.3      10,213.6     35.2%
+register bus           5,267   16.9%     81.9%     7,674.6      17,637.9     43.5%
+high fan-out control   1,222   19.5%     69.7%     1,611.4      6,252.2      25.8%
+scan chains            692     42.3%     77.6%     3,325.7      7,071.4      47.0%
+other                  2,647   3.3%      74.2%     189.7        1,146.5      16.5%
+clock tree             941     3.5%      40.3%     197.2        2,843.0      6.9%
+top, all nets          33,164  14.7%     81.9%     29,942.6     79,276.1     37.8%
+lane, signal nets      33,984  5.9%      82.5%     5,293.0      27,622.8     19.2%
+lane, clock tree       516     3.3%      41.4%     74.1         1,718.9      4.3%
+=====================  ======  ========  ========  ===========  ===========  ========
+
+The top's total counts two nets without loads. Coupling is largest on the
+long buses that cross the spine side by side, the ingress bus and the
+register bus, where it makes up more than 40% of the wire capacitance, and
+on the scan chains. The clock nets carry the double-spacing rule of the tree
+and keep their coupling to 6.9%. Sign-off's own extraction of the same
+layouts gives more coupling than the flow's: 39,036.8 fF of 73,217.3 fF
+(53.3%) at the top and 11,515.9 fF of 26,571.3 fF (43.3%) in the lane.
+
 The following table gives the cells of each unit of the lane at
 ``TOPK_DEPTH`` = 16 against the first estimates at 32, which added up to
 about 24,000 within the 26,000 of the specification.
@@ -1313,30 +1350,180 @@ top         reg_clk   116.0 to 142.1 ps    26.0 ps    018
 ==========  ========  ===================  =========  =====
 
 The top's skew of run 018 is 121.1 ps against the script's bar of 125 ps
-(10% of the period). The root buffers were added after the tree balanced
-the lanes, so the lanes' clock pins are reached 335.0 to 350.9 ps nominal
-against 291.1 to 315.1 ps in run 016, and the tree's skew at the top's
-registers rose with the registers that follow the lanes.
+(10% of the period). Run 016 was rebuilt from its commit, byte-equal, and
+both trees were walked stage by stage at SS without derates:
 
-Hold is repaired at FF against the 8 ps hold uncertainty of the constraints,
-with a margin on top of it (``HOLD_SLACK_MARGIN``) of 2 ps at both levels,
-for rounding and for the small difference between the flow's extraction and
-sign-off's. Until release 1.0.1 the lane kept 14 ps and the top 8 ps,
-because flat timing read a lane's hold 4 to 6 ps worse than the lane alone.
-That difference came from the flat-timing script, which loaded both corners
-in one session: the lane copies' parasitics then reached the slow corner
-alone, and the fast corner timed the lanes' nets without wire capacitance
-(0.000 fF on a leaf clock net that carries 3.505 fF). With one corner a
-session, every lane endpoint reads within 0.04 ps of the lane alone at FF in
-every one of the eight copies, scan hops, memory inputs and internal paths
-alike (run 015, 16,285 register endpoints a copy). Paths from the lane's
-link, result-ready and reset inputs read 19.5 ps or more better in the
-engine than against the lane's own input delays, and the top's paths from
-the lanes' outputs keep 27.4 ps or more. No class of endpoint needs more
-than the 2 ps.
+* Run 016: the top's registers lie at 458.1 to 496.2 ps (38.1 ps apart)
+  and the lanes' clock pins at 291.1 to 315.1 ps. The tree builder reported
+  18.7 ps of its own skew and 31.4 ps more expected from routing. Large
+  gated groups hung directly on large gates (81 ``ICGx8DC`` and 66
+  ``ICGx4DC`` among the 701 gates).
+* Run 018: the registers lie at 467.0 to 525.7 ps (58.7 ps apart) and the
+  lanes' pins at 335.0 to 350.9 ps; the builder reported 27.6 ps and
+  35.3 ps. With the DC gates barred for idle power (section 8.4) the largest
+  gate is ``ICGx5``, and the builder put a ``BUFx12`` behind the gate of the
+  large groups: station 0's bus stage is clocked through an ``ICGx2`` and a
+  buffer, 22 ps more. The late branch, station 0, merge pair 0 and the
+  adapters of lanes 0 and 4 (506 to 526 ps), ran through trunk nets of
+  levels 4 and 5 driven by a ``BUFx4`` and a ``BUFx8`` at 68.4 and 84.7 ps
+  of slew. The lanes' root buffers, put in after the tree, added 37 to
+  41 ps to the lanes' pins, with 62.7 ps of slew at TT at the root
+  buffers' inputs, which no check looked at.
 
-The following table gives the hold slack at FF against these margins, from
-sign-off (alone) and ``scripts/flat_timing.tcl`` (flat).
+Since this release the root buffers go in before the tree is built
+(``flow/cts.tcl``), so that the builder balances through them and through
+each lane's insertion from its view (``max_clock_tree_path``, 181 to
+183 ps at the lanes' pin slew at SS). A gate, block or root buffer input pin
+over ``CLOCK_PIN_SLEW`` by the estimate above has the tree built again at an
+aim 5 ps lower, up to three builds, before any driver is sized up off the
+balance. The top's tree takes ``BUFx8`` and ``BUFx12`` alone.
+``scripts/clock_tree.tcl`` reports the slew at the root buffers' inputs with
+the clock pins and judges it against the same 50 ps at TT. The builder is
+sensitive to small changes of its input, so each setting was judged on the
+routed top. The following table gives the builds tried, with the skew at
+SS with derates from ``scripts/clock_tree.tcl``, the top's registers and the
+lanes' clock pins without derates, and the link-in hold at FF from
+``scripts/flat_timing.tcl`` where it was run. The first group was built on
+the lane of run 018 with a 2 ps hold margin, the second on the lane rebuilt
+with the margin below, whose views move the top's synthesis and with it the
+tree.
+
+=========================================  =======  ===============  ===============  =======
+Build (development, run 019)               Skew     Registers        Lanes' pins      Link-in
+=========================================  =======  ===============  ===============  =======
+root buffers before, BUFx4/8/12, 60 ps     129.8    525.7 to 588.7   373.2 to 377.1   31.3
+same, routed tree evened out by the tool   129.8    unchanged        unchanged
+same at 50 ps                              130.4    501.7 to 564.8   330.7 to 377.3
+no root buffers, 50 ps                     117.4    505.5 to 552.9   343.7 to 360.4
+root buffers, BUFx8/12, 60 ps              102.2    497.7 to 534.1   337.9 to 343.4   25.9
+root buffers, BUFx8/12/16f, 60 ps          113.7    473.3 to 516.8   331.8 to 336.9
+root buffers, BUFx12, 60 ps                109.0    564.8 to 603.1   389.4 to 393.3
+root buffers, BUFx8/12, skew limit 20 ps   124.7    619.1 to 666.0   457.6 to 471.2
+root buffers, BUFx8/12, 55 ps              101.4    533.4 to 566.7   378.7 to 386.3   27.2
+root gates ICGx5, BUFx8/12, 60 ps          123.6    476.6 to 533.7   322.3 to 338.7
+new lane: BUFx8/12, 60 ps                  119.0    513.0 to 562.2   347.7 to 363.5
+new lane: BUFx8/12, 55 ps                  114.8    514.8 to 560.2   350.8 to 365.0
+new lane: BUFx4/8/12, 55 ps                111.8    532.6 to 575.6   375.5 to 401.1
+new lane: BUFx8/12, 50 ps (chosen)         105.1    499.0 to 539.3   336.2 to 351.6   31.5
+=========================================  =======  ===============  ===============  =======
+
+Skew and link-in hold are in ps, the rest in ps nominal at SS. With the
+chosen build the lanes' registers lie at 517 to 535 ps by their views,
+inside the 499.0 to 539.3 ps of the top's registers, and their root
+buffers' inputs see 33.5 ps at TT. The skew misses the target of 100 ps
+by 5.1 ps. Its derated form is about 0.13 times the earliest insertion plus
+1.05 times the nominal spread, so at an insertion near 500 ps it needs the
+registers within about 34 ps, and the builds above left 33 to 63 ps after
+routing against the 18 to 31 ps that the builder reported before it.
+
+Hold is repaired at FF against the 8 ps hold uncertainty of the
+constraints, with a margin on top of it (``HOLD_SLACK_MARGIN``). The margin
+covers the hold slack that the flow reads and sign-off does not, which is
+measured endpoint by endpoint, and the crosstalk allowance X. Each level's
+margin is S + X, where S is the level's largest shortfall below, rounded up
+to half a picosecond. A shortfall is the flow's hold slack at an endpoint less
+sign-off's at the same endpoint, so a positive shortfall is slack that only
+the flow sees.
+
+``scripts/hold_correlation.tcl`` (``make hold-correlation``) times the final
+database in the layout tool as the final stage does. Both corners are
+loaded in one session, the final SPEF is read at each corner, and the
+constraints are read before and after it, here those of the mode. It
+compares the hold slack at FF of every endpoint with sign-off's of the same
+mode, and the figures are taken over the 500 endpoints of least slack in
+sign-off (13.7 ps or less at the lane, 13.4 ps or less at the top). The
+99th percentile is taken by nearest rank. The following table gives the
+shortfalls by level, class and mode on the release layouts (run 018).
+
+=====  ===================  =========  ========  =========  ========  =========
+Level  Class                Endpoints  func      func       shift     shift
+                                       largest   99th pct.  largest   99th pct.
+=====  ===================  =========  ========  =========  ========  =========
+lane   scan hop             135        1.23 ps   1.16 ps    1.23 ps   1.16 ps
+lane   memory input         51         3.93 ps   3.93 ps    3.93 ps   3.93 ps
+lane   link input           48         1.38 ps   1.38 ps    1.38 ps   1.38 ps
+lane   other                266        1.84 ps   1.60 ps    1.84 ps   1.60 ps
+lane   all                  500        3.93 ps   2.93 ps    3.93 ps   2.93 ps
+top    scan hop             224        3.09 ps   1.78 ps    3.09 ps   1.78 ps
+top    lane input           2          0.48 ps   0.48 ps    0.48 ps   0.48 ps
+top    lane output          0
+top    ingress input stage  19         5.63 ps   5.63 ps    5.63 ps   5.63 ps
+top    station bus stage    111        5.12 ps   4.55 ps    5.12 ps   4.55 ps
+top    other functional     144        3.67 ps   2.55 ps    3.67 ps   2.55 ps
+top    all                  500        5.63 ps   5.06 ps    5.63 ps   5.06 ps
+=====  ===================  =========  ========  =========  ========  =========
+
+The two modes give the same figures, because the kit's scan flops keep
+their hold checks on D and SI in both, so the same paths set hold at FF. The top holds no memory, and its paths from the lanes' outputs
+keep 35.1 ps or more in sign-off, so none of them is among the 500. With
+the present margin of 2 ps, 19 of the lane's 500 endpoints and 58 of the
+top's fall short by more than the margin. The top's worst endpoint in
+sign-off, station 0's bus stage ``skid_data[6]`` from the ingress input
+stage, reads +3.2 ps in the flow and +0.012 ps in sign-off.
+
+Most of the shortfall comes from extraction. The flow's SPEF is the layout
+tool's own extraction, and sign-off extracts the DEF afresh. Over the nets
+of both files the flow's SPEF holds 10.4% more capacitance at the lane
+(29.3 pF against 26.6 pF) and 8.3% more at the top (79.3 pF against
+73.2 pF), and the median net 13% to 15% more, so the flow's data paths are
+slower at FF. The rest lies in the session. With both corners loaded, the
+port budgets count from the one register whose clock is nearest the mean
+at both corners (section 8.11). At the top that register is clocked 1.8 ps
+later at FF than the register that sign-off takes at FF alone, so the paths
+from ``s_axis_*`` into the ingress input stage and from ``scan_in`` into the
+lanes read about 1.45 ps more hold. At the lane the two registers lie within
+0.05 ps. The following table gives the largest shortfall in func with the
+script's session changed by hand (run 018).
+
+=====================================  =======  =======
+Timing                                 Lane     Top
+=====================================  =======  =======
+flow's SPEF, both corners (the flow)   3.93 ps  5.63 ps
+flow's SPEF, FF alone                  3.93 ps  5.12 ps
+sign-off's SPEF, both corners          0.59 ps  1.47 ps
+sign-off's SPEF, FF alone              0.59 ps  0.15 ps
+=====================================  =======  =======
+
+The flow reads its SPEF for each corner (``read_spef -corner``). With the
+SPEF read for the slow corner alone, the lane's hold at FF read up to
+9.9 ps more than sign-off. With sign-off's SPEF the layout tool's timer
+still reads less than sign-off at some endpoints, by up to 8.5 ps at the
+lane's memory address inputs and 8.0 ps at station 0's bus stage
+(``out_data``). At ``out_data[20]`` it takes a faster arc through an
+``AO32x1`` whose A2 and A3 share a net (18.6 ps against 26.7 ps). These
+endpoints need no margin.
+
+The margin is the largest shortfall and not the 99th percentile. Hold
+repair brings every endpoint that it mends to the margin, and an endpoint
+left there whose shortfall exceeds the margin fails sign-off. The largest
+shortfalls are also not single endpoints. All 19 of the ingress input
+stage's endpoints fall short by 3.9 to 5.6 ps, and 24 of the station bus
+stage's by more than 2 ps. The following table gives the margin of each
+level.
+
+=====  ===============  ================  ================
+Level  Largest, S       Crosstalk, X      Margin
+=====  ===============  ================  ================
+lane   3.93 ps          3.76 ps           8 ps
+top    5.63 ps          2.25 ps           8 ps
+=====  ===============  ================  ================
+
+X is the fall of the worst hold slack at FF of the level's net classes
+under the crosstalk bound below (run 018): the lane's memory inputs, and at
+the top the merge tree to the egress, the ingress bus being ruled apart.
+Each sum is rounded up to a picosecond.
+
+Until release 1.0.1 the lane kept 14 ps and the top 8 ps, because flat
+timing read a lane's hold 4 to 6 ps worse than the lane alone. The
+flat-timing script had loaded both corners in one session, so the lane
+copies' parasitics reached the slow corner alone and the fast corner timed
+the lanes' nets bare. With one corner a session, every lane endpoint reads
+within 0.04 ps of the lane alone at FF in each of the eight copies (run 015,
+16,285 register endpoints a copy). Flat timing reads the flow's final
+SPEFs, so it carries the extraction shortfall above.
+
+The following table gives the hold slack at FF, from sign-off (alone) and
+``scripts/flat_timing.tcl`` (flat).
 
 =====================  ======  ===========  ==========  =====
 Timing                 Margin  Uncertainty  Hold slack  Run
@@ -1345,7 +1532,150 @@ lane alone             2 ps    8 ps         +2.3 ps     016
 top alone              2 ps    8 ps         +1.3 ps     016
 flat, func                     8 ps         +2.4 ps     016
 flat, shift                    8 ps         +2.4 ps     016
+lane alone             2 ps    8 ps         +2.3 ps     018
+top alone              2 ps    8 ps         +0.0 ps     018
+flat, func                     8 ps         +2.2 ps     018
+flat, shift                    8 ps         +2.2 ps     018
+flat, func                     8 ps         +8.0 ps     019
 =====================  ======  ===========  ==========  =====
+
+Run 019 is the development build of this release, timed by the flow's
+scripts only; its sign-off figures come with the release run.
+
+The hold margin and sign-off count each coupling capacitance once, as load
+to ground. A bound on what switching neighbours can do is timed by
+``make crosstalk-bound`` (``scripts/crosstalk_bound.tcl``) on copies of the
+flow's final SPEF. For setup at SS every coupling capacitance is counted
+twice to ground on both of its nets, as if every neighbour switched against
+the net (a Miller factor of 2). For hold at FF it is left out, as if every
+neighbour switched with the net. Each level, mode and corner is timed in a
+session of its own with the mode's constraints, the kit's views of the
+corner and at the top the lane's view of that corner, and each is set
+beside the same run on the SPEF as it is. The bound leaves the clock nets
+bounded as well, so at FF the capture clock also arrives earlier, which
+gives back part of the data path's loss.
+
+The following table gives the worst slack of a path through the nets of
+each class without and with the bound (run 018). Hold is the same in both
+modes at every class, to 0.1 ps.
+
+=====================  =================  ====================  ================
+Class                  Setup, func, SS    Setup, shift, SS      Hold, FF
+                       (ps)               (ps)                  (ps)
+=====================  =================  ====================  ================
+ingress bus            237.6 to 225.4     8,987.6 to 8,975.4    2.2 to -12.2
+lane links             402.7 to 225.6     5,433.2 to 5,319.9    2.9 to 2.9
+result lists           699.3 to 690.3     9,449.3 to 9,440.3    5.4 to 4.4
+merge tree to egress   180.4 to 179.7     8,930.4 to 8,929.7    5.9 to 3.6
+register bus           281.8 to 168.3     1,069.5 to 1,054.4    2.9 to 2.3
+high fan-out control   180.4 to 179.7     675.7 to 624.8        14.6 to 14.6
+scan chains            283.6 to 169.7     5,283.6 to 5,169.7    2.7 to 0.8
+other                  428.0 to 305.5     9,178.0 to 9,055.5    10.5 to 10.6
+lane, signal nets      87.8 to 86.1       5,660.3 to 5,606.9    3.2 to -0.5
+=====================  =================  ====================  ================
+
+Setup holds under the bound in every class, with 168.3 ps left at the top
+and 86.1 ps in the lane in func. The lane links lose the most (177.1 ps)
+on the descriptor paths from the query registers across the spine to the
+stations' link registers. Without the bound the flow's SPEF gives the top
+180.4 ps of setup slack in func at SS and 2.2 ps of hold slack at FF, where
+sign-off's extraction gives 187.8 ps and 0.0 ps.
+
+Hold fails the bound in one class at the top, the ingress bus, at 77
+endpoints: the D pins of station 0's bus stage (``skid_data``), which
+captures the ingress input stage over wire alone (section 8.12). The worst
+is -12.2 ps at ``skid_data[1]``. The victim on each of these paths is the
+net from the inverter behind the input-stage register (``INVx1``) to the
+bus stage's register and its select gate, three loads. Of the stage's 264
+bits, 98 are driven so, and every failing bit is among them. The other 166
+have a hold buffer or a buffer in front of the pin. The 77 nets are 33
+to 64 um long (median 52.7 um) and run on M4 (52% of their wire), M6 (28%)
+and M2 (18%). Coupling is 49% of their wire capacitance (4.5 of 9.2 fF on
+average), and it sets their slew, because the drivers are the smallest
+inverter. The following table takes the path into ``skid_data[1]`` apart.
+
+==============================  ==========  ==========  ==========
+Part of the hold path           Nominal     Bound       Change
+==============================  ==========  ==========  ==========
+launch clock at the register    250.0 ps    220.4 ps    -29.6 ps
+register and wire to the pin    68.9 ps     50.5 ps     -18.4 ps
+capture clock                   323.2 ps    289.7 ps    -33.6 ps
+CRPR                            -22.0 ps    -19.6 ps    +2.4 ps
+library hold time               4.0 ps      5.1 ps      +1.1 ps
+hold slack                      +5.6 ps     -12.2 ps    -17.8 ps
+==============================  ==========  ==========  ==========
+
+The victim net carries 11.6 fF with the coupling and 4.6 fF without it,
+and its slew at the D pin falls from 60.0 ps to 26.6 ps. The aggressors
+of the 77 nets are the ingress bus itself (39.5% of their coupling), the
+register bus (33.2%) and the merge tree to the egress (22.6%). The timing
+windows do not rule the bound out. The neighbouring bits of the same beat
+are launched by the same input-stage registers on the same edge and reach
+the bus stage within a few picoseconds of the victim, and a beat of all
+ones after one of all zeros switches them all in one direction. With only
+the couplings between ingress-bus nets left out, and every other coupling
+counted once, hold still fails at 69 nets, by up to -7.9 ps.
+
+The cure acts on the coupling of these nets. Each net from a register of
+the input stage's outputs (``u_ingress.u_input.out_*``) through buffers and
+inverters to the next register takes a double-spacing non-default rule in
+the rules stage before routing (``flow/clock_rules.tcl``), about 850 nets
+in all. The router's own cure against switching neighbours can only be set
+for the whole design, where it placed 4,101 buffers in run 016, so it is
+not used. In run 019 the ingress bus keeps +0.64 ps under the bound (8.04 ps
+without it). A build with the same settings but without the rule kept
+-7.17 ps (8.54 ps without it), and the build with the rule before it
+-1.66 ps, so the rule takes about a third of the loss and the 8 ps margin
+the rest, with little to spare. In run 019 one other class fails the bound:
+the scan chains, at -5.15 ps (7.86 ps without it) on the port net of
+``scan_in[67]`` into ``u_regs``, which is listed open. The lane of run 019
+was not timed under the bound. The lane fails the bound by -0.5 ps in run
+018 at four memory data
+inputs (``wd_in`` of feature bank 2 and ``wdata_in`` of stream buffer 0),
+which rest on the memories' abstract timing views and are estimates.
+
+The lane's abstract blocks M1 to M6 (and the LVTN and LVTP layers) over
+its whole outline of 140.238 by 127.98 um and leaves M7 to M9 open. Its
+signal pins lie on M5 and its supply pins on M6. The top routes signals
+on M2 to M7, but no signal or clock wire of the top crosses a lane in run
+018: none of the top's 2,282 um of M7 signal wire and 531 um of M7 clock
+wire lies inside a lane's outline, and over the lanes M7 carries only the
+supply straps of the top's grid (78 straps of 0.544 um across each lane,
+30% of its width). The
+only top wire inside a lane's outline is 27 um of M5 at the lanes' pins.
+The lanes' own M6 wires (18,446 um of signal wire on 1,159 nets and 854 um
+of clock wire on 53 nets) therefore lie under quiet supply straps. Neither
+extraction sees the capacitance between them, because the top's SPEF sees
+the lane as its abstract and the lane's SPEF has no wire above M6. It is
+capacitance to ground, not to a switching net, so it slows the lanes' M6
+nets slightly in both levels' timing and adds no crosstalk.
+
+The following table gives the hold slack at FF that coupling takes at the
+endpoints within 20 ps of the worst hold slack without the bound, from
+the same runs. The loss is the slack without the bound less the slack
+with all coupling left out.
+
+=====  ===============================  =========  ============  ===========
+Level  Endpoints                        Count      Largest loss  Tenth loses
+                                                                 at least
+=====  ===============================  =========  ============  ===========
+top    station 0 bus stage, D pins      217        28.0 ps       16.4 ps
+top    other functional                 1,012      17.3 ps       3.0 ps
+top    lane inputs                      69         7.1 ps        4.8 ps
+top    scan hops                        8,125      11.7 ps       1.2 ps
+lane   memory inputs                    154        19.5 ps       12.7 ps
+lane   other functional                 2,165      9.6 ps        0.7 ps
+lane   scan hops                        6,292      12.6 ps       0.8 ps
+=====  ===============================  =========  ============  ===========
+
+Taken endpoint by endpoint, coupling can take up to 28.0 ps at the top and
+19.5 ps in the lane, far more than the 2.25 and 3.76 ps that X takes from
+the classes' worst slacks. A margin of that size would pad thousands of
+endpoints that the bound does not reach, so the margin keeps X and the
+bound is timed on each build instead; the endpoints that fail it are
+listed open. Both figures rest on the flow's extraction, which counts
+less coupling than sign-off's, and the lane's on the memories' abstract
+views.
 
 8.11 Port budgets
 -----------------
@@ -1353,8 +1683,14 @@ flat, shift                    8 ps         +2.4 ps     016
 Each lane port leaves 40% of the period to the top on each side, counted
 from the lane's mean clock arrival (187.7 ps from its clock pin at SS,
 run 008). The top's ports carry the budgets of the specification, counted
-from the top's mean clock arrival in the port's domain (479.2 ps for ``clk``
-at SS over the port registers other than the ingress input stage, run 016).
+from a reference register in the port's domain. It is the register whose
+arrival, the average of its early and late arrivals, lies nearest the mean
+over every register of that clock. The maximum delays count from its late
+arrival and the minimum delays from its early arrival. The mean is 504.7 ps
+for ``clk`` and 128.1 ps for ``reg_clk`` at SS (run 018). The ingress input
+stage is included, because it holds the port registers of ``s_axis``. Its
+lead (section 8.12) moves the ``clk`` mean 2.9 ps earlier than that of the
+other registers (507.6 ps at SS, run 018).
 
 The following table gives the port budgets in func. The inside column is the
 period less the outside budget and the 25 ps setup uncertainty.
