@@ -55,7 +55,7 @@ PORT_UNITS = {
         ("result sender",   r"res_"),
     ],
 }
-CLOCK_TREE = re.compile(r"clkbuf_|clkload\d")
+CLOCK_TREE = re.compile(r"clkbuf_|rootbuf_|clkload\d")
 REPAIR = re.compile(r"(hold|rebuffer|load_slew|input|output|split|wire|max_cap|max_length|fanout)\d+$|scan_out_\d+_buffer$")
 PHYSICAL = [("fill", re.compile(r"FILLER")), ("tap", re.compile(r"TAPCELL")), ("decap", re.compile(r"DECAP"))]
 

@@ -6,7 +6,7 @@
 # and define stop to report a fault and exit.
 
 # Every buffer that layout adds, walked through to find the logical net
-set layout_buffer {^((load_slew|max_cap|max_length|fanout|split|wire|rebuffer|hold|input|output)\d+|scan_out_\d+_buffer|clkbuf_.*|clkload\d.*)$}
+set layout_buffer {^((load_slew|max_cap|max_length|fanout|split|wire|rebuffer|hold|input|output)\d+|scan_out_\d+_buffer|clkbuf_.*|rootbuf_\d+|clkload\d.*)$}
 
 set fanout_limit 32
 set broadcast_kinds 4

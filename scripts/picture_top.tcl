@@ -37,7 +37,7 @@ if {[catch {
         {u_egress*}
         {u_regs* u_bridge*}
         {g_lane*u_gate*}
-        {clkbuf* *clk*buf*}
+        {clkbuf* rootbuf* *clk*buf*}
     }
     set group 0
     foreach patterns $units {

@@ -752,7 +752,7 @@ REPAIR_KINDS = (
     ("port", re.compile(r"^(input|output)\d+$")),
     ("scan out", re.compile(r"^scan_out_\d+_buffer$")),
 )
-CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload\d)")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|rootbuf_|clkload\d)")
 
 
 def repair_buffers(build):
