@@ -753,3 +753,112 @@ below are checks or listed open items.
        ``ICGx2``, 285 ``ICGx3``, 110 ``ICGx4``, 9 ``ICGx1`` and 6
        ``ICGx5``).
      - Final netlist of run 018
+
+9 Clock tree balance, hold margin and crosstalk bound
+=====================================================
+
+The change of the top's clock tree (root buffers before the tree, rebuild
+loop, ``BUFx8`` and ``BUFx12`` at a 50 ps aim), the hold margin of 8 ps at
+both levels and the crosstalk bound with the ingress bus's spacing rule
+were reviewed from the specification (sections 2, 8.4, 8.10 to 8.12) and
+the change alone, by reading and arithmetic, without tools. Run 019 is the
+development build of the change. The following table holds the failing
+cases, each with what followed and the run that covers it. The two high
+findings are not fixed in run 019 and stand open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AA1
+     - X is the fall of each class's worst hold slack under the bound,
+       often at two different endpoints, not the loss at an endpoint. Run
+       018 loses up to 17.3 ps at one top endpoint (11.7 ps on scan hops)
+       and 19.5 ps at lane memory inputs, so an endpoint mended to the
+       8 ps margin can fail the bound.
+     - high
+     - Open. Run 019 shows it: the scan chains read -5.15 ps under the
+       bound at ``scan_in[67]``. The fix to come repairs hold against the
+       bound per endpoint (the zero-coupling copy with a margin of S).
+     - ``crosstalk_bound.tcl`` on run 019, top, func, FF
+   * - AA2
+     - The bound is taken on the flow's extraction, which has 1.30 times
+       less coupling than sign-off's at the top and 2.18 times less in the
+       lane. Scaled, the lane needs about 12.1 ps and the top 8.6 ps.
+     - high
+     - Open. The bound on sign-off's extraction and the shortfall S of run
+       019 were not measured in this change.
+     - None yet
+   * - AA3
+     - The rule covers about 850 of the 8,742 ingress-bus nets, and the
+       class is left out of X; the station bus stage keeps 2.9 ps of the
+       margin against an estimated 7 to 14 ps of loss after the rule.
+     - medium
+     - Run 019 measured it: the ingress bus keeps +0.64 ps under the
+       bound. The margin over it is thin (AA2).
+     - ``crosstalk_bound.tcl`` on run 019
+   * - AA4
+     - The spacing rule is assigned once before routing, and buffers that
+       later repairs insert make new nets without it. The comment says the
+       stage feeds four stations over long wires; the failing nets feed
+       station 0's bus stage and are 33 to 64 um long.
+     - medium
+     - Open: no check of the rule on the final DEF. The comment is to be
+       put right with the next change of the rules stage.
+     - None yet
+   * - AA5
+     - The rebuild loop lowers the register-pin aim, which does not hold
+       the trunk where the root buffers' inputs sit; the fallback sizes a
+       driver off the balance with no skew check after it and goes on when
+       it can size nothing.
+     - medium
+     - Open. Run 019 needed one build (0 pins over 48 ps) and its final
+       root buffer inputs see 33.5 ps at TT; the loop past its first build
+       was run once, on a build with ``ICGx5`` root gates (three builds,
+       one driver sized).
+     - Clock-tree stage logs of run 019 and of the ``ICGx5`` build
+   * - AA6
+     - Both root buffer slew checks pass when they find no root buffer.
+     - low
+     - Open: the expected count (8 at the top, 0 in the lane) is not
+       checked. Run 019's check finds 8 at the top.
+     - ``check-clock-tree`` on run 019
+   * - AA7
+     - ``make crosstalk-bound`` fails only on unreadable input, not on a
+       negative bound.
+     - medium
+     - Open: it is a report, and its failing classes stand in the README.
+     - None yet
+   * - AA8
+     - The zero-coupling copy also takes coupling off the clock nets, which
+       gives back 1.6 ps at ``skid_data[1]`` (-13.8 ps instead of
+       -12.2 ps in run 018).
+     - low
+     - Open.
+     - None yet
+   * - AA9
+     - The draft rounded S and then added X (8.25 ps at the top); the
+       setting rounds the sum (8 ps).
+     - low
+     - The specification states the rule of the setting: the sum rounded
+       up to a picosecond.
+     - Specification section 8.10
+   * - AA10
+     - The global-route hold floor of -25 ps rests on one run; an earlier
+       build met hold once extracted after -27.7 ps at global route (row
+       Z10).
+     - low
+     - Open: the floor stands at -25 ps. Run 019 read +4.0 ps at global
+       route.
+     - Route stage log of run 019
+   * - AA11
+     - The root buffers, now named ``rootbuf_``, drop out of the cell
+       counts, the report excerpts and the net classes.
+     - low
+     - The three patterns and the top picture take ``rootbuf_``.
+     - Commit of the count patterns
