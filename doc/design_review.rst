@@ -853,8 +853,8 @@ findings are not fixed in run 019 and stand open in the README.
        build met hold once extracted after -27.7 ps at global route (row
        Z10).
      - low
-     - Open: the floor stands at -25 ps. Run 019 read +4.0 ps at global
-       route.
+     - Open: the floor stands at -25 ps. Run 019 read -12.0 ps (lane)
+       and +1.3 ps (top) at global route.
      - Route stage log of run 019
    * - AA11
      - The root buffers, now named ``rootbuf_``, drop out of the cell
