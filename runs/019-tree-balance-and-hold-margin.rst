@@ -117,3 +117,19 @@ The own scripts ran one by one on the same build:
 and ran after it (section 5). CI (``.ci/run``, fresh clone of c9893d1,
 empty HOME) passed in 1,612 s.
 
+5 After sign-off
+================
+
+.. code-block:: text
+
+   check-ir-drop      PASS IR drop of both levels: 17.82 mV, 2.828% of 0.63 V (limit 3.0%, 18.9 mV)
+   check-handoff-sdc  PASS, every worst slack within 1 ps of sign-off's
+                      (top shift FF hold 4.821 ps, as sign-off)
+
+Every own script of the sign-off target passed on run 019. Not run on
+run 019: ``make hold-correlation`` (the shortfall of the new layouts), the
+crosstalk bound on sign-off's extraction, the bound in shift mode and at
+SS, and ``make crosstalk-bound`` as a whole (the top and lane func FF
+sessions were run by hand: top ingress bus +0.64 ps, scan chains
+-5.15 ps; lane -0.90 ps at 12 memory write-data nets).
+
