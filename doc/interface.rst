@@ -35,7 +35,9 @@ Every access is a four-phase handshake of levels on ``reg_clk``.
    next cycle.
 
 ``reg_rdata`` is zero for a write and for every answer with ``reg_err``.
-Addresses are byte addresses of 32-bit words; bits 1:0 are ignored.
+Addresses are byte addresses of 32-bit words; bits 1:0 are ignored. Outside
+resets ``reg_ack`` rises at most six ``reg_clk`` cycles after the cycle in
+which ``reg_req`` rises.
 
 2.2 Register map
 ----------------
@@ -50,7 +52,8 @@ except for the counters, where a write clears.
 Address     Name             Access  Contents
 ==========  ===============  ======  ========================================
 0x000       ID               RO      0x4951_4501
-0x004       CONTROL          W       bit 0 START; reads zero
+0x004       CONTROL          W       bit 0 START, bits 31:1 ignored;
+                                     reads zero
 0x008       QUERY            RW      7:0 lane mask, 31:16 query tag
 0x00C       STATUS           RO      7:0 lane busy, 15:8 lane open,
                                      16 query in flight
@@ -93,7 +96,9 @@ malformed segment delivers fewer postings than its header announces.
 ERROR bits are set by the events below and cleared by writing 1. A write of
 1 in the same cycle as a new event leaves the bit set.
 
-A malformed beat for a lane that is not open sets bit 2 only.
+A malformed beat for a lane that is not open sets bit 2 only. Bit 2 is set
+within three ``clk`` cycles of its beat's acceptance, and bit 1 when the beat
+reaches its lane adapter, which a beat stalled ahead of it on the bus delays.
 
 =====  ==============================================================
 Bit    Event
@@ -151,6 +156,10 @@ register access during a register      no answer; the request is dropped
 reset
 access in the first cycle after a      waits until the engine has left reset,
 reset ends                             then is answered normally
+register request raised less than one  order free: answered at once with
+``reg_clk`` cycle before ``rst_n``     ``reg_err`` and zero data, or after the
+rises                                  reset as an access in the first cycle
+                                       after it
 a write to a counter in the cycle its  the clear wins; the count of that cycle
 lane adds to it                        is lost
 ERROR write of 1 in the cycle of a     the bit stays set

@@ -183,7 +183,8 @@ Port               Dir   Width  Function
 ``lnk_valid``      in    1      link word valid
 ``lnk_ready``      out   1      link advance permission
 ``lnk_kind``       in    3      stream kind of the word
-``lnk_last``       in    1      last word of a descriptor
+``lnk_last``       in    1      last word of a descriptor, ignored on
+                                other kinds
 ``lnk_data``       in    64     link word
 ``lnk_credit``     out   4      one credit a cycle for each term
 ``res_valid``      out   1      result word valid
@@ -263,7 +264,8 @@ and a beat carries four.
 --------------------
 
 START sends three descriptor words to each enabled lane. ``lnk_last`` is
-high on the third.
+high on the third. A descriptor ends at its word with ``lnk_last``, and one
+that ends on any other word is dropped (section 6.5).
 
 =====  ===========  =========================================================
 Word   Bits         Field
@@ -283,7 +285,8 @@ while the lane is busy is dropped in the same way.
 -----------------
 
 A feature block is one header word followed by exactly 1,024 feature words,
-all of kind 4. The header holds the block index in bits 21:0. Feature word j
+all of kind 4. The header holds the block index in bits 21:0 and its other
+bits are ignored. Feature word j
 belongs to document offset j of the block and holds the fields below.
 
 =======  ===============  ==============================================
@@ -326,13 +329,15 @@ docID ``block x 1024 + range base`` and may be zero. Later deltas are at
 least one; the source never sends a later delta of zero, and the lane does
 not check for one. A delta has at most five bytes and at most 32 bits, and a tf at
 most three bytes and at most 16 bits, so a posting has two to eight bytes.
-Bytes after the last posting of a segment are ignored.
+A tf of zero is legal. Bytes after the last posting of a segment are
+ignored.
 
 A segment is malformed if its block index differs from the block of the
 last feature header before it on the link, if its payload ends before its
 posting count is reached, if a delta or tf is longer than allowed, or if a
 docID leaves its block. The lane pulses ``sts_error``, drops the rest of
-that segment's postings, and goes on with the next segment. Its words still
+that segment's postings, a posting cut short by the payload's end included,
+and goes on with the next segment. Its words still
 return their credits.
 
 4.6 Link order
@@ -347,6 +352,11 @@ The words of one lane arrive in the following order:
    previous block, its 1,024 feature words, then its ranges;
 5. one query-end word.
 
+The words of different terms may interleave, but no term is sent more than
+64 words of the ranges that follow the first range of the block not yet sent
+whole. A query may hold no block, and its list is then empty. Blocks may come
+in any order, and a block may come again.
+
 A feature header therefore ends the previous block. Segments of the old
 block that follow it are malformed.
 
@@ -360,6 +370,7 @@ descending score. Ties keep the lower docID first.
 Word       Bits         Field
 =========  ===========  ============================================
 count      5:0          number of entries, 0 to ``TOPK_DEPTH``
+count      47:6         zero
 entry      31:0         docID
 entry      47:32        score
 =========  ===========  ============================================
@@ -424,8 +435,8 @@ The length norm forms ``P = B x length`` (32 bits, Q16.16), then
 shared by the four term scorers.
 
 Each active term scorer forms ``s = (tf << 8) + K`` and finds the position
-e of its leading one, which is at least 8 because tf is at least one when the
-term is active. The table index is the eight bits below the leading one,
+e of its leading one, which is at least 8 when tf is at least one. The
+table index is the eight bits below the leading one,
 ``i = (s >> (e - 8)) & 0xFF``, with s taken as a 25-bit value. The
 table holds ``R[i] = min(floor(2^24 / (256 + i) + 1/2), 0xFFFF)`` for i from
 0 to 255, which is 1/(1 + i/256) in Q0.16 rounded to nearest. Then
@@ -433,8 +444,7 @@ table holds ``R[i] = min(floor(2^24 / (256 + i) + 1/2), 0xFFFF)`` for i from
 * ``r = min((tf x R[i]) >> (e - 8), 0xFFFF)``,
 * ``term = (W x r) >> 16``.
 
-A term of zero tf, which a malformed segment can give, scores zero. An
-inactive term scores zero.
+A term of zero tf scores zero. An inactive term scores zero.
 
 The score is ``min(term0 + term1 + term2 + term3 + (rank >> S), 0xFFFF)``.
 A document with flag bit 0 set is not offered to the top-k list.
@@ -544,15 +554,17 @@ adapter holds the rest.
 
 The query-end word is taken after the last segment of the query. Once every
 posting has left the decoders and the scoring pipeline is empty, the result
-sender sends the list (section 4.7). ``sts_busy`` rises when a descriptor is
-taken and falls after the last result word has been sent.
+sender sends the list (section 4.7). At the lane's pins ``sts_busy`` is high
+from the third cycle after the cycle in which the descriptor's last word
+arrives, when no earlier word waits in the link receiver, and low from the
+cycle after the last result word.
 
 6.5 Errors
 ----------
 
 ``sts_error`` pulses for one cycle for each of these events: a descriptor
-dropped as busy, with a bad term count or without ``lnk_last`` on exactly
-its third word, a malformed segment, a term word for an inactive term, a
+dropped as busy, with a bad term count or that ends on a word other than
+its third, a malformed segment, a term word for an inactive term, a
 feature or term word outside a query, and a word of kind 7. Events in the
 same cycle give one pulse. A term word that is dropped still returns its
 credit. A query-end word outside a query is ignored.
