@@ -93,6 +93,9 @@ foreach corner $corners {
 # to 26 ps. A few ps short are mended by sizing or one delay cell a bit,
 # while each level further up costs the 531 station registers behind the
 # stage delay cells of their own (run 015).
+# The budgets are read again before each judgement, since the register
+# nearest the mean, which the input delays count from, can be one of the
+# stage's own and then moves with it.
 proc tree_nets {iterm} {
     set nets {}
     set net [$iterm getNet]
@@ -140,6 +143,8 @@ proc stage_latest {corner} {
 }
 
 proc input_hold {} {
+    read_sdc [flow_setting FLOW_SDC]
+    set_propagated_clock [all_clocks]
     set worst ""
     foreach path [find_timing_paths -path_delay min -from [get_ports [flow_setting EARLY_CLOCK_PORTS]] \
                       -group_path_count 100000 -endpoint_path_count 1] {
