@@ -113,8 +113,9 @@ Bit    Event
 3 Ingress stream
 ================
 
-``s_axis_tready`` is low during a core reset and until the engine has left
-it. A beat is accepted in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` is low during a core reset, from the ``clk`` edge that the
+engine specification gives in section 2.3 until the engine has left reset.
+A beat is accepted in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` falls when the beat at the
 head of the bus is for an adapter that is full; beats for other lanes then
 wait behind it. A source that interleaves lanes keeps every link busy.
@@ -122,7 +123,9 @@ wait behind it. A source that interleaves lanes keeps every link busy.
 4 Egress stream
 ===============
 
-``m_axis_tvalid`` is low during a core reset. A beat is held with all its
+``m_axis_tvalid`` is low during a core reset, from the ``clk`` edge that the
+engine specification gives in section 2.3 until the engine has left reset.
+A beat is held with all its
 fields stable while ``m_axis_tready`` is low. One packet is sent for every
 accepted START.
 
@@ -152,8 +155,9 @@ query is in flight                     the running query keeps its descriptor
 QUERY written while in flight          as above
 register access during a core reset    answered at once with ``reg_err`` and zero
                                        data; nothing is written
-register access during a register      no answer; the request is dropped
-reset
+register access during a register      no answer while the reset lasts; a
+reset                                  request raised after the pin fell and
+                                       still up when it ends is then taken
 access in the first cycle after a      waits until the engine has left reset,
 reset ends                             then is answered normally
 register request raised less than one  order free: answered at once with

@@ -94,15 +94,23 @@ stages.
 
 A core reset (``rst_n``) alone clears the ingress, the stations, the lane
 adapters, the lanes, the result merge, the egress, the query registers and
-the core half of the register bridge. While it lasts ``s_axis_tready`` and
-``m_axis_tvalid`` are low, and the register side answers every request with
-``reg_err`` set and zero data, writing nothing. A write caught by a core
-reset is lost with the rest of the core state.
+the core half of the register bridge. From the third ``clk`` edge after
+``rst_n`` falls until the engine has left reset, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. A beat accepted before that edge is lost with
+the rest of the core state, as is a write caught by the reset.
+While the reset lasts the register side answers every request with
+``reg_err`` set and zero data, writing nothing.
 
 A register-port reset (``reg_rst_n``) alone clears the register half of the
-bridge. ``reg_ack`` stays low while it lasts, and a request that it cuts off
-is dropped without an answer. Core state is kept, and a request that the
-core half was executing completes without an answer.
+bridge. From the third ``reg_clk`` edge after ``reg_rst_n`` falls until the
+register half runs again, ``reg_ack`` is low. An answer already under way can
+still rise at the first or second edge, and it falls at the third. A request
+that the reset cuts off is dropped without an answer. One that was up when
+the pin fell and is still up when the reset ends is ignored until the host
+has lowered it, while one raised after the fall is taken once the reset
+ends. For a request raised within one ``reg_clk`` cycle of the fall, either
+can happen. Core state is kept, and a request that the core half was
+executing completes without an answer.
 
 The two halves of the bridge leave reset in step. Each reset, once its
 synchronizer has seen it, is held inside the engine until the other half of

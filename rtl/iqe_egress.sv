@@ -35,6 +35,7 @@ module iqe_egress #(
   localparam logic [15:0] KeepSingle = 16'h00FF;
 
   logic                reset_q;
+  logic                output_valid;
 
   logic                head_valid;
   logic                head_last;
@@ -163,17 +164,21 @@ module iqe_egress #(
   // m_axis_tready reaches only the enable of this register, which fits its
   // input budget. A new beat is built while the register is empty, one beat
   // every two cycles, which carries the one entry a cycle of the merge.
-  assign beat_ready = ~m_axis_tvalid;
+  assign beat_ready = ~output_valid;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
+      output_valid <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else if (beat_ready || m_axis_tready) begin
-      m_axis_tvalid <= beat_valid;
-      m_axis_tlast  <= beat_valid & beat_last;
+      output_valid <= beat_valid;
+      m_axis_tlast <= beat_valid & beat_last;
     end
   end
+
+  // The unstaged reset closes the port from the edge at which the core reset
+  // takes hold, a cycle before the register is cleared.
+  assign m_axis_tvalid = output_valid & ~reset;
 
   // Beat fields load only with a beat and hold while the bus is idle.
   always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module iqe_ingress (
   localparam int BeatBits = 265;
 
   logic                reset_q;
+  logic                input_ready;
   logic                beat_valid;
   logic                beat_ready;
   logic [BeatBits-1:0] beat;
@@ -41,13 +42,17 @@ module iqe_ingress (
   end
 
   // Input register
+  // The unstaged reset closes the port from the edge at which the core reset
+  // takes hold. The register itself is cleared one cycle later.
+  assign s_axis_tready = input_ready & ~reset;
+
   iqe_top_skid #(
     .WIDTH (BeatBits)
   ) u_input (
     .clk       (clk),
     .reset     (reset_q),
-    .in_valid  (s_axis_tvalid),
-    .in_ready  (s_axis_tready),
+    .in_valid  (s_axis_tvalid & ~reset),
+    .in_ready  (input_ready),
     .in_data   ({s_axis_tlast, s_axis_tdest, s_axis_tuser, s_axis_tdata}),
     .out_valid (beat_valid),
     .out_ready (beat_ready),

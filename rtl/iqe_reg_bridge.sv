@@ -70,6 +70,9 @@ module iqe_reg_bridge (
   reg_reset_state_t  reg_reset_next;
   logic              reg_reset_level;
   logic              reg_half_reset;
+  logic              reg_pin_seen_r;
+  logic [1:0]        request_seen;
+  logic              request_held;
   port_state_t       port_state;
   logic              align_done;
   logic              request;
@@ -140,7 +143,23 @@ module iqe_reg_bridge (
     reg_reset_level <= (reg_reset_next == RegAnnounce);
   end
 
-  assign reg_half_reset = (reg_reset_state != RegRun);
+  // The synchronized pin clears the port directly, so that no answer rises
+  // after the edge at which the synchronizer shows the reset.
+  assign reg_half_reset = (reg_reset_state != RegRun) | ~reg_pin_released_r;
+
+  // A request that was up when the pin fell, and stays up, is held off until
+  // the host lowers it, so that a request cut off by the reset is never taken
+  // afterwards. The request level is delayed as the pin is, so that it is
+  // judged at the edge at which the synchronizer first sampled the fall.
+  always_ff @(posedge reg_clk) begin
+    reg_pin_seen_r <= reg_pin_released_r;
+    request_seen   <= {request_seen[0], reg_req};
+    if (!reg_pin_released_r && reg_pin_seen_r) begin
+      request_held <= reg_req & (&request_seen);
+    end else begin
+      request_held <= request_held & reg_req;
+    end
+  end
 
   // ==========================================================================
   // Register port
@@ -163,13 +182,15 @@ module iqe_reg_bridge (
         PortIdle: begin
           reg_ack    <= 1'b0;
           align_done <= 1'b0;
-          if (reg_req) begin
+          if (reg_req && !request_held) begin
             port_state <= PortAlign;
           end
         end
         PortAlign: begin
           align_done <= 1'b1;
-          if (align_done) begin
+          if (!reg_req) begin
+            port_state <= PortIdle;
+          end else if (align_done) begin
             if (!core_pin_released_r) begin
               port_state <= PortAnswer;
               reg_ack    <= 1'b1;

@@ -89,13 +89,17 @@ module iqe_vbyte_decoder (
     // Word fetch
     // ------------------------------------------------------------------------
 
-    logic fetch_header;
-    logic take_header;
-    logic take_payload;
+    logic       fetch_header;
+    logic       take_header;
+    logic       take_payload;
+    logic [2:0] kept_valid;
 
     assign fetch_header = (fetch_left == 6'd0);
 
-    assign word_take = word_valid && (fetch_header ? !header_valid : !window_valid[2]);
+    // Room is judged after this cycle's shift, so that the window stays a
+    // word ahead of postings that use a whole word each and the next header
+    // costs no cycle.
+    assign word_take = word_valid && (fetch_header ? !header_valid : !kept_valid[2]);
 
     assign take_header = word_take && fetch_header;
 
@@ -426,7 +430,6 @@ module iqe_vbyte_decoder (
     // Window
     // ------------------------------------------------------------------------
 
-    logic [2:0] kept_valid;
     logic [2:0] fill_slot;
 
     assign kept_valid = window_valid >> shift;
