@@ -37,7 +37,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/lane"
+      "tests/cases/lane",
+      "tests/boundary"
     ],
     "seconds": 40,
     "plusargs": [
@@ -52,7 +53,8 @@
       "+test=reset +seed=2 +cases=random_2,directed",
       "+test=edges",
       "+test=workload",
-      "+test=aligned"
+      "+test=aligned",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

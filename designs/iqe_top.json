@@ -73,6 +73,9 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=short_pulse +seed=1",
+      "+test=reg_reset_lag +reg_period_ns=10.03",
+      "+test=reg_reset_held +seed=1",
+      "+test=core_reset_lag +seed=1",
       "+test=workload",
       "+test=aligned"
     ]
