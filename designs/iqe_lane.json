@@ -53,8 +53,7 @@
       "+test=reset +seed=2 +cases=random_2,directed",
       "+test=edges",
       "+test=workload",
-      "+test=aligned",
-      "+test=boundary"
+      "+test=aligned"
     ]
   },
   "spec": "doc/spec.rst",

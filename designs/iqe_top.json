@@ -75,7 +75,6 @@
       "+test=short_pulse +seed=1",
       "+test=reg_reset_lag +reg_period_ns=10.03",
       "+test=reg_reset_held +seed=1",
-      "+test=core_reset_lag +seed=1",
       "+test=workload",
       "+test=aligned"
     ]
