@@ -38,7 +38,8 @@
     "inc": [],
     "data": [
       "tests/cases/lane",
-      "tests/boundary"
+      "tests/boundary",
+      "tests/crossing"
     ],
     "seconds": 40,
     "plusargs": [
