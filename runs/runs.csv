@@ -18,3 +18,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 017,2026-12-23,both,final and views in the working tree (top clock tree and spine buffers),93.1 / 187.8,0,2.3 / 0.012,0,0,5352 / 5548,8f4e1e2,repair keeps to the limits (4101 cure buffers gone); root gates buffered and gate/macro clock pins held to 48 ps TT; input stage on delay-cell port buffers with finer trims; no DC clock gates; six trunk builds and eight input stage placements tried; top hold buffers 1278 -> 639; slew and load buffers 4538 -> 643
 018,2026-12-23,both,make signoff --release from a clean checkout,93.1 / 187.8,0,2.3 / 0.012,0,0,5352 / 5548,87929cb,release 1.2: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); own scripts passed but check-scan (trace stops at a CKINVDCx16 on scan_in[30]) and check-reset-flat (engine output open in the wrapper at the end of a chain); layouts equal to run 017; top 29 of 30 mutants
 019,2026-12-23,both,development build to GDS and signoff run --record,93.3 / 161.1,0,5.2 / 4.8,0,0,5357 / 5551,925ff63,development of release 1.3: SIGNOFF PASS lane (29) and top (30) with --record; root buffers inside the tree (skew 121.1 -> 105.1 ps); hold margin 8 ps from measured shortfall plus crosstalk allowance; ingress bus double spacing; checks by Liberty function; fourteen top builds tried; first top signoff start killed by the memory limit
+020,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 178.9,0,7.2 / 5.3,0,0,5365 / 5573,0a1ea7a,RTL repair of reset edges / held register requests / decoder fetch: SIGNOFF PASS lane (29) and top (30) with --record; own scripts passed but check-flat-timing (hold FF -3.4 ps on s_axis inputs against a lane register reference) and check-clock-tree (top skew 126.3 ps against 125); input stage judged against a fresh reference register (first build 35355 cells); first start stopped on the bench run count
