@@ -338,8 +338,12 @@ Reset          Domain   Clears                         While it lasts           
                                                        off gets no answer               cycles
 =============  =======  =============================  ===============================  ============
 
-Each reset passes a two-stage synchronizer (``iqe_sync``) into each clock
-domain, and both clocks must run during reset. Once a synchronizer has seen
+The ports close at the third edge of their clock after the pin falls, as
+the engine specification gives in section 2.3. A beat accepted up to that
+edge is lost with the reset, and an answer raised at the first or second
+edge falls at the third. Each reset
+passes a two-stage synchronizer (``iqe_sync``) into each clock domain, and
+both clocks must run during reset. Once a synchronizer has seen
 a reset, it is held inside the engine until the other half of the bridge
 has acknowledged it, and the core half is held at least 16 ``clk`` cycles
 more, which covers the lane reset pipeline and the link round trip. A
