@@ -113,8 +113,13 @@ reference, against which the flow repairs these paths to its 8 ps margin.
 The skew miss comes from a split at the tree's first level: the east
 columns (2 and 3, the adapters of lanes 2, 3, 6 and 7, pair node 1) are
 reached at 506.5 to 522.5 ps nominal at SS, the west at 530.8 to
-563.5 ps. The tree builder estimated 20.8 ps of skew before routing. Its
-cause was not traced.
+563.5 ps. The tree builder estimated 20.8 ps of skew before routing. A
+walk of two clock paths at SS with the same number of stages (station 1's
+bus stage in the west, lane 6's adapter in the east) shows every west
+stage slower: 148.3 ps against 134.4 ps over levels 3 to 5, 33.8 ps
+against 25.1 ps at level 8, whose net also feeds the input stage's group
+buffers, and 176.3 ps against 151.7 ps over the last four stages. Why the
+west stages come out slower after routing was not traced further.
 
 Both misses stand in ``signoff/pending``. ``runs/020-excerpts.rst`` holds
 the excerpts of the sign-off reports that ``make excerpts`` wrote from
