@@ -144,7 +144,8 @@ that build the clock-tree check failed too, at 126.1 ps of skew and
 51.1 ps of slew at TT on one clock gate, so it was not taken; the head
 keeps run 020's layouts.
 
-CI and a release run were not part of this run.
+CI (``.ci/run`` from a fresh clone of commit 4273da7 with an empty HOME)
+passed in 1,156 s. No release run was made.
 
 5 Before and after
 ==================
