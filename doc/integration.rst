@@ -338,10 +338,8 @@ Reset          Domain   Clears                         While it lasts           
                                                        off gets no answer               cycles
 =============  =======  =============================  ===============================  ============
 
-The ports close at the third edge of their clock after the pin falls, as
-the engine specification gives in section 2.3. A beat accepted up to that
-edge is lost with the reset, and an answer raised at the first or second
-edge falls at the third. Each reset
+The engine specification, section 2.3, gives the clock edges at which the
+ports close and the beats and answers that a reset loses. Each reset
 passes a two-stage synchronizer (``iqe_sync``) into each clock domain, and
 both clocks must run during reset. Once a synchronizer has seen
 a reset, it is held inside the engine until the other half of the bridge

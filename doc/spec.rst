@@ -96,8 +96,8 @@ A core reset (``rst_n``) alone clears the ingress, the stations, the lane
 adapters, the lanes, the result merge, the egress, the query registers and
 the core half of the register bridge. From the third ``clk`` edge after
 ``rst_n`` falls until the engine has left reset, ``s_axis_tready`` and
-``m_axis_tvalid`` are low. A beat accepted before that edge is lost with
-the rest of the core state, as is a write caught by the reset.
+``m_axis_tvalid`` are low. A beat accepted at or before that edge is lost
+with the rest of the core state, as is a write caught by the reset.
 While the reset lasts the register side answers every request with
 ``reg_err`` set and zero data, writing nothing.
 
