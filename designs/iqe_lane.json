@@ -37,9 +37,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/lane",
-      "tests/boundary",
-      "tests/crossing"
+      "tests/cases/lane"
     ],
     "seconds": 40,
     "plusargs": [
