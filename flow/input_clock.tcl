@@ -160,12 +160,37 @@ proc input_hold {} {
 }
 
 # -----------------------------------------------------------------------------
+# Stage buffer
+# -----------------------------------------------------------------------------
+# One buffer beside the driver of the tree net feeds every group, so that
+# the net takes one pin and no wire to the stage. Group buffers on the net
+# itself load it with their wires and make every register below it late.
+proc driver_xy {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        error "input_clock: [$net getName] has no driver"
+    }
+    return [[$driver getInst] getLocation]
+}
+
+set tap_net [lindex $common end]
+lassign [driver_xy $tap_net] x y
+set first [lindex [dict values $sinks] 0]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins [iterm_pin $first] \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name clkbuf_input_root -net_name clknet_input_root
+set stage_buffer [[net_driver [$first getNet]] getInst]
+set input [$stage_buffer findITerm A]
+$input disconnect
+$input connect $tap_net
+set tap_net [$first getNet]
+
+# -----------------------------------------------------------------------------
 # New leaves
 # -----------------------------------------------------------------------------
 # The sinks are cut into groups of at most EARLY_CLOCK_FANOUT by location,
 # each behind a buffer at its centre.
 set fanout [flow_setting EARLY_CLOCK_FANOUT]
-set tap_net [lindex $common end]
 set iterms [lsort -command {apply {{a b} {
     lassign [[$a getInst] getLocation] ax ay
     lassign [[$b getInst] getLocation] bx by
@@ -263,11 +288,12 @@ while 1 {
     puts [format "input_clock: on %s, input hold slack %.1f ps" [[lindex $common $level] getName] $hold]
     if {!$short || $level == 0} break
     incr level -1
-    foreach buffer $buffers {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $common $level]
-    }
+    set input [$stage_buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $common $level]
+    lassign [driver_xy [lindex $common $level]] x y
+    $stage_buffer setLocation $x $y
+    detailed_placement
     estimate_parasitics -placement
 }
 
