@@ -59,7 +59,7 @@ proc load_corners {tree_built {spef ""}} {
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer [flow_setting CLOCK_WIRE_LAYER]
 }
 
 # -----------------------------------------------------------------------------

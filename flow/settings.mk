@@ -81,6 +81,7 @@ iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 iqe_lane.HOLD_SLACK_MARGIN     = 8
 iqe_lane.CTS_MAX_SKEW          = 30
 iqe_lane.CTS_MAX_SLEW          = 60
+iqe_lane.CLOCK_WIRE_LAYER      = M5
 iqe_top.HOLD_SLACK_MARGIN      = 8
 iqe_top.CTS_MAX_SKEW           = 30
 # The top's tree is built from BUFx8 and BUFx12 alone, at a 50 ps aim: with
@@ -90,6 +91,11 @@ iqe_top.CTS_MAX_SKEW           = 30
 # 50 ps gave the least skew at SS with the lanes' views of this release.
 iqe_top.CTS_MAX_SLEW           = 50
 iqe_top.CTS_BUF_SIZES          = BUFx8 BUFx12
+# Clock wires are priced on this layer until they are routed. The router
+# lays the top's trunk mostly on M6, and priced on M5 the long east
+# branches came out about 20 ps ahead of the west ones, which the tree
+# balances with buffer chains whose delay routing does not change (run 021).
+iqe_top.CLOCK_WIRE_LAYER       = M6
 iqe_lane.CLOCK_PIN_SLEW        = 48
 iqe_top.CLOCK_PIN_SLEW         = 48
 # The ingress input stage is clocked no later than the mean register
@@ -103,7 +109,9 @@ iqe_top.EARLY_CLOCK_FANOUT     = 24
 # registers delay cells of their own.
 iqe_top.EARLY_CLOCK_SHORTFALL  = 10
 iqe_top.INGRESS_BUS_FROM       = u_ingress.u_input.out_*
-iqe_top.EARLY_CLOCK_PORT_CELL  = HB3xp67
+# The slowest delay cell of the kit buffers each s_axis port, so that the
+# stage needs less lead on the stations that capture it.
+iqe_top.EARLY_CLOCK_PORT_CELL  = HB4xp67
 
 # -----------------------------------------------------------------------------
 # Repair on the routed database
