@@ -19,3 +19,6 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 018,2026-12-23,both,make signoff --release from a clean checkout,93.1 / 187.8,0,2.3 / 0.012,0,0,5352 / 5548,87929cb,release 1.2: SIGNOFF PASS at both levels with the release bars (lane 30 checks; top 31); own scripts passed but check-scan (trace stops at a CKINVDCx16 on scan_in[30]) and check-reset-flat (engine output open in the wrapper at the end of a chain); layouts equal to run 017; top 29 of 30 mutants
 019,2026-12-23,both,development build to GDS and signoff run --record,93.3 / 161.1,0,5.2 / 4.8,0,0,5357 / 5551,925ff63,development of release 1.3: SIGNOFF PASS lane (29) and top (30) with --record; root buffers inside the tree (skew 121.1 -> 105.1 ps); hold margin 8 ps from measured shortfall plus crosstalk allowance; ingress bus double spacing; checks by Liberty function; fourteen top builds tried; first top signoff start killed by the memory limit
 020,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 178.9,0,7.2 / 5.3,0,0,5365 / 5573,0a1ea7a,RTL repair of reset edges / held register requests / decoder fetch: SIGNOFF PASS lane (29) and top (30) with --record; own scripts passed but check-flat-timing (hold FF -3.4 ps on s_axis inputs against a lane register reference) and check-clock-tree (top skew 126.3 ps against 125); input stage judged against a fresh reference register (first build 35355 cells); first start stopped on the bench run count
+021,2026-12-24,iqe_top,four builds from the clock-tree stage to final,157.6,0,8.1,0,0,5569,e6aaf1f,input stage fed from one buffer beside its tree net's driver; s_axis port cells HB4xp67; top clock wires priced on M6; skew 126.3 -> 103.1 ps; flat hold FF -3.4 -> +3.2 ps; hold buffers 1190 -> 616 (build C chosen; D with a 20 ps shortfall took 837)
+022,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 166.6,0,7.2 / 5.7,0,0,5365 / 5569,e6aaf1f,SIGNOFF PASS lane (29); top failed rebuilt only (committed top views still those of run 020); every own script passed
+023,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 166.6,0,7.2 / 5.7,0,0,5365 / 5569,62d810c,SIGNOFF PASS lane (29) and top (30) with --record and every own script passed; layouts equal to run 022; signoff/pending empty
