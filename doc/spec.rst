@@ -1356,8 +1356,8 @@ pin in run 018. The script fails a level whose TT slew exceeds 50 ps.
 The following table gives the insertion delays to the register clock pins
 at SS, with the derates, from ``scripts/clock_tree.tcl`` on the final
 layouts. The top's rows leave out the ingress input stage, which is clocked
-apart (section 8.12) at 291.1 to 395.0 ps in run 016 and 361.9 to 470.9 ps
-in run 018.
+apart (section 8.12) at 291.1 to 395.0 ps in run 016, 361.9 to 470.9 ps
+in run 018 and 473.1 to 580.9 ps in run 023.
 
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
@@ -1367,6 +1367,8 @@ top         clk       422.2 to 521.0 ps    98.8 ps    016
 top         reg_clk   106.0 to 137.6 ps    31.5 ps    016
 top         clk       430.9 to 552.0 ps    121.1 ps   018
 top         reg_clk   116.0 to 142.1 ps    26.0 ps    018
+top         clk       509.2 to 612.3 ps    103.1 ps   023
+top         reg_clk   121.8 to 145.7 ps    24.0 ps    023
 ==========  ========  ===================  =========  =====
 
 The top's skew of run 018 is 121.1 ps against the script's bar of 125 ps
@@ -1435,6 +1437,33 @@ by 5.1 ps. Its derated form is about 0.13 times the earliest insertion plus
 1.05 times the nominal spread, so at an insertion near 500 ps it needs the
 registers within about 34 ps, and the builds above left 33 to 63 ps after
 routing against the 18 to 31 ps that the builder reported before it.
+
+From run 021 the top's clock wires are priced on M6 while the tree is built
+and timed before routing (``CLOCK_WIRE_LAYER``), and the lane's on M5 as
+before. The router lays most of the top's trunk on M6, 52 to 73% of its
+length in five of the six 100 um columns of the die, where a wire has 0.61
+times the resistance of M5. Priced on M5, the long trunk wires to the east
+columns came out faster once routed than the tree had priced them, while
+the short west branches near the clock pin are balanced by chains of
+buffers placed side by side, whose delay routing does not change. Below
+their common net the latest registers of the second and fourth columns had
+395 to 396 ps by the estimate and 369.2 and 346.4 ps once routed (run 021,
+build B). The following table gives the top's builds of run 021, with the
+skew at SS with derates and the hold buffers of the final netlist. Run 023
+is build C's layout.
+
+============================================  =========  =============
+Build (run 021)                               Skew       Hold buffers
+============================================  =========  =============
+run 020's settings                            126.3 ps   1,190
+stage buffer (section 8.12)                   110.0 ps   1,341
+stage buffer, ``HB4xp67`` port cells          106.8 ps   1,136
+same, clock wires priced on M6 (chosen)       103.1 ps   616
+============================================  =========  =============
+
+With the M6 price the tree is about 45 ps longer (509.2 to 612.3 ps with
+derates against 464.2 to 571.0 ps), which was not traced. The skew still
+misses the target of 100 ps by 3.1 ps.
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the
 constraints, with a margin on top of it (``HOLD_SLACK_MARGIN``). The margin
@@ -1557,10 +1586,17 @@ top alone              2 ps    8 ps         +0.0 ps     018
 flat, func                     8 ps         +2.2 ps     018
 flat, shift                    8 ps         +2.2 ps     018
 flat, func                     8 ps         +8.0 ps     019
+lane alone             8 ps    8 ps         +7.2 ps     023
+top alone              8 ps    8 ps         +5.7 ps     023
+flat, func                     8 ps         +3.2 ps     023
+flat, shift                    8 ps         +3.2 ps     023
 =====================  ======  ===========  ==========  =====
 
-Run 019 is the development build of this release, timed by the flow's
-scripts only; its sign-off figures come with the release run.
+Run 019 is the development build of release 1.3, timed by the flow's
+scripts only. In flat timing the ``s_axis`` input delays count from the
+register nearest the mean arrival of all registers, lanes included (a
+lane register in run 020). The top alone counts them from one of its own
+registers, and the flow repairs the input paths against that one.
 
 The hold margin and sign-off count each coupling capacitance once, as load
 to ground. A bound on what switching neighbours can do is timed by
@@ -1841,33 +1877,39 @@ stage was clocked about 45 ps after the mean, and 978 hold buffers stood in
 front of it. The clock-tree stage takes every register and clock gate that
 captures ``s_axis`` off its leaf (``flow/input_clock.tcl``). A gated
 register moves with its gate. The stage hangs on one net of the tree
-through buffers of its own, one for every 24 sinks, and a group whose sinks
-see more than 60 ps of slew at SS is split in two. The net climbs the tree
-from the lowest net that all sinks share, until the stage is clocked no
-later than the mean at both corners and its input paths come within 4 ps of
-the repair margin. A level of the tree is 15 to 50 ps, so each group then
-takes a buffer in front (about 15 ps at FF) or a smaller group buffer (a
-few ps) for as long as the stage stays no later than the mean and the input
-paths within those 4 ps. It is listed as clocked apart in the top's
+through a stage buffer beside that net's driver, which feeds buffers of the
+stage's own, one for every 24 sinks, and a group whose sinks see more than
+60 ps of slew at SS is split in two. The stage buffer keeps the groups'
+wires off the tree net, which would make every register below that net
+late (run 021). The net climbs the tree from the lowest net that all sinks
+share, until the stage is clocked no later than the mean at both corners
+and its input paths come within 10 ps of the repair margin
+(``EARLY_CLOCK_SHORTFALL``). A level of the tree is 15 to 50 ps, so each
+group then takes a buffer in front (about 15 ps at FF) or a smaller group
+buffer (a few ps) for as long as the stage stays no later than the mean and
+the input paths within those 10 ps. It is listed as clocked apart in the top's
 sign-off configuration, so that the port registers' window applies to the
 rest.
 
 The stage's outputs reach 531 registers of station 0's bus stage over
 wire alone, and that bus stage sits at the late end of the tree's spread,
-so every ps of the stage's lead costs hold there. From release 1.2 the
-buffer of each ``s_axis`` input port is a delay cell (``HB3xp67``,
-``EARLY_CLOCK_PORT_CELL``) in place of a ``BUFx2``. It gives both registers
-of a bit in the stage's skid buffer their input hold at once, so the climb
-stops at a later net and the stage leads the stations by less. In run 018
-the 266 port cells let the stage hang on ``clknet_4_0_0_clk`` with four
-groups and ten steps to smaller group buffers, and it is clocked at a mean
-of 523.7 ps at SS and 335.5 ps at FF, against 561.4 and 348.9 ps, the mean
-of all registers at the clock-tree stage. Its input paths keep 2.3 ps at
-the placement estimate. The top's hold buffers fell from 1,278 to 639, of
-which the ingress bus to the stations keeps the most (section 8.4). The
-``s_axis`` inputs keep their 600 ps maximum input delay, and their setup
-is no worse than the top's worst setup slack, +187.8 ps at SS (sign-off,
-run 018).
+so every ps of the stage's lead costs hold there. The buffer of each
+``s_axis`` input port is a delay cell (``EARLY_CLOCK_PORT_CELL``), from
+run 021 the kit's slowest, ``HB4xp67``, in place of a ``BUFx2``. It gives
+both registers of a bit in the stage's skid buffer their input hold at
+once, so the climb stops at a later net and the stage leads the stations
+by less. In run 023 the 266 port cells let the stage hang on
+``clknet_6_0_0_clk``, two levels above the lowest net that its registers
+share, with four groups, two buffers in front and seven steps to smaller
+group buffers. It is clocked at a mean of 572.8 ps at SS and 347.6 ps at
+FF, against 610.3 and 368.9 ps, the mean of all registers at the
+clock-tree stage, and its input paths keep -0.6 ps against the margin at
+the placement estimate. The top's hold buffers are 616, of which 272 lie
+between the stations' bus stage and the lane adapters, 90 on the
+``s_axis`` inputs and 76 between the stage and the stations (run 021,
+build C). The ``s_axis`` inputs keep their 600 ps maximum input delay, and
+their setup is no worse than the top's worst setup slack, +166.6 ps at SS
+(sign-off, run 023).
 
 9 Performance
 =============
