@@ -283,9 +283,9 @@ run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
 hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks and
 their insertion delay inside the engine. The insertion is given with the
 derates and leaves out the ingress input stage, which captures ``s_axis``
-and is clocked 361.9 to 470.9 ps at SS, ahead of the other registers. Its
-input paths meet hold with the delay of their port buffers, which are
-``HB3xp67`` delay cells on most ``s_axis`` inputs (engine specification,
+and is clocked 473.1 to 580.9 ps at SS in run 023, ahead of the other
+registers. Its input paths meet hold with the delay of their port buffers,
+which are ``HB4xp67`` delay cells on most ``s_axis`` inputs (engine specification,
 section 8.12). The port budgets count from one reference register in each
 clock, the register whose arrival lies nearest the mean over every register
 of the clock, the input stage included. A register's arrival in that mean is
@@ -304,6 +304,11 @@ Clock        func      shift    Insertion at SS    Mean arrival at the
 ``reg_clk``  10.0 ns   10.0 ns  116.0 to 142.1 ps  128.1, 93.9 and 74.2 ps
 ===========  ========  =======  =================  ===========================
 
+In run 023 the insertion at SS is 509.2 to 612.3 ps for ``clk`` and 121.8
+to 145.7 ps for ``reg_clk``, and the reference of ``clk`` at SS is station
+2's ``u_stage.skid_data[238]``. The means of run 023 at each corner were
+not computed.
+
 Each lane is clocked through its own root clock gate (an ICG behind
 ``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.07 to
 1.34 um from it. A ``BUFx12_ASAP7_75t_L`` of its own drives each gate from
@@ -313,10 +318,10 @@ expects credits or shows ``sts_busy``, and keeps it open 15 cycles after the
 last of these. A word is sent to a lane only once its gate has been open for
 two cycles. The test enable of every clock gate is ``scan_en``, so every
 gate is open in shift. Without derates at SS, the top's tree reaches the
-lanes' clock pins 335.0 to 350.9 ps after the ``clk`` pin and the top's
-registers other than the input stage 467.0 to 525.7 ps after it. The lane's
-own insertion of 184.8 to 205.5 ps (163.3 to 215.7 ps with the derates,
-run 016) then clocks the lanes' registers about 520 to 556 ps after the
+lanes' clock pins 387.2 to 395.2 ps after the ``clk`` pin and the top's
+registers other than the input stage 548.7 to 583.2 ps after it (run 023).
+The lane's own insertion of 185.2 to 207.4 ps (163.6 to 217.7 ps with the
+derates) then clocks the lanes' registers about 572 to 603 ps after the
 ``clk`` pin.
 
 2.3 Resets

@@ -1285,8 +1285,8 @@ them need.
 The least insertion that the floorplan allows the top's registers is set by
 the farthest lane. The clock pin lies at the middle of the west edge, and
 the root gates of lanes 3 and 7 lie 542 um from it (Manhattan). The trunk
-runs on the clock layers M4 to M7 and is priced on M5 (19.3 ohm and
-0.172 fF a um). With ``BUFx12`` stages at SS (about 31 ps intrinsic and
+runs on the clock layers M4 to M7. On M5 (19.3 ohm and 0.172 fF a um),
+with ``BUFx12`` stages at SS (about 31 ps intrinsic and
 0.48 ps a fF at an input slew of 40 ps, and 1.16 fF of input) the delay of
 a stage of length L is about 31.4 + 0.098 L + 0.00126 L\ :sup:`2` ps, which
 is least per um at L = 158 um, 0.49 ps a um. The tree of run 016 reached
