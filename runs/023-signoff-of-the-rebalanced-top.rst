@@ -111,7 +111,13 @@ Hold buffers, rebuffers and slew and load buffers are counted by instance
 name in the final netlists (``make excerpts``). The slew and load buffers
 rose from 470 to 790 and the wire by 4%; neither was traced.
 
-5 Not run
+5 CI
+====
+
+``.ci/run`` from a fresh clone of commit 0568108 with an empty HOME passed
+in 1,074 s. Commits after it change documents and run records only.
+
+6 Not run
 =========
 
 The crosstalk bound (``make crosstalk-bound``) and the hold correlation
