@@ -129,10 +129,28 @@ proc walk {node} {
 }
 
 # -----------------------------------------------------------------------------
-# Chain ends of the placement stitch
+# Chain ends
 # -----------------------------------------------------------------------------
-# A chain's head is the net that reaches the first SI from scan_in through
-# the port buffers, and its tail the scan-out buffer. Both are kept.
+# A chain's head is a net on the way from scan_in to the first SI, and its
+# tail an input on the way back from scan_out, and both are kept. What lies
+# between them and the ends of the placement stitch depends on
+# SCAN_END_BUFFERS:
+#   port   only the port buffers are kept. The buffers that placement put
+#          behind them lead to where the placement stitch's ends were, and
+#          are left without a load, so the new ends are wired from the port
+#          buffers direct. Kept, they took a chain end of the top through
+#          13 buffers and about 1 ns at SS to its port (run 024).
+#   chain  the whole buffer chain is kept, up to a net that also serves the
+#          logic.
+set end_buffers [flow_setting SCAN_END_BUFFERS]
+if {$end_buffers ni {port chain}} {
+    error "scan_restitch: SCAN_END_BUFFERS is $end_buffers, not port or chain"
+}
+
+proc buffer_output_net {inst} {
+    return [[$inst findITerm [lindex [repeater_pins [$inst getMaster]] 1]] getNet]
+}
+
 proc chain_head {port} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$port\]"] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -144,17 +162,23 @@ proc chain_head {port} {
             }
             set inst [$iterm getInst]
             if {[cell_kind [[$inst getMaster] getName]] eq "buffer"} {
-                set next [[$inst findITerm [lindex [repeater_pins [$inst getMaster]] 1]] getNet]
+                set next [buffer_output_net $inst]
             }
         }
         if {$next eq ""} break
+        if {$::end_buffers eq "port"} {
+            if {[llength [$net getITerms]] != 1} {
+                error "scan_restitch: scan_in\[$port\] has no port buffer of its own"
+            }
+            return $next
+        }
         set net $next
     }
     error "scan_restitch: scan_in\[$port\] reaches no scan flop"
 }
 
-# The input of the first buffer on the way back from scan_out. The walk
-# stops at a net with other loads, whose buffer serves the logic too.
+# The walk back from scan_out stops at a net with other loads, whose buffer
+# serves the logic too.
 proc chain_tail {port} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$port\]"] getNet]
     set input ""
@@ -166,6 +190,7 @@ proc chain_tail {port} {
         set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
         if {$input ne "" && $loads > 1} break
         set input [[$driver getInst] findITerm [lindex [repeater_pins $master] 0]]
+        if {$::end_buffers eq "port"} break
         set net [$input getNet]
     }
     if {$input eq ""} {
@@ -278,7 +303,7 @@ foreach spec [flow_setting SCAN_CHAINS] {
             set net [output_net [$inst findITerm QN] "scan_chain_${port}_[incr restitched]"]
         }
 
-        # The scan-out buffers stay by their port
+        # The scan-out buffer stays by its port
         set input [lindex $tails $k]
         $input disconnect
         $input connect $net

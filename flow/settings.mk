@@ -56,12 +56,18 @@ iqe_lane.PDN_PIN_LAYER         = M6
 # -----------------------------------------------------------------------------
 iqe_lane.PLACE_DENSITY         = 0.62
 iqe_lane.SCAN_CHAINS           = clk:0:8
+# Which buffers between the scan ports and the placement stitch's chain ends
+# the chains keep once restitched along the tree (flow/scan_restitch.tcl).
+# The lane's ends lie within 150 um of their ports behind at most three
+# buffers (run 024), and its layout stays as signed off in run 023.
+iqe_lane.SCAN_END_BUFFERS       = chain
 iqe_top.PLACE_DENSITY          = 0.60
 # Each column's fence reaches this far past its lane pins, and a channel of
 # this width is left free between two fences of the spine units.
 iqe_top.SPINE_FENCE_MARGIN     = 10
 iqe_top.SPINE_FENCE_CHANNEL    = 4
 iqe_top.SCAN_CHAINS            = clk:64:4 reg_clk:68:1
+iqe_top.SCAN_END_BUFFERS        = port
 iqe_top.SCAN_SYNC_FIRST        = *first_stage*
 
 # -----------------------------------------------------------------------------
@@ -118,6 +124,13 @@ iqe_top.EARLY_CLOCK_PORT_CELL  = HB4xp67
 # -----------------------------------------------------------------------------
 iqe_lane.ECO_SETUP_MARGIN      = 0
 iqe_top.ECO_SETUP_MARGIN       = 0
+# Hold buffers that keep more than their delay plus the hold margin and the
+# guard are taken out of the routed top (flow/eco.tcl). The lane's layout
+# stays as signed off in run 023.
+iqe_lane.HOLD_TRIM             = off
+iqe_lane.HOLD_TRIM_GUARD       = 2
+iqe_top.HOLD_TRIM              = on
+iqe_top.HOLD_TRIM_GUARD        = 2
 
 # -----------------------------------------------------------------------------
 # Routing
