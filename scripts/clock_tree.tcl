@@ -7,8 +7,9 @@
 # TREE_CORNER (SS, TT or FF, SS if unset) and FLOW_MEMORIES the memories'
 # views. Reports the largest clock slew at register, clock gate and macro
 # clock pins and at the inputs of the buffers in front of blocks' root gates
-# at that corner, and at SS, for every clock, the smallest and largest
-# insertion delay to its register clock pins and their skew.
+# at that corner, each clock's insertion at that corner, and at SS, for
+# every clock, the smallest and largest insertion delay to its register
+# clock pins and their skew.
 # Registers named by a pattern of TREE_APART are clocked apart on purpose:
 # they are reported as a group and left out of the skew. Exits 1 if a clock
 # slew at TT exceeds TREE_SLEW_LIMIT (50 ps if unset), if a clock has no
@@ -217,12 +218,6 @@ if {$corner eq "TT" && !$slew_failed} {
     puts [format "PASS slew TT at most %.1f ps" $slew_limit]
 }
 
-# Insertion and skew are judged at SS alone
-if {$corner ne "SS"} {
-    puts "clock tree $level $corner: [expr {$slew_failed ? "FAIL" : "PASS"}]"
-    exit $slew_failed
-}
-
 # -----------------------------------------------------------------------------
 # Latency and skew of every clock
 # -----------------------------------------------------------------------------
@@ -283,6 +278,28 @@ proc insertion {pins} {
         set high [expr {max($high, $late)}]
     }
     return [list $low $high]
+}
+
+# -----------------------------------------------------------------------------
+# Insertion at this corner
+# -----------------------------------------------------------------------------
+# The INSERTION lines give each clock's smallest early and largest late
+# arrival at its registers other than those clocked apart, at every corner,
+# for the integration notes' clock table.
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set pins [dict get $registers $name]
+    if {![llength $pins]} {
+        stop "no register is clocked by $name"
+    }
+    lassign [insertion $pins] low high
+    puts [format "INSERTION %s %s: %.1f to %.1f ps over %d register clock pins" $name $corner $low $high [llength $pins]]
+}
+
+# Insertion and skew are judged at SS alone
+if {$corner ne "SS"} {
+    puts "clock tree $level $corner: [expr {$slew_failed ? "FAIL" : "PASS"}]"
+    exit $slew_failed
 }
 
 set failed 0

@@ -383,6 +383,72 @@ def signoff_clock(report, level, name):
     raise Failure(f"report.json of {level}: no clocks item port_skew/func/SS/{name}")
 
 
+TREE_CORNERS = ("SS", "TT", "FF")
+INSERTION = re.compile(r"^INSERTION (\S+) (SS|TT|FF): (-?\d+\.\d+) to (-?\d+\.\d+) ps over (\d+) register clock pins$", re.M)
+REFERENCE = re.compile(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]", re.M)
+
+
+def corner_insertion(checks, level_tag, names):
+    """Insertion of each clock at each corner from the clock-tree logs"""
+    found = {}
+    for corner in TREE_CORNERS:
+        log = checks / (f"clock_tree_{level_tag}" + ("" if corner == "SS" else f"_{corner}") + ".log")
+        text = read_text(log)
+        for match in INSERTION.finditer(text):
+            if match.group(2) != corner:
+                raise Failure(f"{log}: INSERTION line of corner {match.group(2)}")
+            found[(match.group(1), corner)] = (float(match.group(3)), float(match.group(4)), int(match.group(5)))
+        for name in names:
+            if (name, corner) not in found:
+                raise Failure(f"{log}: no INSERTION line for {name} (clock_tree.tcl without the corner report?)")
+    return found
+
+
+def corner_references(signoff, level, names):
+    """Reference register of each clock's port budgets at each corner, func mode"""
+    found = {}
+    for corner in TREE_CORNERS:
+        path = signoff / level / "timing" / "func" / corner / "effective.sdc"
+        pins = {}
+        for match in REFERENCE.finditer(read_text(path)):
+            pins.setdefault(match.group(1), set()).add(match.group(2))
+        for name in names:
+            if len(pins.get(name, ())) != 1:
+                raise Failure(f"{path}: {len(pins.get(name, ()))} reference pins for {name}, not one")
+            found[(name, corner)] = next(iter(pins[name]))
+    return found
+
+
+def corner_mean(report, level, name, corner):
+    for item in report["checks"].get("clocks", {}).get("items", []):
+        if item.get("name") == f"port_skew/func/{corner}/{name}":
+            match = PORT_SKEW.match(item.get("text", ""))
+            if not match:
+                raise Failure(f"report.json of {level}: unparsed item {item['name']}: {item.get('text')}")
+            return float(match.group(2)) * 1000
+    raise Failure(f"report.json of {level}: no clocks item port_skew/func/{corner}/{name}")
+
+
+def clock_arrival(checks, signoff, reports, trees):
+    level = "iqe_top"
+    names = list(trees[level])
+    insertion = corner_insertion(checks, "top", names)
+    references = corner_references(signoff, level, names)
+    out = ["The following table gives the top's clocks at each corner in func mode: the insertion to the "
+           "registers other than those clocked apart (the ingress input stage), with the derates, from the "
+           "clock-tree check at that corner; the mean arrival that the port budgets count from, from the "
+           "sign-off ``report.json``; and the reference register whose clock pin the budgets name, from the "
+           "sign-off's effective constraints of the corner. Times in ps after the clock pin.", ""]
+    rows = []
+    for name in names:
+        for corner in TREE_CORNERS:
+            low, high, count = insertion[(name, corner)]
+            rows.append([name, corner, f"{low:.1f} to {high:.1f}", f"{corner_mean(reports[level], level, name, corner):.1f}",
+                         references[(name, corner)].removesuffix("/CLK")])
+    out += table(["Clock", "Corner", "Insertion", "Mean", "Reference register"], rows)
+    return out
+
+
 def explanation(level, name, clock):
     spans = clock["spans"]
     nominal = spans["nominal"]
@@ -425,7 +491,7 @@ def explanation(level, name, clock):
     return first + " " + second
 
 
-def clock_trees(checks, reports):
+def clock_trees(checks, signoff, reports):
     out = section("Clock insertion and skew")
     logs = {"iqe_lane": checks / "clock_tree_lane.log", "iqe_top": checks / "clock_tree_top.log"}
     trees = {level: read_tree(log) for level, log in logs.items()}
@@ -466,6 +532,7 @@ def clock_trees(checks, reports):
         for name, clock in trees[level].items():
             out.append(explanation(level, name, clock))
             out.append("")
+    out += clock_arrival(checks, signoff, reports, trees)
     return out
 
 
@@ -844,7 +911,7 @@ def main():
         lines += runs(build, signoff, reports)
         lines += worst_paths(signoff, reports)
         lines += boundary(checks)
-        lines += clock_trees(checks, reports)
+        lines += clock_trees(checks, signoff, reports)
         lines += hold_buffers(build, memories, memory_list)
         lines += repair_buffers(build)
     except Failure as failure:
