@@ -22,3 +22,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 021,2026-12-24,iqe_top,four builds from the clock-tree stage to final,157.6,0,8.1,0,0,5569,e6aaf1f,input stage fed from one buffer beside its tree net's driver; s_axis port cells HB4xp67; top clock wires priced on M6; skew 126.3 -> 103.1 ps; flat hold FF -3.4 -> +3.2 ps; hold buffers 1190 -> 616 (build C chosen; D with a 20 ps shortfall took 837)
 022,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 166.6,0,7.2 / 5.7,0,0,5365 / 5569,e6aaf1f,SIGNOFF PASS lane (29); top failed rebuilt only (committed top views still those of run 020); every own script passed
 023,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 166.6,0,7.2 / 5.7,0,0,5365 / 5569,62d810c,SIGNOFF PASS lane (29) and top (30) with --record and every own script passed; layouts equal to run 022; signoff/pending empty
+024,2026-12-24,iqe_top,four builds from the clock-tree stage to final,137.1,0,7.9,0,0,5526,bf7e8a2,slew and load buffers 790 traced to the scan restitch's chain ends reaching their ports through placement's buffers (scan_out[67] -110.2 ps before repair) and the repair taking out 915 buffers instead of ~1750; top keeps only port buffers (790 -> 482) and takes out hold buffers the routed top does not need (651 -> 519); skew 102.7 ps; flat hold FF +3.3 ps; build D chosen
+025,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 146.6,0,7.2 / 3.1,0,0,5365 / 5526,d7c1947,SIGNOFF PASS lane (29) and top (30) with --record and every own script passed; layouts equal to run 024 build D; top slew and load buffers 482 / hold buffers 519 / cells 31693; 89 min
