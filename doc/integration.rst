@@ -280,34 +280,31 @@ the period on each side.
 The engine has two clocks, asynchronous to each other. The register bridge
 is the only path between them. In shift, ``scan_en`` is 1 and both clocks
 run at 10 ns, so scan shifts at 100 MHz. Setup uncertainty is 25 ps and
-hold uncertainty 8 ps, with 5% OCV. The following table gives the clocks and
-their insertion delay inside the engine. The insertion is given with the
-derates and leaves out the ingress input stage, which captures ``s_axis``
-and is clocked 473.1 to 580.9 ps at SS in run 023, ahead of the other
-registers. Its input paths meet hold with the delay of their port buffers,
-which are ``HB4xp67`` delay cells on most ``s_axis`` inputs (engine specification,
-section 8.12). The port budgets count from one reference register in each
-clock, the register whose arrival lies nearest the mean over every register
-of the clock, the input stage included. A register's arrival in that mean is
-the average of its early and late arrivals, so the 5% derates move the mean
-by less than 0.5 ps. The maximum port delays count from the reference
-register's late arrival and the minimum delays from its early arrival. In
-the sign-off timing of run 018 the reference of ``clk`` at SS is
-``u_regs.postings_high[38]``, clocked 538.8 ps late and 470.5 ps early, and
-the table gives the mean at each corner (run 018).
+hold uncertainty 8 ps, with 5% OCV. The port budgets count from one
+reference register in each clock, the register whose arrival lies nearest
+the mean over every register of the clock, the input stage included. A
+register's arrival in that mean is the average of its early and late
+arrivals, so the 5% derates move the mean by less than 0.5 ps. The maximum
+port delays count from the reference register's late arrival and the
+minimum delays from its early arrival. The following table gives the clocks
+of the engine's layout at each corner in func mode (run 025): the
+insertion delay to the registers with the derates, the mean arrival and
+the reference register, all after the clock pin. The insertion leaves out
+the ingress input stage, which captures ``s_axis`` and is clocked 470.8
+to 578.5 ps at SS, ahead of the other registers. Its input paths meet hold with the
+delay of their port buffers, which are ``HB4xp67`` delay cells on most
+``s_axis`` inputs (engine specification, section 8.12).
 
-===========  ========  =======  =================  ===========================
-Clock        func      shift    Insertion at SS    Mean arrival at the
-                                                   registers, SS, TT and FF
-===========  ========  =======  =================  ===========================
-``clk``      1.250 ns  10.0 ns  430.9 to 552.0 ps  504.7, 379.7 and 307.7 ps
-``reg_clk``  10.0 ns   10.0 ns  116.0 to 142.1 ps  128.1, 93.9 and 74.2 ps
-===========  ========  =======  =================  ===========================
-
-In run 023 the insertion at SS is 509.2 to 612.3 ps for ``clk`` and 121.8
-to 145.7 ps for ``reg_clk``, and the reference of ``clk`` at SS is station
-2's ``u_stage.skid_data[238]``. The means of run 023 at each corner were
-not computed.
+===========  ========  ======  =================  ============  ====================================
+Clock        func      Corner  Insertion          Mean arrival  Reference register
+===========  ========  ======  =================  ============  ====================================
+``clk``      1.250 ns  SS      507.3 to 610.0 ps  573.6 ps      station 3 ``u_stage.skid_data[83]``
+                       TT      381.8 to 457.7 ps  434.1 ps      ``u_regs.postings_low[83]``
+                       FF      309.7 to 370.0 ps  353.6 ps      lane 2 adapter ``credit[21]``
+``reg_clk``  10.0 ns   SS      122.0 to 146.0 ps  134.0 ps      ``u_bridge.reg_rdata[23]``
+                       TT      89.3 to 106.9 ps   97.6 ps       ``u_bridge.reg_rdata[13]``
+                       FF      70.4 to 84.7 ps    76.7 ps       ``u_bridge.reg_rdata[17]``
+===========  ========  ======  =================  ============  ====================================
 
 Each lane is clocked through its own root clock gate (an ICG behind
 ``iqe_clock_gate``), placed in the row beside the lane's clock pin, 1.07 to
@@ -318,10 +315,10 @@ expects credits or shows ``sts_busy``, and keeps it open 15 cycles after the
 last of these. A word is sent to a lane only once its gate has been open for
 two cycles. The test enable of every clock gate is ``scan_en``, so every
 gate is open in shift. Without derates at SS, the top's tree reaches the
-lanes' clock pins 387.2 to 395.2 ps after the ``clk`` pin and the top's
-registers other than the input stage 548.7 to 583.2 ps after it (run 023).
+lanes' clock pins 385.1 to 393.9 ps after the ``clk`` pin and the top's
+registers other than the input stage 546.6 to 581.0 ps after it (run 025).
 The lane's own insertion of 185.2 to 207.4 ps (163.6 to 217.7 ps with the
-derates) then clocks the lanes' registers about 572 to 603 ps after the
+derates) then clocks the lanes' registers about 570 to 601 ps after the
 ``clk`` pin.
 
 2.3 Resets
@@ -557,8 +554,8 @@ integration.
    for its mesh, so any route over a copy must be planned against them.
 4. The chip-level clock source and its latency. The chip supplies ``clk``
    at 800 MHz, ``reg_clk`` at 100 MHz and both at 100 MHz in shift. The
-   port budgets count from the engine's mean clock arrival (504.7 ps after
-   the ``clk`` pin and 128.1 ps after the ``reg_clk`` pin at SS).
+   port budgets count from the engine's mean clock arrival at each corner,
+   which section 2.2 gives after the ``clk`` and ``reg_clk`` pins.
    The chip's tree must clock the registers at the far end of each port
    that much later than the engine's clock pin, at every corner, or the
    difference must be taken from the 600 ps, 500 ps and 4 ns budgets.

@@ -1357,7 +1357,8 @@ The following table gives the insertion delays to the register clock pins
 at SS, with the derates, from ``scripts/clock_tree.tcl`` on the final
 layouts. The top's rows leave out the ingress input stage, which is clocked
 apart (section 8.12) at 291.1 to 395.0 ps in run 016, 361.9 to 470.9 ps
-in run 018 and 473.1 to 580.9 ps in run 023.
+in run 018, 473.1 to 580.9 ps in run 023 and 470.8 to 578.5 ps in run
+025.
 
 ==========  ========  ===================  =========  =====
 Level       Clock     Insertion            Skew       Run
@@ -1369,6 +1370,8 @@ top         clk       430.9 to 552.0 ps    121.1 ps   018
 top         reg_clk   116.0 to 142.1 ps    26.0 ps    018
 top         clk       509.2 to 612.3 ps    103.1 ps   023
 top         reg_clk   121.8 to 145.7 ps    24.0 ps    023
+top         clk       507.3 to 610.0 ps    102.7 ps   025
+top         reg_clk   122.0 to 146.0 ps    24.0 ps    025
 ==========  ========  ===================  =========  =====
 
 The top's skew of run 018 is 121.1 ps against the script's bar of 125 ps
@@ -1463,7 +1466,7 @@ same, clock wires priced on M6 (chosen)       103.1 ps   616
 
 With the M6 price the tree is about 45 ps longer (509.2 to 612.3 ps with
 derates against 464.2 to 571.0 ps), which was not traced. The skew still
-misses the target of 100 ps by 3.1 ps.
+misses the target of 100 ps, by 2.7 ps in run 025.
 
 Hold is repaired at FF against the 8 ps hold uncertainty of the
 constraints, with a margin on top of it (``HOLD_SLACK_MARGIN``). The margin
@@ -1590,7 +1593,23 @@ lane alone             8 ps    8 ps         +7.2 ps     023
 top alone              8 ps    8 ps         +5.7 ps     023
 flat, func                     8 ps         +3.2 ps     023
 flat, shift                    8 ps         +3.2 ps     023
+lane alone             8 ps    8 ps         +7.2 ps     025
+top alone              8 ps    8 ps         +3.1 ps     025
+flat, func                     8 ps         +3.3 ps     025
+flat, shift                    8 ps         +3.3 ps     025
 =====================  ======  ===========  ==========  =====
+
+At the top, hold buffers that the routed and extracted layout does not
+need are taken out in the ECO stage before its hold repair
+(``HOLD_TRIM``, ``flow/eco.tcl``). The tree stage repairs hold on
+placement estimates and in whole delay cells, and on the routed top of
+run 024 the median hold buffer kept 25 to 30 ps of hold slack against the
+8 ps margin. Each buffer, the one with the most slack past its own delay
+first, goes if on both edges the worst hold slack through it less its
+delay on that edge keeps the margin and a 2 ps guard, with timing brought
+up to date after each one. In run 024 this took out 132 of 605 hold
+buffers; the ECO's hold repair that follows found 43 ends under the margin,
+as many as in run 023 without the trim. The lane keeps its hold buffers.
 
 Run 019 is the development build of release 1.3, timed by the flow's
 scripts only. In flat timing the ``s_axis`` input delays count from the
@@ -1742,8 +1761,8 @@ run 008). The top's ports carry the budgets of the specification, counted
 from a reference register in the port's domain. It is the register whose
 arrival, the average of its early and late arrivals, lies nearest the mean
 over every register of that clock. The maximum delays count from its late
-arrival and the minimum delays from its early arrival. The mean is 504.7 ps
-for ``clk`` and 128.1 ps for ``reg_clk`` at SS (run 018). The ingress input
+arrival and the minimum delays from its early arrival. The mean is 573.6 ps
+for ``clk`` and 134.0 ps for ``reg_clk`` at SS (run 025). The ingress input
 stage is included, because it holds the port registers of ``s_axis``. Its
 lead (section 8.12) moves the ``clk`` mean 2.9 ps earlier than that of the
 other registers (507.6 ps at SS, run 018).
@@ -1815,9 +1834,15 @@ flip-flop, each between its own ``scan_in`` and ``scan_out`` ports. Both
 ends of a chain are port registers, which sign-off holds within 5% of the
 period of the port registers' mean arrival, so the two flops of each chain
 nearest the domain's mean arrival are moved to its ends, and the end is
-never a synchronizer's first stage. The scan-out buffers stay where
-placement put them, beside their ports, except where repair found the port
-buffer enough (7 of the lane's 8, 2 of the top's 5).
+never a synchronizer's first stage. Each port keeps its port buffer, beside
+the port. Placement also buffered the wires from the port buffers to the
+first stitch's chain ends. The lane keeps those buffers
+(``SCAN_END_BUFFERS = chain``): its new ends lie within 150 um of their
+ports behind at most three buffers. The top keeps only the port buffers
+(``port``), and wires the new ends from them, since its buffers led to
+where the first stitch's ends had been: one new chain end reached its port
+through 13 of them, about 1 ns at SS, and missed its 250 ps budget by
+110 ps before repair (run 024).
 
 A scan hop needs no delay when its hold slack at FF is positive with the
 repair margin. The hop launches on the early clock of one flip-flop and
@@ -1898,18 +1923,17 @@ so every ps of the stage's lead costs hold there. The buffer of each
 run 021 the kit's slowest, ``HB4xp67``, in place of a ``BUFx2``. It gives
 both registers of a bit in the stage's skid buffer their input hold at
 once, so the climb stops at a later net and the stage leads the stations
-by less. In run 023 the 266 port cells let the stage hang on
+by less. In run 025 the 266 port cells let the stage hang on
 ``clknet_6_0_0_clk``, two levels above the lowest net that its registers
 share, with four groups, two buffers in front and seven steps to smaller
 group buffers. It is clocked at a mean of 572.8 ps at SS and 347.6 ps at
 FF, against 610.3 and 368.9 ps, the mean of all registers at the
 clock-tree stage, and its input paths keep -0.6 ps against the margin at
-the placement estimate. The top's hold buffers are 616, of which 272 lie
-between the stations' bus stage and the lane adapters, 90 on the
-``s_axis`` inputs and 76 between the stage and the stations (run 021,
-build C). The ``s_axis`` inputs keep their 600 ps maximum input delay, and
-their setup is no worse than the top's worst setup slack, +166.6 ps at SS
-(sign-off, run 023).
+the placement estimate. The top's hold buffers are 519: 85 in front of
+the input stage, 422 other functional ones, 11 on scan hops and 1 at a
+lane input (run 025). The ``s_axis`` inputs keep their 600 ps maximum input delay, and
+their setup is no worse than the top's worst setup slack, +146.6 ps at SS
+(sign-off, run 025).
 
 9 Performance
 =============
