@@ -88,5 +88,7 @@ reg_clk  FF      70.4 to 84.7    76.7   u_bridge.reg_rdata[17]$_DFFE_PP_
 =========
 
 The crosstalk bound and the hold correlation were not run on run 025's
-layouts. CI was not run on d7c1947 by this run; the last CI run on record
-passed on 0568108 (run 023's record).
+layouts.
+
+CI (``.ci/run`` from a fresh clone of 6f7fe2b, the README and documents of
+this run, with an empty HOME) passed in 1,189 s.
