@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=errors",
+      "+test=errors +cases=errors,inactive",
       "+test=random +seed=1 +cases=random_1,random_2,random_3,directed,coding",
       "+test=random +seed=2 +cases=random_1,random_2,random_3,directed,coding",
       "+test=random +seed=3 +cases=random_1,random_2,random_3,directed,coding",

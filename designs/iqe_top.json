@@ -66,7 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=review",
+      "+test=review +cases=review,inactive,carry_low,carry_high",
       "+test=window",
       "+test=random +seed=1",
       "+test=random +seed=2",

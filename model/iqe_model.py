@@ -371,6 +371,9 @@ class LaneModel:
             self._close_query()
         elif kind == KIND_FEATURE:
             self._take_feature_word(data)
+        elif kind >= self.descriptor.term_count:
+            # a term word for an inactive term is dropped
+            self._error()
         else:
             self._take_term_word(kind, data)
 

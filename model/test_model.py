@@ -235,3 +235,16 @@ def test_top_refuses_start_in_flight():
     assert top.packets == [[(1, 0x003F, 3 << 32)]]
     assert top.read(model.REG_STATUS) == (0, 0)
     assert top.read(0x0FC) == (0, 1)
+
+
+def test_lane_drops_words_of_inactive_terms():
+    lane = model.LaneModel(16)
+    for word in model.descriptor_link_words(model.Descriptor(2, 0, (0x100, 0x100, 0, 0), 0, 0)):
+        lane.consume(*word)
+    header = model.segment_header(1, 3, 0, 0)
+    lane.consume(1, 0, header)
+    assert lane.error_count == 0 and lane.postings_announced == 3
+    for term in (2, 3):
+        lane.consume(term, 0, header)
+    assert lane.error_count == 2 and lane.postings_announced == 3
+
