@@ -939,3 +939,10 @@ check-scripts-fail: $(MEMORIES) $(SEQ_COPIES)
 .PHONY: check-aligned-faults
 check-aligned-faults:
 	tb/fault_copies.sh
+
+# Sign-off runs on RTL copies with one fault each that only the ports show:
+# a word of an inactive term taken, and a carry of FED n lost. Three bench
+# builds, so it runs apart from CI.
+.PHONY: check-port-faults
+check-port-faults:
+	tb/port_faults.sh
