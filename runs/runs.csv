@@ -24,3 +24,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_u
 023,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 166.6,0,7.2 / 5.7,0,0,5365 / 5569,62d810c,SIGNOFF PASS lane (29) and top (30) with --record and every own script passed; layouts equal to run 022; signoff/pending empty
 024,2026-12-24,iqe_top,four builds from the clock-tree stage to final,137.1,0,7.9,0,0,5526,bf7e8a2,slew and load buffers 790 traced to the scan restitch's chain ends reaching their ports through placement's buffers (scan_out[67] -110.2 ps before repair) and the repair taking out 915 buffers instead of ~1750; top keeps only port buffers (790 -> 482) and takes out hold buffers the routed top does not need (651 -> 519); skew 102.7 ps; flat hold FF +3.3 ps; build D chosen
 025,2026-12-24,both,make signoff --record from a clean checkout,81.1 / 146.6,0,7.2 / 3.1,0,0,5365 / 5526,d7c1947,SIGNOFF PASS lane (29) and top (30) with --record and every own script passed; layouts equal to run 024 build D; top slew and load buffers 482 / hold buffers 519 / cells 31693; 89 min
+026,2026-12-25,both,make signoff --record from a clean checkout,81.1 / 146.6,0,7.2 / 3.1,0,0,5365 / 5526,85f4219,SIGNOFF PASS lane (29) and top (30) with --record; bench cases inactive (lane and top) and carry_low/carry_high (top) added; recorded figures equal to run 025; mutants top 29/30 and 19/20 lane 27/30 and 20/20
