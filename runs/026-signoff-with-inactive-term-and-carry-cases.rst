@@ -97,3 +97,6 @@ within 0.000 ps of sign-off at every corner and mode.
 =========
 
 The crosstalk bound and the hold correlation were not run.
+
+CI (``.ci/run`` from a fresh clone of d3d5be6, the records of this run,
+with an empty HOME) passed in 1,088 s.
